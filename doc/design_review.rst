@@ -1,0 +1,167 @@
+Elsinore-GPC design review
+==========================
+
+The plan was reviewed against the requirements before any design work, and
+reviewed again before the RTL. Each finding is a concrete case that broke the
+plan as it then stood. The fixes are now part of the specification (*Elsinore-GPC
+plan* and *Elsinore-GPC interface*). Findings 1 to 10 come from the first
+review, and S1 to S5 from the second.
+
+Every row names the testbench run (``+test=NAME``), protocol model
+(``make model``) or flow run that covers it. None of these has yet been run on
+the RTL, so every result is pending, and each is entered here when its run
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Check A on beat 3 of line L opens a line entry. Beat 0 passes while hits
+       hold the SRAMs and is not installed. Check B on descriptor 0 misses a
+       cycle later and joins A's entry, so beat 0 never reaches it. B gets no
+       verdict, the entry leaks and an invalidation over it never completes.
+       A late merge into a live walk fails the same way.
+     - high (deadlock)
+     - A check joins a line entry only while it is fresh and has received no
+       beat. The walker merges only into a fresh walk that has forwarded no
+       beat. Checks in S0 to S2 compare every passing beat.
+     - ``+test=miss``, slice pipeline model
+   * - 2
+     - With ``chk_vrd_ready`` low, the verdict queue fills while checks are
+       still in the pipeline and one more is accepted behind the registered
+       ready. A 17th miss or a 9th new line finds no free entry. A steady hit
+       stream starves resolved verdicts.
+     - high (lost verdicts)
+     - ``chk_req_ready`` is driven by credits over queue slots, pending
+       entries and line entries against the checks in S0 to S2. Resolved
+       verdicts take S0 slots ahead of new hits, oldest first.
+     - ``+test=backpressure``
+   * - 3
+     - At one check per cycle the SRAMs are never free, so no fill is ever
+       installed and every check of a missed descriptor walks again. Two
+       overlapping tag read-modify-writes to one set write back a stale tag
+       as valid.
+     - medium
+     - Descriptors that resolved a check are installed with priority through
+       S0 slots. One install runs at a time.
+     - ``+test=backpressure`` (walks per descriptor), slice pipeline model
+       (one read-modify-write per set)
+   * - 4
+     - Hits on granule G wait in S3 and the verdict queue under back-pressure.
+       An invalidation over G finds no pending entry in range, the slice
+       reports done, and the acknowledgement leaves before those checks
+       retire.
+     - high (ordering broken)
+     - Each slice marks every check in S0 to S3 and the verdict queue, and
+       the pending entries in range, and reports done only when all have
+       retired.
+     - ``+test=inv``, both models
+   * - 5
+     - An install waits behind lookups, the invalidation clears the set and is
+       acknowledged, and the install then writes the old descriptor back.
+       Beats already past the walker reach the slices after the command and
+       are installed.
+     - high (stale data after acknowledgement)
+     - The command drops every queued install. It goes only to the walker,
+       which marks its walks and then puts the command into its own fill
+       stream, so fills and commands reach the slices in one order.
+     - ``+test=inv``, message model
+   * - 6
+     - After an odd number of register transfers both toggles are 1. A ring
+       reset alone clears one toggle and the core runs the cleared payload. A
+       core reset alone repeats the last write, or loses a transfer in flight
+       and hangs the node.
+     - high (phantom or lost writes)
+     - Either reset clears both halves of the crossing, each synchronized into
+       the other clock. A cut request, and a request during a core reset, get
+       status ``reset``. Minimum lengths are given in both clocks.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+   * - 7
+     - Two reads are sent back to back to this node. The second arrives while
+       the first is crossing, and the ring has no ready, so it is lost or
+       overwrites the held payload.
+     - medium
+     - One request per node is outstanding. A second one is answered busy in
+       place.
+     - ``+test=ring``
+   * - 8
+     - In b0 ``axi_araddr`` leaves a walker flop with 396 ps left after 519 ps
+       outside and the uncertainty. With 30% inside the walker, 113 ps remain
+       for a 170 um corridor run that needs about 125 ps.
+     - high (b0 cannot close by ECO)
+     - The walker's AXI4 ports take only a buffer and the flop inside (about
+       10%), with their flops at the pins. The top's tree balances partition
+       registers with its own, and port registers sit on ungated branches.
+     - trial placement timed in ``func_b0`` before a0 is frozen, port skew
+       in ``signoff`` at every level
+   * - 9
+     - The estimates add to exactly 116,000 at 16 entries, but the flow adds
+       tree, repair and hold buffers. One entry is about 475 cells a slice, so
+       the whole range moves the total by only about 15,000.
+     - medium
+     - The count is ``placed_cells`` summed over the levels (slice four
+       times). ``PENDING_ENTRIES`` is set from the first synthesis and the
+       trial placement's ratio, and the planned size is corrected if the range
+       cannot reach it.
+     - run records of the first synthesis and trial placement
+   * - 10
+     - With the SRAMs addressed from a separate S1 register, the hit verdict is
+       valid exactly in cycle 6, with no margin.
+     - low
+     - The SRAMs are addressed from the S0 register, so the verdict is valid
+       in cycle 4.
+     - ``+test=workload`` (``hit_latency_cycles``, at most 6)
+   * - S1
+     - A walk for another line in the same gigabyte has sampled an old block
+       entry, and its beat is late. The table is changed and granule g is
+       invalidated. The walk was outside the range and stays fresh, so the old
+       entry is installed after the clear, and a later check of g hits it and
+       is allowed.
+     - high (wrong allow)
+     - Every walk that is live at an invalidation gets the no-install mark,
+       whatever its line.
+     - ``+test=inv``, message model
+   * - S2
+     - Walk W1 is marked stale by invalidation 1, and a fresh walk of the same
+       line answers first. Invalidation 1 is acknowledged with W1 still out. A
+       newer check gets an entry that invalidation 2 makes stale, and W1's old
+       beat then answers it.
+     - high (old data after acknowledgement)
+     - The walker reports done only when every walk it marked stale has put
+       its last beat into the fill stream.
+     - ``+test=inv`` (two invalidations), message model
+   * - S3
+     - A level-1 burst is outstanding when ``rst_n`` alone is asserted. After
+       reset the walker reuses the same AXI ID, and the old beats arrive first
+       and are taken as the new walk's data.
+     - high (wrong allow)
+     - The specification now states that ``rst_n`` resets the fabric side of
+       the core ports, and that the memory discards every outstanding read and
+       returns no beat for it after release. The design cannot tell such
+       beats apart, so this is an integration rule.
+     - ``+test=reset_core``, ``+test=reset_both`` (memory model discards at
+       ``rst_n``)
+   * - S4
+     - Beat 2 of a level-1 burst returns SLVERR. It faults its check, but the
+       install rule then installs its data, and a later check hits it. The
+       plan also faulted every check of the line, while beat 0 had already
+       allowed its own.
+     - high (wrong allow)
+     - Error beats are never installed. A level-1 error faults only the checks
+       of that beat, and a level-0 error faults the whole line.
+     - ``+test=axi``
+   * - S5
+     - The node starts a delayed response while the ring is idle, and a
+       packet for another node arrives two cycles later. Having no ready and
+       one register stage, the node loses one of them or mixes the two.
+     - high (lost register traffic)
+     - The node has a six-flit through-buffer. Busy and reset responses are
+       made in place. A delayed response starts only with the buffer empty
+       and no packet partly forwarded.
+     - ``+test=ring``, ``+test=reset_core``

@@ -1,0 +1,776 @@
+Elsinore-GPC plan
+=================
+
+Elsinore-GPC is the granule protection check unit of one memory-side fabric
+port. Every request the port serves is first checked here. A requester sends a
+52-bit physical address, its 2-bit world and a 10-bit ID on one of four check
+channels, and gets back allow or fault with the same ID. The answer comes from
+the granule protection table (GPT) in memory, which the block caches. A range
+invalidation tells the block that software has changed part of the table. The
+die carries twelve copies, one at each memory-side fabric port.
+
+What is seen at the ports and registers is specified in *Elsinore-GPC
+interface*. This document covers how the block works inside, how it is built
+in ASAP7 and how it is verified. We target 1.06 GHz (943 ps) at the SS corner
+(0.63 V, 100 C) with OCV, and a second revision (b0) by ECO.
+
+Design
+------
+
+The block is a top level with two hardened partitions. The check slice is
+placed four times, once above each check channel. The walker is placed once and
+reads the table for all four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - First estimate (cells)
+     - Cell limit
+     - SRAMs
+   * - Top
+     - ``gpc_top``
+     - 1
+     - 12,000 of its own
+     - 24,000
+     - none
+   * - Check slice
+     - ``gpc_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 21,000
+     - 42,000
+     - three ``fakeram_256x64``
+   * - Walker
+     - ``gpc_walker``
+     - ``u_walker``
+     - 20,000
+     - 40,000
+     - two ``fakeram7_128x64``
+
+The slice holds a 2-way descriptor cache of 256 sets. Way 0 and way 1 each
+live in their own 256x64 SRAM, and a third 256x64 SRAM holds both ways' 28-bit
+tags (way 0 in bits 27:0, way 1 in bits 59:32). The set index is PA[23:16] and
+the tag PA[51:24]. Valid bits (2 x 256) and one LRU bit a set are flops, so an
+invalidation can clear them without SRAM cycles. The walker holds a 2-way walk
+cache of 128 sets of level-0 entries, one 128x64 SRAM a way, with valid and LRU
+bits in flops. SRAMs, clock gates and synchronizers are reached only through
+their wrappers (``gpc_sram_256x64``, ``gpc_sram_128x64``, ``gpc_clock_gate``,
+``gpc_sync``).
+
+A descriptor covers 64 KB (sixteen 4 KB granules, one GPI each), and a table
+line of 64 bytes holds eight descriptors, so one line covers 128 granules
+(512 KB). The line address PA[51:19] is the unit of every miss, walk and fill.
+The table formats are given in *Elsinore-GPC interface*, section "GPT formats".
+
+Normal operation
+----------------
+
+Check pipeline
+~~~~~~~~~~~~~~
+
+Each slice runs a fixed four-stage lookup pipeline that accepts one check per
+cycle while checks hit. The cycle in which ``chk_req_valid`` and
+``chk_req_ready`` are both high is cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S0
+     - 1
+     - Request register (granule, world, ID). Its set index drives the three
+       SRAMs through one address mux shared with installs, so the SRAMs are
+       read at the end of S0. Valid and LRU bits are read with the same index.
+   * - S1
+     - 2
+     - SRAM data arrives. Both tags are compared while both ways' fields are
+       selected by PA[15:12], then the hit picks one 4-bit GPI and the world
+       check gives allow or fault.
+   * - S2
+     - 3
+     - A resolved check goes to the verdict path. An unresolved check is
+       allocated in the pending-check buffer.
+   * - S3
+     - 4
+     - Verdict register at the ports. ``chk_vrd_valid`` is high in this cycle.
+
+A hit is therefore answered in cycle 4, two cycles inside the specification's
+limit of 6. A verdict queue of 8 entries sits between S2 and S3, with a bypass
+for a hit that finds the queue empty and ``chk_vrd_ready`` high.
+``chk_vrd_ready`` drives only the hold select of S3 and of the queue head, to
+keep the port path short.
+
+Every check in S0, S1 and S2 also compares the registered broadcast beat. A
+non-stale beat of the check's line whose beat number is PA[18:17] (or any beat
+with ``bcast_all``) resolves the check from the beat data, using half PA[16]
+and field PA[15:12]. A cache hit takes priority over a beat. Without this
+compare a beat seen while the check was between its SRAM read and its
+allocation would be lost.
+
+Pending-check buffer and miss queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss waits in the pending-check buffer, which has ``PENDING_ENTRIES`` entries
+(16 planned). A pending entry keeps the granule, world, ID, its line entry, and
+the flags older, resolved and allow. The miss queue has ``LINE_ENTRIES`` =
+``PENDING_ENTRIES/2`` line entries, each with a line address, a stale flag, a
+4-bit mask of beats received and a request-pending flag.
+
+In S2 an unresolved check is compared against every line entry and allocated
+in the same cycle. The compare, the free-entry pick and the write form the
+single-cycle coalescing loop, and an entry written in one cycle is visible to
+the next cycle's S2. The join rule is:
+
+- the check joins a line entry that is valid, has the same line address, is
+  not stale and has received no beat (mask zero at the start of the cycle)
+- otherwise it takes a free line entry, which raises its own request to the
+  top
+
+In both cases it takes a free pending entry. Requests go out one at a time on
+``miss_valid`` and ``miss_line`` from an output register that holds until
+``miss_ready``.
+
+For example, check A on descriptor 6 of line L (beat 3) opens a line entry
+and its request. Beat 0 of L is broadcast in cycle 40 while hits hold the
+SRAMs, so it is not installed. Check B on descriptor 0 of L is accepted in
+cycle 41, misses and reaches S2 in cycle 44. The entry's mask is 0001, so B
+takes a new line entry with its own request. Had it joined, beat 0 would never
+come again and B would wait forever.
+
+Fills and installs
+~~~~~~~~~~~~~~~~~~
+
+A line entry accepts a beat when it is valid, the line matches, and either the
+entry is stale or the beat is not. It sets the beat's bit in its mask (all four
+for a uniform fill) and resolves every pending entry of that line entry whose
+descriptor is in the beat, directly from the beat data, so nothing replays
+through the SRAMs. The line entry is freed when its mask is full.
+
+Resolved entries wait in the buffer and enter the verdict path oldest first.
+Each takes an S0 slot as a VERDICT operation, for which ``chk_req_ready`` is
+held low for one cycle, so resolved misses always go ahead of new hits. The
+pending entry is freed when its VERDICT operation reaches S2.
+
+Only descriptors that resolved a check are installed, one install queue entry
+per descriptor (4 entries, a full queue drops the newest). A stale or error
+beat is never installed. An install takes two consecutive S0 slots: a tag read,
+then the write of the merged tag word, the data word of the chosen way, the
+valid bit and the LRU bit. The way is an invalid one if there is one, else the
+LRU way. Only one install runs at a time, so at most one tag read-modify-write
+is ever in flight.
+
+Walker
+~~~~~~
+
+The walker takes line requests from the miss arbiter through a small intake
+queue, and keeps up to 16 walks in flight, one per AXI4 ID (the walk slot
+number). A request merges into a live walk of the same line only while that
+walk is fresh and has forwarded no fill beat. Otherwise it takes a free slot,
+and when all 16 are busy it waits.
+
+The walk-cache lookup is pipelined like the slice. Stage 0 reads both SRAMs at
+set PA[36:30] together with the valid and LRU bits, and stage 1 compares the
+tag PA[51:37]. An SRAM word holds the tag, the level-0 entry type, its GPI and
+the level-1 table base. The outcome decides the walk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup result
+     - Walk
+   * - Line at or above the protected size
+     - Uniform fill marked error, no read
+   * - Hit, block entry
+     - Uniform fill with the entry's GPI
+   * - Hit, invalid entry
+     - Uniform fill with GPI 0 (no access)
+   * - Hit, table entry
+     - Level-1 read of the line
+   * - Miss
+     - Level-0 read, then as for a hit
+
+A level-0 read is one 8-byte beat (``arlen`` 0). A valid entry is installed in
+the walk cache through a 2-entry install queue, unless the walk carries the
+no-install mark, and the walk continues as for a hit. A level-1 read is a
+burst of four 16-byte beats (``arlen`` 3), and each R beat becomes one fill
+beat with the walk's line, a beat number counted by the walker, the data and
+its own error flag. A uniform fill is one beat with ``fill_all`` set and the
+GPI repeated in all 32 fields. Every walk delivers its complete fill, stale or
+not, so every line entry that waits for it is completed.
+
+The AXI4 ports have their flops at the pins. The AR channel is one output
+register, and the R channel is registered straight from the pins into a 4-entry
+beat buffer, whose fill level drives ``axi_rready`` from a register. Beats of
+different IDs may interleave, so each fill beat carries its own line address.
+
+Top
+~~~
+
+The miss arbiter buffers each slice's line requests and passes one a cycle to
+the walker, round robin over the four slices. ``walk_req_ready`` drives only
+the hold select of its output register.
+
+The broadcast stage registers the walker's fill stream, which has no ready,
+onto ``bcast_*``. It keeps four register copies loaded in the same cycle, one
+placed beside each slice, because the 128-bit broadcast to four slices is one
+of the critical paths. Every slice sees every fill beat and every invalidation
+command in the walker's order.
+
+The invalidation engine takes one invalidation at a time. It toggles a
+sequence bit (the first invalidation after reset uses 1, since every done flag
+resets to 0), sends the command to the walker only, and waits until the four
+slices' and the walker's ``inv_done`` all equal the sequence bit. It then raises
+``inv_ack_valid`` until ``inv_ack_ready``. An empty range (``last`` below
+``base``) is acknowledged without a command.
+
+Register ring and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node runs on ``ring_clk`` with one register stage. It frames six-flit
+packets, forwards requests for other nodes with the hop count decreased by one,
+and forwards responses unchanged. A request for this node is handed to the core
+domain by a toggle with a held payload (write flag, address, data). The core
+side sees the toggle through a three-stage synchronizer, executes the access in
+one cycle, holds the response payload and toggles an acknowledgement back
+through another three-stage synchronizer. The toggle synchronizers have one
+stage more than the reset synchronizers, so a reset of the other domain is
+always seen no later than a toggle change that it causes.
+
+The response is sent from a six-flit through-buffer. The node starts a response
+only when the buffer is empty and no packet is partly forwarded, and packets
+arriving meanwhile wait in the buffer. Passing traffic is delayed by at most six
+cycles and never lost or mixed. The request-to-response time is measured in
+``+test=ring`` and entered here when that run passes.
+
+Special cases
+-------------
+
+Invalidation
+~~~~~~~~~~~~
+
+The acknowledgement promises two things, given in *Elsinore-GPC interface*,
+section "Invalidation channel". Every older check in the range has retired, and
+no check accepted after the acknowledgement uses a descriptor or level-0 entry
+read before the invalidation was accepted.
+
+The walker acts first. On the command it marks stale every live walk whose line
+overlaps the range, those still in its lookup pipeline included. It gives every
+live walk the no-install mark, in range or not. It clears the walk-cache valid
+bits of every set the range touches (level-0 index PA[51:30] from
+``base>>18`` to ``last>>18``, all 128 sets when the span is 128 or more) and
+drops its queued walk-cache installs. Only then does it put the command into
+its fill stream, so every beat behind the command carries the right marks. Its
+``inv_done`` takes the sequence bit once the clear has finished and every walk
+it marked stale has put its last beat into the fill stream.
+
+Each slice acts when the command reaches it on ``bcast_*``. It drops every
+queued install and aborts an install whose tag read is done but whose write is
+not. It clears the valid bits of every cache set the range touches (descriptor
+index PA[51:16] from ``base>>4`` to ``last>>4``, all sets when the span is 256
+or more). It marks stale every line entry whose 128 granules overlap the range,
+so no newer miss joins it. It marks as older every check in S0 to S3 and in the
+verdict queue, and every pending entry whose granule is in the range. A pending
+entry allocated from a marked check inherits the mark. ``inv_done`` takes the
+sequence bit once the clear has finished and no marked check remains. A check
+retires when its verdict handshake is done.
+
+Consider granule g in line L, pending in slice 1 with walk W in flight. The
+invalidation over g marks W stale and puts the command in the fill stream ahead
+of W's beats. Slice 1 marks its line entry for L stale and its pending entry
+for g older. W's beats then arrive marked stale. The stale line entry accepts
+them and answers the older check, and nothing is installed. A new check of g
+accepted after the command misses, opens a fresh line entry and waits for a
+fresh walk, because a fresh entry takes no stale beat.
+
+Stale and no-install marks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stale mark keeps old table data away from checks that must see new data.
+A stale beat answers only stale line entries and is never installed. The
+no-install mark goes on every walk live at an invalidation, whatever its
+address. Without it, a walk outside the range whose level-0 read sampled an old
+block entry for the same gigabyte could install that entry after the walk-cache
+clear, and a later check of a changed granule would hit it.
+
+The walker's done waits for its stale walks. Without that wait, a stale walk
+could outlive the acknowledgement, meet a line entry made stale by a second
+invalidation, and answer a check accepted after the first acknowledgement with
+data read before it.
+
+AXI4 errors
+~~~~~~~~~~~
+
+A read error is reported per beat (``rresp`` SLVERR or DECERR). An error on a
+level-0 read gives a uniform fill marked error, so every check of the line
+faults, and nothing enters the walk cache. An error on one level-1 beat marks
+that fill beat only. The checks of its two descriptors fault, the beat is never
+installed, and the other beats of the burst are used as usual. A later check of
+a granule in the failed beat misses again and walks again.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its own clock. Every flop resets
+synchronously, because the ASAP7 scan flops have no asynchronous reset. The
+core reset is synchronized once at the top and pipelined to the partitions and
+the top's own core registers with equal depth, so that all core ports leave
+reset within 8 ``clk`` cycles of ``rst_n`` rising. Each reset is also
+synchronized into the other clock, and either reset clears both halves of the
+register crossing.
+
+A core reset alone drops every check, walk and invalidation in flight and
+restores the registers. The fabric side of the core ports is reset with it, and
+the memory discards every outstanding read, because the walker reuses AXI IDs
+from zero after reset. The ring keeps forwarding, and a request for this node
+that arrives during the core reset, or whose crossing the reset cut, is
+answered with status ``reset``. A ring reset alone clears the ring node and its
+half of the crossing. Its cut request is lost and gets no response, and checks
+go on.
+
+The minimum length of each reset is set by the slower clock. The ring side must
+see a core reset through its two-stage synchronizer and then let the
+three-stage toggle synchronizer settle to its reset value, which takes 5
+``ring_clk`` cycles, plus one for the unknown phase between the clocks. That is
+6 ``ring_clk`` cycles, or 30 ns. The same 30 ns is 31.8 ``clk`` cycles, so the
+core side needs 32 ``clk`` cycles (30.2 ns), which also covers the core's own
+synchronizer and reset pipeline. Each reset must therefore be held low for at
+least 6 ``ring_clk`` and 32 ``clk`` cycles, as *Elsinore-GPC interface*,
+section "Clocks and resets", states. In ``shift`` mode both clocks run at
+10 ns, so the 32 ``clk`` cycles bind (320 ns).
+
+While the logic behind a port is in reset, the port accepts nothing:
+``chkN_req_ready``, ``inv_req_ready`` and ``axi_arvalid`` are low.
+
+Back-pressure and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``chk_req_ready`` comes from a register and is decided one cycle ahead. It is
+high only when no internal operation (a VERDICT or an install) needs the next
+S0 slot, and the free verdict-queue slots, free pending entries and free line
+entries each exceed the number of checks that will be in S0 to S2 plus the
+VERDICT operations already reserved. Every check and every VERDICT that reaches
+S2 then finds room. With no misses, no installs and ``chk_vrd_ready`` high,
+the slice accepts a check every cycle.
+
+``chk_vrd_ready`` held low fills the verdict queue, and the credits then stop
+acceptance before any check could be stranded. ``miss_ready``,
+``walk_req_ready`` and ``inv_cmd_ready`` back-pressure their senders through
+output registers. The walker's fill stream and ``bcast_*`` have no ready, so
+every slice must take a beat in the cycle it arrives, which it does, because
+beat handling needs no SRAM cycle. ``axi_rready`` falls when the walker's beat
+buffer is nearly full, counted from registered state.
+
+Clocks, resets, modes and scan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Enters at
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - south edge, between the chk1 and invalidation groups
+   * - ``ring_clk``
+     - 5 ns, asynchronous to ``clk``
+     - 10 ns
+     - west edge
+
+The modes are ``func`` (``scan_en`` 0), ``shift`` (``scan_en`` 1, both clocks at
+100 MHz) and ``func_b0``, which is the functional mode of revision b0 with its
+own port budgets. The setup uncertainty is 28 ps and the hold uncertainty 8 ps
+in every mode. Setup is timed at SS, 0.63 V, 100 C and hold at SS and FF, with
+5% derates early and late on cells and nets and 10% on the SRAMs, whose
+Liberty views are typical only.
+
+The ``clk`` pin feeds the clock root at the centre of the top strip, from which
+the top's tree drives each partition's clock pin and the top's own flops. Port
+budgets count from the mean clock arrival at the registers, so insertion delay
+costs them nothing, but every register on a port path must arrive close to that
+mean. The top's tree is therefore balanced so that the partitions' registers
+and the top's own arrive together, and port registers sit on ungated branches.
+The core skew across the hierarchy is at most 100 ps, measured flat.
+
+Scan
+~~~~
+
+Every flop is a scan flop on a chain, and each chain stays in one clock domain.
+The chains follow *Elsinore-GPC interface*, section "Test ports". They are
+stitched by location after global placement, and no chain ends on the first
+stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Domain
+   * - 0 to 7
+     - slices 0 to 3, chains 2N and 2N+1 in slice N
+     - ``clk``
+   * - 8, 9
+     - walker
+     - ``clk``
+   * - 10
+     - the top's core registers
+     - ``clk``
+   * - 11
+     - the top's ring registers
+     - ``ring_clk``
+
+The chain lengths come from the scan stitching of each level and are entered
+here once it has run.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register banks that share a load enable sit behind a ``gpc_clock_gate``
+(pending entry payloads, line addresses, install queues, verdict queue entries,
+walk slot payloads, the beat buffer, the broadcast copies, the ring payload
+registers and the register file). ``scan_en`` forces every gate open. Payload
+registers need no reset, and every valid or control bit has one. Port
+registers are never gated.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a rectangle of about 2.5:1 with its long edge south. From south to
+north it has a port corridor, a row of partitions and a strip for the top's own
+logic. The row holds, west to east, slice 0, slice 1, the walker, slice 2 and
+slice 3, so each slice sits above its own check pins and the walker above the
+a0 invalidation and AXI4 pins.
+
+We size the partitions at 54% utilization (cells and macros over the core
+area), with the architecture's first estimate of 0.12 um\ :sup:`2` a cell.
+These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Slice content
+     - 21,000 x 0.12 + 3 x (16.72 x 42.0)
+     - 4,630 um\ :sup:`2`
+   * - Slice area
+     - 4,630 / 0.54
+     - 8,570 um\ :sup:`2`, about 71 x 120 um
+   * - Walker content
+     - 20,000 x 0.12 + 2 x (16.72 x 21.6)
+     - 3,120 um\ :sup:`2`
+   * - Walker area
+     - 3,120 / 0.54
+     - 5,780 um\ :sup:`2`, about 48 x 120 um
+   * - Row width
+     - 4 x 71 + 48 + 4 channels x 10 + 2 x 3 margin
+     - 378 um
+   * - Die height
+     - 12 corridor + 120 row + 20 strip
+     - 152 um
+   * - Die
+     -
+     - about 380 x 152 um (2.5:1)
+
+The flow computes the partition outlines from the synthesized cell area and
+macro area of each level, at the same 54%, and writes the result to its
+floorplan report. The first-estimate positions in the row are then, from the
+west: slice 0 at 3 um, slice 1 at 84 um, the walker at 165 um, slice 2 at
+223 um and slice 3 at 304 um.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+This section is filled from the first synthesis and floorplan runs of each
+level: synthesized cells and cell area, macro area, the computed outlines, and
+the die. Until those runs are entered, the figures above stand as estimates.
+
+Inside the partitions
+~~~~~~~~~~~~~~~~~~~~~
+
+A slice has its check pins on its south edge and every other signal pin
+(``bcast_*``, ``miss_*``, ``inv_done``, ``cfg_enable``, clock, reset and scan)
+on its north edge, where the top strip drives them. The two data SRAMs sit at
+the south edge either side of a compare column, pins facing it (way 0 mirrored),
+next to the request registers. The tag SRAM stands above way 1, also facing the
+column. Because each SRAM is 42 um tall, only the data SRAMs fit in the
+southern half. The pending-check buffer, miss queue and beat register fill the
+north, beside the ``bcast_*`` and ``miss_*`` pins.
+
+The walker has its two SRAMs at the south edge either side of its lookup
+column, and its AXI4 pins on the south edge. ``fill_*``, ``walk_req_*``,
+``inv_cmd_*``, ``inv_done`` and ``cfg_*`` are on its north edge. That edge
+carries 340 pins over 48 um, about one pin every three M5 tracks, which makes
+it the densest partition edge. Partition pins are on M5.
+
+South pins
+~~~~~~~~~~
+
+The south edge carries 620 bus pins plus ``clk`` and ``rst_n``: four check
+groups of 79 (66 request and 13 verdict), the invalidation group of 84 and the
+AXI4 group of 220. Their order is given in *Elsinore-GPC interface*, section
+"South pin order". The pins are on M5, whose pitch is 0.048 um.
+
+The densest stretch is under the walker. The invalidation and AXI4 groups with
+``clk`` and ``rst_n`` make 306 pins, and the walker with its two channels is
+about 68 um wide, which allows 0.22 um a pin. We place them at four M5 tracks
+(0.192 um), so the stretch is 59 um. The check groups sit at eight tracks
+(0.384 um), 30 um under each slice. The east end keeps 42 um free in a0 for the
+b0 AXI4 group at the same 0.192 um, so the chk3 group sits in the western part
+of slice 3 (from about 304 to 338 um).
+
+The west edge carries ``ring_in_*``, ``ring_out_*``, ``ring_clk``,
+``ring_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` (45 pins). North and
+east carry none.
+
+Corridor and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The corridor is 12 um high and holds one port buffer for each south pin. It has
+250 horizontal M4 tracks and 187 horizontal M6 tracks. The b0 AXI4 run needs
+220 of them, half of the total, before power.
+
+The channels between partitions are 10 um wide (at most 12 um), with 277 M3,
+208 M5 and 156 M7 vertical tracks each. The busiest is the channel between
+slice 1 and the walker, which takes ``clk``, ``rst_n`` and the 84 invalidation
+signals north to the strip. The top may also route over the partitions on M7,
+which they leave free.
+
+The b0 reservation
+~~~~~~~~~~~~~~~~~~
+
+In b0 the AXI4 group moves to the east end, so its wires run about 170 um along
+the corridor under slices 2 and 3 to the walker's south edge (from the group's
+centre near 359 um to the walker's centre near 189 um). The a0 floorplan keeps
+the corridor's rows from the walker's east channel to the east end free of the
+top's cells, except for the chk2 and chk3 port buffers, by a placement blockage.
+In b0 this area takes the moved AXI4 port buffers and their repeaters. About
+440 buffers of 0.10 um\ :sup:`2` (a moved port buffer and one repeater a bit)
+need far less than the 1,900 um\ :sup:`2`
+reserved, so the binding limit is the instance count of the ECO, not the area.
+
+Power grid and IR drop
+----------------------
+
+The partitions have M1 followpin rails and straps up to M6, with their supply
+pins brought out on M6. The straps reach the SRAMs' supply pins on M4. The top
+has rails and straps from M1 to M7 for its own cells, and a mesh on M8 and M9
+that feeds everything. It joins the partitions' M6 pins from M7. Power enters
+the block only at the top's M9 mesh.
+
+The static IR limit is 3% of the supply on each rail. It is shared as 2.0% for
+the top and 1.0% for each partition. The two drops add, because a partition
+cell draws its current first through the top's mesh down to the partition's M6
+pins, and then through the partition's own grid to its rail. The partition is
+analysed from its pins and the top from its M9 feed to those pins, so the
+cell's total drop is the sum. At 0.7 V this is 14 mV for the top and 7 mV for
+each partition.
+
+For the analysis each 256x64 SRAM counts 3 mW and each 128x64 SRAM 2 mW, which
+is 9 mW in each slice, 4 mW in the walker and 40 mW for the block. The standard
+cells' power comes from the ``+test=workload`` activity on the final netlists,
+and is entered here with the drop of each level when the power runs have been
+done.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+Budgets are outside delays as a share of the period, counted from the mean clock
+arrival. What is left inside is the period less the outside delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - a0 (``func``)
+     - b0 (``func_b0``)
+     - Left inside, a0 / b0
+   * - ``chk*``
+     - 40% (377 ps)
+     - 50% (472 ps)
+     - 538 / 443 ps
+   * - ``inv_*``
+     - 40% (377 ps)
+     - 40% (377 ps)
+     - 538 ps
+   * - ``axi_*``
+     - 45% (424 ps)
+     - 55% (519 ps)
+     - 491 / 396 ps
+   * - ``ring_*``
+     - 35% of 5 ns (1,750 ps)
+     - 35% of 5 ns
+     - 3,222 ps
+   * - every port in ``shift``
+     - 40% of 10 ns
+     -
+     - 5,972 ps
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
+``rst_n`` and ``ring_rst_n`` are asynchronous. Their paths into the
+synchronizers, and the register crossing between the two clocks, are bounded
+by a maximum delay with a written reason instead of a port budget.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Partition budgets are set for the harder revision from the start, so b0 needs
+no change inside the partitions. A partition port may use at most 30% of the
+period (283 ps) inside, so its outside delay is 70% (660 ps). The partition's
+own constraints charge the uncertainty too, which leaves 943 - 660 - 28 =
+255 ps for the logic behind the pin. A path between two partition registers
+then leaves the top at least 943 - 2 x 283 - 28 = 349 ps for its wires and
+buffers. In the present design no signal runs straight between partitions
+(every one passes a top register), so the top's share of a partition-to-top
+path is 943 - 283 - 28 = 632 ps.
+
+The slices' check ports use the same 70%. In b0 this covers the 472 ps outside
+and leaves 660 - 472 = 188 ps for the 12 um corridor and the port buffer,
+because each slice sits right above its pins.
+
+The walker's AXI4 ports take only a buffer and the flop's setup or
+clock-to-output inside, about 10%. Their outside delay is 88% (830 ps), which
+leaves 943 - 830 - 28 = 85 ps inside. In b0 the top then has
+943 - 519 - 28 - 85 = 311 ps for the corridor run, which the architecture
+estimates at about 125 ps for 170 um. In ``shift`` every partition port takes
+40% of 10 ns, as at the top. The b0 port paths are timed at the trial
+placement in ``func_b0`` before a0 is frozen, and the result is entered in the
+run record of that placement.
+
+Vt rule
+-------
+
+LVT is the main flavour, and SLVT is meant only for paths that need it. At
+most 28% of the cells may be SLVT, counted over placed standard cells at each
+level and over the whole block by our own script. The share reached is entered
+from the placement and routing runs.
+
+Sizing parameter
+----------------
+
+``PENDING_ENTRIES`` sets the pending-check buffer of each slice (16 planned, 8
+to 24 allowed) and, through ``LINE_ENTRIES = PENDING_ENTRIES/2``, the miss
+queue, so miss overlap scales with it. It must be even. It lives in the
+project's package and is not overridden by any instance.
+
+The block's size is signoff's ``placed_cells`` (standard cells without fill,
+decap or tap), counted four times for the slice, plus the walker and the top,
+with the 14 SRAMs apart. The estimates give 4 x 21,000 + 20,000 + 12,000 =
+116,000 at 16 entries, but the flow adds tree, repair and hold buffers. One
+entry costs about 475 cells in a slice, so a step of one entry moves the total
+by 1,900 cells and the whole range by about 15,000.
+
+The parameter is set once, from the first synthesis of each level and the
+placed-to-synthesized ratio of the trial placement, to the even value that
+brings the total nearest 116,000. If no value in the range reaches it, the
+planned size is corrected here, and nothing is padded or cut. The chosen value
+and the counts behind it come from the first synthesis and trial placement
+runs, and are entered here when those runs are recorded.
+
+Verification plan
+-----------------
+
+The specification and a Python reference model come before the RTL. The model
+decodes the GPT, gives the verdict of a check for a table image, checks the
+invalidation ordering rule over an event trace, and encodes ring packets. It
+generates the case file for ``+test=random``.
+
+The self-checking testbench works at the top level and tests the partitions
+where they stand. Every accepted check must get exactly one verdict with the
+expected result and ID within a bounded time. The AXI4 memory model has random
+back-pressure, random latency, interleaving between IDs, error injection by
+address, and discards every outstanding read at ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - Sustained hits on all four channels. Prints ``hit_checks_per_kcycle``
+       (at least 4,000) and ``hit_latency_cycles`` (at most 6), and gives the
+       activity for power.
+   * - ``+test=miss``
+     - Misses and coalescing on one line, timed against each fill beat, in one
+       slice and across slices
+   * - ``+test=backpressure``
+     - Verdict back-pressure with full pending buffer and miss queue, misses
+       inside a hit stream, walks per descriptor
+   * - ``+test=inv``
+     - Invalidation under traffic and under verdict back-pressure, with
+       installs queued and beats in flight, an out-of-range walk with a delayed
+       level-0 beat, and two invalidations with a stale walk answered late
+   * - ``+test=axi``
+     - Level-0 and level-1 read errors, ``arready`` and ``rvalid``
+       back-pressure, interleaved IDs, long latency
+   * - ``+test=ring``
+     - Every register, an unmapped address, back-to-back requests, passing
+       packets while a response is sent
+   * - ``+test=reset_core``
+     - ``rst_n`` alone at its minimum length in mid-traffic and in each cycle
+       of a register transfer, and an access in the first cycle after
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` alone, the same cases
+   * - ``+test=reset_both``
+     - Both resets together from a random start state
+   * - ``+test=random``
+     - Mixed traffic from the reference model's case file, every verdict
+       compared with the model
+
+Before the RTL, two Murphi models check the protocol (``make model``, outside
+CI). One covers the messages between slices, top and walker, with the walk
+cache and two table versions. The other steps the slice pipeline cycle by cycle
+with all its tables. Their sizes, results and what they leave out are given in
+the protocol models document.
+
+Our own scripts cover what the sign-off command does not: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset (``make xcheck``), flat timing and core skew
+across the hierarchy, the Vt mix, utilization, channel widths, the outline and
+the ECO's disturbance count. A CI script holds the placed design and the flow's
+settings to the floorplan and scan targets. Everything else, from the bench on
+RTL and netlists to DRC and LVS, is checked by ``signoff`` at each level.
+
+The results of each run are entered in the review table and in the run records
+as the runs are done.
+
+ECO plan for b0
+---------------
+
+In b0 the AXI4 group moves to the east end of the south edge in the same order,
+its budgets rise to 55% and the check channels' to 50%. The a0 RTL and scripts
+stay as they are, so make rebuilds the a0 database, and the ECO is a script on
+that database for each level that changes.
+
+At the top the script moves the AXI4 pins to the reserved east end, moves their
+port buffers into the reserved corridor rows below them, and buffers the 170 um
+run to the walker's south edge, then routes the changed nets and repairs timing
+in ``func_b0``. The partitions already meet the b0 budgets, so they are expected
+to pass unchanged and are signed off again as they are.
+
+The clock tree's cells and places, every flop's leaf and all logic stay frozen,
+and no flop is added. At most 5% of each level's standard-cell instances may be
+added, resized or moved. At the top's estimated 12,000 cells that is 600, and
+the 220 moved port buffers alone take 220 of them, which leaves about 380,
+fewer than two repeaters per AXI4 bit. The repeater count is therefore planned at the trial
+placement together with the ``func_b0`` timing.
+
+Each level is proved equivalent to the frozen RTL and signed off again with its
+own configuration, which has the same limits, a ``[frozen]`` table and the b0
+targets. The ECO record shows the unchanged clock tree and the disturbance
+count against the 5% limit.
