@@ -7,7 +7,7 @@ ASAP7, about 380 x 152 um (a first estimate, replaced by the outline in the
 delivered LEF), with all wide buses on the south edge and the register ring on
 the west edge. The signals, their meaning and the register map are given in
 *Elsinore-GPC interface*. This page covers what chip integration needs beyond
-that. The block comes in two revisions: a0, and b0 for the next stepping.
+that. The block comes in two revisions, a0 and b0 (the next stepping).
 
 Pins and edges
 --------------
@@ -132,8 +132,8 @@ and so each block's hop count, is chosen at chip level.
 Scan
 ----
 
-The block has twelve scan chains, each in one clock domain: chains 0 to 10 in
-``clk`` and chain 11 in ``ring_clk``. The assignment is given in
+The block has twelve scan chains, each in one clock domain. Chains 0 to 10 are
+in ``clk`` and chain 11 in ``ring_clk``. The assignment is given in
 *Elsinore-GPC interface*, section "Test ports". ``scan_en`` is 0 in function and
 1 in shift, where it also forces every clock gate open. Shift runs at 100 MHz.
 The chain lengths come from the scan stitching of each level and are entered

@@ -71,7 +71,7 @@ Check pipeline
 ~~~~~~~~~~~~~~
 
 Each slice runs a fixed four-stage lookup pipeline that accepts one check per
-cycle while checks hit. The cycle in which ``chk_req_valid`` and
+cycle while checks hit, so the block takes four checks per cycle. The cycle in which ``chk_req_valid`` and
 ``chk_req_ready`` are both high is cycle 0.
 
 .. list-table::
@@ -193,9 +193,9 @@ the level-1 table base. The outcome decides the walk:
    * - Miss
      - Level-0 read, then as for a hit
 
-A level-0 read is one 8-byte beat (``arlen`` 0). A valid entry is installed in
-the walk cache through a 2-entry install queue, unless the walk carries the
-no-install mark, and the walk continues as for a hit. A level-1 read is a
+A level-0 read is one 8-byte beat (``arlen`` 0). The entry read is installed in
+the walk cache through a 2-entry install queue, unless the read failed or the
+walk carries the no-install mark, and the walk continues as for a hit. A level-1 read is a
 burst of four 16-byte beats (``arlen`` 3), and each R beat becomes one fill
 beat with the walk's line, a beat number counted by the walker, the data and
 its own error flag. A uniform fill is one beat with ``fill_all`` set and the
@@ -276,7 +276,9 @@ so no newer miss joins it. It marks as older every check in S0 to S3 and in the
 verdict queue, and every pending entry whose granule is in the range. A pending
 entry allocated from a marked check inherits the mark. ``inv_done`` takes the
 sequence bit once the clear has finished and no marked check remains. A check
-retires when its verdict handshake is done.
+retires when its verdict handshake is done. The 40-bit range compares against
+every pending entry may be spread over two cycles, because the acknowledgement
+waits for retirement anyway.
 
 Consider granule g in line L, pending in slice 1 with walk W in flight. The
 invalidation over g marks W stale and puts the command in the fill stream ahead
@@ -557,8 +559,8 @@ the corridor's rows from the walker's east channel to the east end free of the
 top's cells, except for the chk2 and chk3 port buffers, by a placement blockage.
 In b0 this area takes the moved AXI4 port buffers and their repeaters. About
 440 buffers of 0.10 um\ :sup:`2` (a moved port buffer and one repeater a bit)
-need far less than the 1,900 um\ :sup:`2`
-reserved, so the binding limit is the instance count of the ECO, not the area.
+need far less than the 1,900 um\ :sup:`2` reserved, so the binding limit is the
+instance count of the ECO, not the area.
 
 Power grid and IR drop
 ----------------------
@@ -633,9 +635,9 @@ Partition budgets are set for the harder revision from the start, so b0 needs
 no change inside the partitions. A partition port may use at most 30% of the
 period (283 ps) inside, so its outside delay is 70% (660 ps). The partition's
 own constraints charge the uncertainty too, which leaves 943 - 660 - 28 =
-255 ps for the logic behind the pin. A path between two partition registers
-then leaves the top at least 943 - 2 x 283 - 28 = 349 ps for its wires and
-buffers. In the present design no signal runs straight between partitions
+255 ps for the logic behind the pin. Counting each partition at its full 30%,
+a path between two partition registers leaves the top at least
+943 - 2 x 283 - 28 = 349 ps for its wires and buffers. In the present design no signal runs straight between partitions
 (every one passes a top register), so the top's share of a partition-to-top
 path is 943 - 283 - 28 = 632 ps.
 
@@ -651,6 +653,23 @@ estimates at about 125 ps for 170 um. In ``shift`` every partition port takes
 40% of 10 ns, as at the top. The b0 port paths are timed at the trial
 placement in ``func_b0`` before a0 is frozen, and the result is entered in the
 run record of that placement.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+Four paths inside the partitions are known to be tight, and the fabric's
+ordering rules fix the first and third, so pipelining cannot remove them.
+
+- SRAM read to tag compare and way select. The SRAM's clock-to-output of
+  218 ps, derated by 10%, leaves 943 - 240 - 28 = 675 ps for the compare, the
+  field select, the world check and the S1 register's setup. The field select
+  runs in parallel with the compare to keep this path short.
+- The 128-bit fill broadcast to four slices. The top keeps one register copy
+  beside each slice, so each copy drives only its own slice's pins.
+- The single-cycle coalescing loop (line compare, free-entry pick, write).
+  With 8 line entries it is an 8-way 33-bit compare and an 8-bit priority pick.
+- The invalidation range compare against every pending check, which may take
+  two cycles as stated above.
 
 Vt rule
 -------
@@ -767,8 +786,8 @@ The clock tree's cells and places, every flop's leaf and all logic stay frozen,
 and no flop is added. At most 5% of each level's standard-cell instances may be
 added, resized or moved. At the top's estimated 12,000 cells that is 600, and
 the 220 moved port buffers alone take 220 of them, which leaves about 380,
-fewer than two repeaters per AXI4 bit. The repeater count is therefore planned at the trial
-placement together with the ``func_b0`` timing.
+fewer than two repeaters per AXI4 bit. The repeater count is therefore planned
+at the trial placement together with the ``func_b0`` timing.
 
 Each level is proved equivalent to the frozen RTL and signed off again with its
 own configuration, which has the same limits, a ``[frozen]`` table and the b0
