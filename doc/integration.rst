@@ -126,8 +126,9 @@ is 0 on arrival, so the hop count that the controller puts in a request is the
 number of nodes between the controller and this node. The first node after the
 controller has hop count 0, and with the twelve blocks in sequence the last one
 has hop count 11, if no other node sits between them. Responses pass every node
-unchanged and return to the controller at its input. The chip's ring order,
-and so each block's hop count, is chosen at chip level.
+unchanged and return to the controller at its input. The hop count field has
+4 bits, so one ring can address at most 16 nodes. The chip's ring order, and
+so each block's hop count, is chosen at chip level.
 
 Scan
 ----
@@ -181,9 +182,10 @@ The ECO scripts that make b0 from the a0 databases ship with the views.
 Revision b0
 -----------
 
-b0 differs from a0 only at the AXI4 read port. Its 220 pins move to the east
-end of the south edge, in the same order, and its budget rises to 55%
-(519 ps). The check channels' budget rises to 50% (472 ps). The function,
+b0 differs from a0 in the place of the AXI4 read port and in two port
+budgets. The 220 AXI4 pins move to the east end of the south edge, in the same
+order, and their budget rises to 55% (519 ps). The check channels' budget
+rises to 50% (472 ps). The function,
 registers, clocks, resets, scan chains and every other pin are unchanged, and
 b0 is proved equivalent to the a0 RTL. The b0 LEF therefore differs from a0 in
 the AXI4 pin positions, and its Liberty in the timing of the moved and
