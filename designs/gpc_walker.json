@@ -1,0 +1,43 @@
+{
+  "top": "gpc_walker",
+  "files": [
+    "rtl/gpc_pkg.sv",
+    "rtl/gpc_walker*.sv",
+    "rtl/gpc_sram_128x64.sv",
+    "rtl/gpc_clock_gate.sv",
+    "rtl/gpc_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "gpc_tb",
+    "files": [
+      "rtl/gpc_slice*.sv",
+      "rtl/gpc_sram_256x64.sv",
+      "rtl/gpc_reset.sv",
+      "rtl/gpc_miss_arbiter.sv",
+      "rtl/gpc_broadcast.sv",
+      "rtl/gpc_inv_engine.sv",
+      "rtl/gpc_ring_node.sv",
+      "rtl/gpc_regs.sv",
+      "rtl/gpc_top.sv",
+      "tb/gpc_tb_pkg.sv",
+      "tb/gpc_tb_axi_mem.sv",
+      "tb/gpc_tb_check_port.sv",
+      "tb/gpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_walker",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/synth.mk", "sdc": ["flow/sdc/gpc_walker_func.sdc"]},
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,48 @@
+# Check slice partition
+include = "signoff/gpc_slice.limits.toml"
+design = "designs/gpc_slice.json"
+
+[vars]
+revision = "a0"
+
+[files]
+synth = "build/gpc_slice/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/gpc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/gpc_slice_shift.sdc"]
+
+# Port budgets, set for the next stepping from the start. A port takes at
+# most 30% of the period inside the slice. The check channel's 70% outside
+# covers the b0 budget of 50% and the top's run from the pins, since the
+# slice sits right above its pins.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Kit macro. signoff corrects the kit's model, which ORs a write into the
+# old word.
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, while the RTL ties scan_out low"

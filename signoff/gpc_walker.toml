@@ -1,0 +1,57 @@
+# Walker partition
+include = "signoff/gpc_walker.limits.toml"
+design = "designs/gpc_walker.json"
+
+[vars]
+revision = "a0"
+
+[files]
+synth = "build/gpc_walker/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/gpc_walker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/gpc_walker_shift.sdc"]
+
+# Port budgets, set for the next stepping from the start. The AXI4 ports
+# take only a buffer and the flop inside (about 10%), because in b0 the
+# corridor run to the moved bus takes about 125 ps of the 396 ps that the
+# 55% budget and the uncertainty leave. Every other port takes at most 30%
+# of the period inside the walker.
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_pct = [0, 88]
+output_pct = [0, 88]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# The kit ships only an empty stub for this macro.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, while the RTL ties scan_out low"
