@@ -36,7 +36,7 @@ Clocks and resets
      - Ring reset, asynchronous assertion, active low. Synchronised inside.
 
 Each reset must be held low for at least 6 ``ring_clk`` cycles and at least 32
-``clk`` cycles, whichever is longer (30 ns at the nominal clocks). This covers
+``clk`` cycles, whichever is longer (30.2 ns at the nominal clocks). This covers
 the two-stage synchroniser of each reset in its own clock, the synchroniser
 that carries it into the other clock, the core's reset pipeline of 4 cycles and
 the three-stage toggle synchronisers of the register crossing, which must
