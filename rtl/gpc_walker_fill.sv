@@ -131,40 +131,53 @@ module gpc_walker_fill
     end
   end
 
-  // Fill port register
+  // Fill port register. The flags reset, so that no output is unknown.
   assign fill_load = inv_apply || emit_valid;
 
   gpc_clock_gate u_fill_gate (
     .clk(clk),
-    .enable(fill_load),
+    .enable(fill_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    if (inv_apply) begin
-      fill_inv <= 1'b1;
-      fill_line <= '0;
+    if (!rst_n) begin
+      fill_inv <= 1'b0;
       fill_beat <= 2'd0;
       fill_all <= 1'b0;
       fill_error <= 1'b0;
       fill_stale <= 1'b0;
-      fill_data <= {47'd0, inv_seq, inv_last, inv_base};
+    end else if (inv_apply) begin
+      fill_inv <= 1'b1;
+      fill_beat <= 2'd0;
+      fill_all <= 1'b0;
+      fill_error <= 1'b0;
+      fill_stale <= 1'b0;
     end else if (grant_beat) begin
       fill_inv <= 1'b0;
-      fill_line <= head_line;
       fill_beat <= beat_count[head_slot];
       fill_all <= 1'b0;
       fill_error <= head_error;
       fill_stale <= stale[head_slot];
-      fill_data <= head_data;
     end else begin
       fill_inv <= 1'b0;
-      fill_line <= line[uniform_slot];
       fill_beat <= 2'd0;
       fill_all <= 1'b1;
       fill_error <= error[uniform_slot];
       fill_stale <= stale[uniform_slot];
+    end
+  end
+
+  always_ff @(posedge fill_clk) begin
+    if (inv_apply) begin
+      fill_line <= '0;
+      fill_data <= {47'd0, inv_seq, inv_last, inv_base};
+    end else if (grant_beat) begin
+      fill_line <= head_line;
+      fill_data <= head_data;
+    end else begin
+      fill_line <= line[uniform_slot];
       fill_data <= {32{gpi[uniform_slot]}};
     end
   end
