@@ -72,6 +72,19 @@ if {$level eq "gpc_top"} {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $level
 
+# The partition instances carry every parameter of their module, which the
+# netlist readers downstream refuse. They set none, so all can go.
+foreach partition $partitions {
+    set text [tee -q -s result.string dump t:$partition]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] {
+        lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+        setparam -unset $name t:$partition
+    }
+}
+
 # Generic synthesis, flat. Adders go to a Kogge-Stone carry tree instead of
 # the kit's full-adder cells, which are slow at SS.
 synth -top $level -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -85,13 +98,19 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
-# Logic, mapped for delay against the core period. ABC gets no load or
-# driver, so it adds no buffers, and placement buffers with real wires.
+# Logic, mapped for delay against the core period. ABC buffers and sizes for
+# the load of a few gates, so that the netlist can be timed as it stands.
+# Timing-driven placement takes those buffers out again.
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.9"
+close $handle
 set abc_libs {}
 foreach lib $logic_libs {
     lappend abc_libs -liberty $lib
 }
-abc -D $period_ps {*}$abc_libs {*}$dont_use_args
+abc -D $period_ps -constr $constraints {*}$abc_libs {*}$dont_use_args
 
 # Clean netlist
 setundef -zero
