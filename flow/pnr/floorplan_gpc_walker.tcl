@@ -1,0 +1,67 @@
+# Walker: walk-cache SRAMs at mid-height, pin edges facing the lookup column
+
+set rams [find_macros fakeram7_128x64]
+if {[llength $rams] != 2} {
+  error "expected two fakeram7_128x64 in $level, found [llength $rams]"
+}
+lassign $rams way0_ram way1_ram
+set ram_width [um [[$way0_ram getMaster] getWidth]]
+set ram_height [um [[$way0_ram getMaster] getHeight]]
+
+# Outline. Way 0 mirrored at the west edge and way 1 at the east edge face
+# the lookup column between them. The AXI4 logic sits below them and the
+# intake and fill logic above.
+set min_column $::env(MIN_COLUMN_WIDTH)
+# One strap step covers the snapping of way 1 below.
+partition_outline [expr {2 * $ram_width + 2 * $halo + $min_column + $strap_step}]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# SRAM rows start on a multiple of 2.16 um, where rows and M4 tracks meet
+set ram_y [expr {[snap_down [expr {($core_y0 + $core_y1 - $ram_height) / 2.0}] 2.16]}]
+set way1_x [expr {$core_x0 + [snap_down [expr {$core_x1 - $core_x0 - $ram_width}] $strap_step]}]
+place_sram $way0_ram $core_x0 $ram_y MY
+place_sram $way1_ram $way1_x $ram_y R0
+set halo_x $halo
+set halo_y $halo
+set column_x0 [expr {$core_x0 + $ram_width + $halo}]
+set column_x1 [expr {$way1_x - $halo}]
+if {$column_x1 - $column_x0 < $min_column} {
+  error "lookup column is only [expr {$column_x1 - $column_x0}] um wide"
+}
+
+# AXI4 read port on the south edge
+set die_width [um [[$block getDieArea] xMax]]
+set axi_pins [group_pins {
+  axi_arvalid axi_arready axi_araddr axi_arid axi_arlen axi_arsize axi_arburst
+  axi_arlock axi_arcache axi_arprot axi_arqos
+  axi_rvalid axi_rready axi_rdata axi_rid axi_rresp axi_rlast
+}]
+lassign [spread_pins $axi_pins south $halo [expr {$die_width - $halo}]] south_x0 south_x1 south_pitch
+
+# Line requests, fills, invalidation and configuration on the north edge,
+# with clock, reset and scan in the middle
+set north_pins [group_pins {
+  walk_req_valid walk_req_ready walk_req_line
+  fill_valid fill_inv fill_line fill_beat fill_all fill_error fill_stale fill_data
+  inv_cmd_valid inv_cmd_ready inv_cmd_base inv_cmd_last inv_cmd_seq inv_done
+  cfg_gpt_base cfg_pps
+}]
+set common_pins [group_pins {clk rst_n scan_en scan_in scan_out}]
+set middle [expr {[llength $north_pins] / 2}]
+set north_pins [linsert $north_pins $middle {*}$common_pins]
+lassign [spread_pins $north_pins north $halo [expr {$die_width - $halo}]] north_x0 north_x1 north_pitch
+
+set out [open $reports/2_floorplan_outline.rpt a]
+puts $out [format "lookup column um      %.3f to %.3f" $column_x0 $column_x1]
+puts $out [format "south pins um         %.3f to %.3f, pitch %.3f" $south_x0 $south_x1 $south_pitch]
+puts $out [format "north pins um         %.3f to %.3f, pitch %.3f" $north_x0 $north_x1 $north_pitch]
+foreach ram $rams {
+  set box [$ram getBBox]
+  puts $out [format "%-21s %s %s at %.3f %.3f" [[$ram getMaster] getName] [$ram getName] \
+    [$ram getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+close $out
