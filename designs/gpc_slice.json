@@ -4,17 +4,27 @@
     "rtl/gpc_pkg.sv",
     "rtl/gpc_slice*.sv",
     "rtl/gpc_sram_256x64.sv",
-    "rtl/gpc_clock_gate.sv",
-    "rtl/gpc_sync.sv"
+    "rtl/gpc_clock_gate.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gpc_tb",
     "files": [
       "rtl/gpc_walker*.sv",
       "rtl/gpc_sram_128x64.sv",
+      "rtl/gpc_sync.sv",
       "rtl/gpc_reset.sv",
       "rtl/gpc_miss_arbiter.sv",
       "rtl/gpc_broadcast.sv",
@@ -25,19 +35,47 @@
       "tb/gpc_tb_pkg.sv",
       "tb/gpc_tb_axi_mem.sv",
       "tb/gpc_tb_check_port.sv",
+      "tb/gpc_tb_inv_port.sv",
+      "tb/gpc_tb_ring.sv",
       "tb/gpc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/random.memh"
+    ],
     "instance": "dut.u_slice0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=miss",
+      "+test=backpressure",
+      "+test=inv",
+      "+test=axi",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=random"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth.mk", "sdc": ["flow/sdc/gpc_slice_func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth.mk",
+    "sdc": [
+      "flow/sdc/gpc_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

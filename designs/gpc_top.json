@@ -18,29 +18,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gpc_tb",
     "files": [
       "tb/gpc_tb_pkg.sv",
       "tb/gpc_tb_axi_mem.sv",
       "tb/gpc_tb_check_port.sv",
+      "tb/gpc_tb_inv_port.sv",
+      "tb/gpc_tb_ring.sv",
       "tb/gpc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/random.memh"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=miss",
+      "+test=backpressure",
+      "+test=inv",
+      "+test=axi",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=random"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth.mk", "sdc": ["flow/sdc/gpc_top_func.sdc"]},
-  "goal": {"figure": "all_levels_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth.mk",
+    "sdc": [
+      "flow/sdc/gpc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "all_levels_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

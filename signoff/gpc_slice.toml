@@ -41,6 +41,12 @@ load_ff = 5
 [[macro]]
 name = "fakeram_256x64"
 
+# The walker's SRAM, for the top-level bench only. The kit ships an empty
+# stub for it.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
