@@ -161,7 +161,6 @@ module gpc_walker
   gpc_walker_intake u_intake (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .walk_req_valid(walk_req_valid),
     .walk_req_ready(walk_req_ready),
     .walk_req_line(walk_req_line),
@@ -283,7 +282,6 @@ module gpc_walker
   gpc_walker_fill u_fill (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .head_valid(beat_valid),
     .head_slot(beat_slot),
     .head_level0(beat_level0),

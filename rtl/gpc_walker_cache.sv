@@ -114,11 +114,10 @@ module gpc_walker_cache
     end
   end
 
+  // Loaded every cycle, to keep the merge decision off the load select
   always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      stage0_slot <= lookup_slot;
-      stage0_line <= lookup_line;
-    end
+    stage0_slot <= lookup_slot;
+    stage0_line <= lookup_line;
   end
 
   assign stage0_set = stage0_line[17:11];

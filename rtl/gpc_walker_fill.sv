@@ -5,7 +5,6 @@ module gpc_walker_fill
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                scan_en,
 
   // Beat buffer head
   input  logic                                head_valid,
@@ -68,7 +67,6 @@ module gpc_walker_fill
   logic                    grant_uniform;
   logic                    prefer_uniform;
   logic                    fill_load;
-  logic                    fill_clk;
   logic [LINE_BITS-1:0]    head_line;
   logic                    entry_high;
   logic [3:0]              entry_type;
@@ -131,17 +129,11 @@ module gpc_walker_fill
     end
   end
 
-  // Fill port register. The flags reset, so that no output is unknown.
+  // Fill port register, on the ungated clock like every port register.
+  // The flags reset, so that no output but the line and data is unknown.
   assign fill_load = inv_apply || emit_valid;
 
-  gpc_clock_gate u_fill_gate (
-    .clk(clk),
-    .enable(fill_load || !rst_n),
-    .scan_en(scan_en),
-    .gated_clk(fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_inv <= 1'b0;
       fill_beat <= 2'd0;
@@ -160,7 +152,7 @@ module gpc_walker_fill
       fill_all <= 1'b0;
       fill_error <= head_error;
       fill_stale <= stale[head_slot];
-    end else begin
+    end else if (grant_uniform) begin
       fill_inv <= 1'b0;
       fill_beat <= 2'd0;
       fill_all <= 1'b1;
@@ -169,14 +161,14 @@ module gpc_walker_fill
     end
   end
 
-  always_ff @(posedge fill_clk) begin
+  always_ff @(posedge clk) begin
     if (inv_apply) begin
       fill_line <= '0;
       fill_data <= {47'd0, inv_seq, inv_last, inv_base};
     end else if (grant_beat) begin
       fill_line <= head_line;
       fill_data <= head_data;
-    end else begin
+    end else if (grant_uniform) begin
       fill_line <= line[uniform_slot];
       fill_data <= {32{gpi[uniform_slot]}};
     end

@@ -4,7 +4,6 @@ module gpc_walker_intake
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   input  logic                 walk_req_valid,
   output logic                 walk_req_ready,
   input  logic [LINE_BITS-1:0] walk_req_line,
@@ -21,12 +20,8 @@ module gpc_walker_intake
   logic                 accept;
 
   logic [ENTRIES-1:0][LINE_BITS-1:0] entry_line;
-  logic [ENTRIES-1:0]                entry_clk;
-  logic [ENTRIES-1:0]                entry_load;
-  logic [1:0]                        write_pointer;
-  logic [1:0]                        read_pointer;
   logic [2:0]                        count;
-  logic [2:0]                        count_next;
+  logic [2:0]                        write_index;
   logic                              pop;
 
   // Port register
@@ -48,48 +43,45 @@ module gpc_walker_intake
 
   assign accept = port_valid && port_taken;
 
-  // Queue entries
+  // Shift queue, entry 0 is the head, so the merge compare starts at a flop
+  assign pop = head_pop && head_valid;
+  assign write_index = count - {2'b00, pop};
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic [LINE_BITS-1:0] stored;
+    logic write_here;
 
-    assign entry_load[e] = accept && (write_pointer == 2'(e));
+    assign write_here = accept && (write_index == 3'(e));
 
-    gpc_clock_gate u_gate (
-      .clk(clk),
-      .enable(entry_load[e]),
-      .scan_en(scan_en),
-      .gated_clk(entry_clk[e])
-    );
-
-    always_ff @(posedge entry_clk[e]) begin
-      stored <= port_line;
+    if (e < ENTRIES - 1) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (write_here) begin
+          entry_line[e] <= port_line;
+        end else if (pop) begin
+          entry_line[e] <= entry_line[e + 1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        if (write_here) begin
+          entry_line[e] <= port_line;
+        end
+      end
     end
-
-    assign entry_line[e] = stored;
   end
 
   assign head_valid = (count != 3'd0);
-  assign head_line = entry_line[read_pointer];
-  assign pop = head_pop && head_valid;
-  assign count_next = count + {2'b00, accept} - {2'b00, pop};
+  assign head_line = entry_line[0];
 
   // The ready register is decided before this cycle's transfer is seen, so
-  // it keeps room for that transfer and the next one.
+  // it keeps room for that transfer and the next one. Pops are left out to
+  // keep the merge decision off this path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
       count <= 3'd0;
       walk_req_ready <= 1'b0;
     end else begin
-      if (accept) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      count <= count_next;
-      walk_req_ready <= (count_next + {2'b00, walk_req_ready}) <= 3'(ENTRIES - 1);
+      count <= count + {2'b00, accept} - {2'b00, pop};
+      walk_req_ready <= (count + {2'b00, accept} + {2'b00, walk_req_ready}) <= 3'(ENTRIES - 1);
     end
   end
 

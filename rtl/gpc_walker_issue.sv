@@ -31,7 +31,6 @@ module gpc_walker_issue
 
   // Address stage
   logic                    address_valid;
-  logic                    address_live;
   logic                    address_load;
   logic                    address_clk;
   logic [3:0]              address_slot;
@@ -41,11 +40,7 @@ module gpc_walker_issue
   logic [11:0]             address_low;
   logic [GRANULE_BITS-1:0] address_high;
 
-  // Registered view of the port handshake
-  logic                    port_ready;
-  logic                    port_valid;
-  logic                    port_offered;
-  logic                    port_took;
+  logic                    port_load;
 
   gpc_walker_pick #(
     .WIDTH(WALKS)
@@ -61,24 +56,10 @@ module gpc_walker_issue
   assign pick_level1 = issue_level1[pick_slot];
   assign pick_line = line[pick_slot];
 
-  // The port register copies the address stage whenever it is empty or
-  // accepted. We learn that a cycle late from registered copies, so that
-  // axi_arready drives nothing but the port register's hold select.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_ready <= 1'b0;
-      port_valid <= 1'b0;
-      port_offered <= 1'b0;
-    end else begin
-      port_ready <= axi_arready;
-      port_valid <= axi_arvalid;
-      port_offered <= address_live;
-    end
-  end
-
-  assign port_took = port_offered && (!port_valid || port_ready);
-  assign address_live = address_valid && !port_took;
-  assign address_load = !address_live;
+  // The port register takes a new read only while it is empty, so that
+  // axi_arready drives the axi_arvalid flop alone.
+  assign port_load = !axi_arvalid && address_valid;
+  assign address_load = !address_valid || port_load;
   assign issue_valid = address_load && pick_found;
   assign issue_slot = pick_slot;
 
@@ -119,13 +100,16 @@ module gpc_walker_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
-    end else if (!axi_arvalid || axi_arready) begin
-      axi_arvalid <= address_live;
+    end else if (axi_arvalid) begin
+      axi_arvalid <= !axi_arready;
+    end else begin
+      axi_arvalid <= address_valid;
     end
   end
 
+  // Port registers stay on the ungated clock
   always_ff @(posedge clk) begin
-    if (!axi_arvalid || axi_arready) begin
+    if (port_load) begin
       axi_araddr <= {address_high, address_low};
       axi_arid <= address_slot;
       axi_arlen <= address_level1 ? 8'd3 : 8'd0;
