@@ -219,8 +219,12 @@ foreach chain $::scan_chains {
     }
     set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 
-    # Connect scan inputs
+    # Connect scan inputs, behind the port buffer where there is one
     set previous [$scan_in getNet]
+    set loads [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
     foreach inst $ordered {
         set scan_pin [$inst findITerm SI]
         $scan_pin disconnect
@@ -228,10 +232,20 @@ foreach chain $::scan_chains {
         set previous [::scan::output_net $block $inst]
     }
 
-    # Scan output, driven in the RTL by a tie, through a buffer
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
+    # Scan output, tied low in the RTL. The port buffer is kept and takes
+    # the chain's last flop in place of the tie.
+    set port_net [$scan_out getNet]
+    set driver [::scan::net_driver $port_net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set buffer_input [[$driver getInst] findITerm A]
+        set tied [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $previous
+    } else {
+        set tied $port_net
+        $scan_out disconnect
+        $scan_out connect $previous
+    }
     ::scan::remove_tie $tied
 
     puts "scan stitch: chain $index on $clock, [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
