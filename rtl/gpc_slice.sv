@@ -622,6 +622,16 @@ module gpc_slice
 
   assign chk_req_ready = ready_q;
 
+  // Pipeline checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // Only one tag read-modify-write in flight, and always on the set it read
+      install_follows_read: assert (!(s0_valid_q && (s0_op_q == OP_INSTALL_WRITE))
+        || (s1_valid_q && (s1_op_q == OP_TAG_READ) && (s1_granule_q[11:4] == s0_granule_q[11:4])));
+      pending_room: assert (!s2_miss || (pending_free != '0));
+    end
+  end
+
   // Invalidation completion
   logic any_older;
   logic any_older_q;

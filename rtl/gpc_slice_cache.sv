@@ -66,6 +66,33 @@ module gpc_slice_cache (
     .rdata(data1_rdata)
   );
 
+  // Set decoders, split by nibble so that the 256 selects share their terms
+  logic [15:0] install_high;
+  logic [15:0] install_low;
+  logic [15:0] hit_high;
+  logic [15:0] hit_low;
+  logic [15:0] first_high_above;
+  logic [15:0] first_high_equal;
+  logic [15:0] first_low_above;
+  logic [15:0] last_high_below;
+  logic [15:0] last_high_equal;
+  logic [15:0] last_low_below;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      install_high[n] = set[7:4] == 4'(n);
+      install_low[n] = set[3:0] == 4'(n);
+      hit_high[n] = hit_set[7:4] == 4'(n);
+      hit_low[n] = hit_set[3:0] == 4'(n);
+      first_high_above[n] = 4'(n) > clear_first[7:4];
+      first_high_equal[n] = 4'(n) == clear_first[7:4];
+      first_low_above[n] = 4'(n) >= clear_first[3:0];
+      last_high_below[n] = 4'(n) < clear_last[7:4];
+      last_high_equal[n] = 4'(n) == clear_last[7:4];
+      last_low_below[n] = 4'(n) <= clear_last[3:0];
+    end
+  end
+
   // Sets touched by an invalidation
   assign clear_wrap = clear_first > clear_last;
 
@@ -73,8 +100,8 @@ module gpc_slice_cache (
     for (int s = 0; s < SETS; s++) begin
       logic above_first;
       logic below_last;
-      above_first = 8'(s) >= clear_first;
-      below_last = 8'(s) <= clear_last;
+      above_first = first_high_above[s / 16] || (first_high_equal[s / 16] && first_low_above[s % 16]);
+      below_last = last_high_below[s / 16] || (last_high_equal[s / 16] && last_low_below[s % 16]);
       if (clear_all) begin
         clear_set[s] = clear_valid;
       end else if (clear_wrap) begin
@@ -95,7 +122,7 @@ module gpc_slice_cache (
         if (clear_set[s]) begin
           way0_valid_q[s] <= 1'b0;
           way1_valid_q[s] <= 1'b0;
-        end else if (install_valid && (set == 8'(s))) begin
+        end else if (install_valid && install_high[s / 16] && install_low[s % 16]) begin
           if (install_way) begin
             way1_valid_q[s] <= 1'b1;
           end else begin
@@ -112,9 +139,9 @@ module gpc_slice_cache (
       lru_q <= '0;
     end else begin
       for (int s = 0; s < SETS; s++) begin
-        if (install_valid && (set == 8'(s))) begin
+        if (install_valid && install_high[s / 16] && install_low[s % 16]) begin
           lru_q[s] <= !install_way;
-        end else if (hit_valid && (hit_set == 8'(s))) begin
+        end else if (hit_valid && hit_high[s / 16] && hit_low[s % 16]) begin
           lru_q[s] <= !hit_way;
         end
       end

@@ -87,6 +87,13 @@ module gpc_slice_lines #(
   end
 
   assign alloc_select = (request_valid && !join_found) ? free_pick : '0;
+
+  // Credits leave a free line entry for every miss
+  always @(posedge clk) begin
+    if (rst_n) begin
+      line_room: assert (!request_valid || join_found || (free_pick != '0));
+    end
+  end
   assign request_index = join_found ? join_index : free_index;
 
   always_comb begin

@@ -237,11 +237,13 @@ module gpc_slice_pending #(
       age_q <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        for (int j = i + 1; j < ENTRIES; j++) begin
-          if (alloc_select[j]) begin
-            age_q[pair(i, j)] <= 1'b1;
-          end else if (alloc_select[i]) begin
-            age_q[pair(i, j)] <= 1'b0;
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (j > i) begin
+            if (alloc_select[j]) begin
+              age_q[pair(i, j)] <= 1'b1;
+            end else if (alloc_select[i]) begin
+              age_q[pair(i, j)] <= 1'b0;
+            end
           end
         end
       end

@@ -85,6 +85,13 @@ module gpc_slice_verdict_queue #(
 
   assign advance = !vrd_valid || vrd_ready;
 
+  // Credits keep a free slot for every verdict
+  always @(posedge clk) begin
+    if (rst_n) begin
+      verdict_room: assert (!push_valid || (count != POINTER_BITS'(DEPTH)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= '0;
