@@ -2,11 +2,14 @@
 include = "signoff/gpc_slice.limits.toml"
 design = "designs/gpc_slice.json"
 
+# stage names the layout judged; CI takes its global placement.
 [vars]
 revision = "a0"
+stage = "6_final"
 
 [files]
 synth = "build/gpc_slice/1_synth.v"
+odb = "build/gpc_slice/$stage.odb"
 
 [[mode]]
 name = "func"

@@ -2,11 +2,14 @@
 include = "signoff/gpc_walker.limits.toml"
 design = "designs/gpc_walker.json"
 
+# stage names the layout judged; CI takes its global placement.
 [vars]
 revision = "a0"
+stage = "6_final"
 
 [files]
 synth = "build/gpc_walker/1_synth.v"
+odb = "build/gpc_walker/$stage.odb"
 
 [[mode]]
 name = "func"
