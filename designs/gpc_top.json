@@ -72,6 +72,8 @@
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
+    "gpc_slice",
+    "gpc_walker",
     "fakeram_256x64",
     "fakeram7_128x64"
   ],

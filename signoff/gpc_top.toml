@@ -3,11 +3,14 @@
 include = ["signoff/gpc_top.limits.toml", "signoff/gpc_top.$revision.toml"]
 design = "designs/gpc_top.json"
 
+# stage names the layout judged
 [vars]
 revision = "a0"
+stage = "6_final"
 
 [files]
 synth = "build/gpc_top/1_synth.v"
+odb = "build/gpc_top/$stage.odb"
 
 [[mode]]
 name = "shift"
