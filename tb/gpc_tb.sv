@@ -1,0 +1,1546 @@
+`timescale 1ns/1ps
+// Top-level testbench of gpc_top
+module gpc_tb;
+  import gpc_tb_pkg::*;
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.943;
+  int period_ps = 943;
+  int ring_period_ps = 5000;
+  int reset_ps = 30176;
+  longint unsigned cycle_limit = 300000;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // Check channels
+  logic        req_valid [4];
+  logic        req_ready [4];
+  logic [51:0] req_addr [4];
+  logic [1:0]  req_world [4];
+  logic [9:0]  req_id [4];
+  int          req_expect [4];
+  logic        vrd_valid [4];
+  logic        vrd_ready [4];
+  logic        vrd_allow [4];
+  logic [9:0]  vrd_id [4];
+
+  // Invalidation
+  logic        inv_req_valid;
+  logic        inv_req_ready;
+  logic [39:0] inv_req_base;
+  logic [39:0] inv_req_last;
+  logic        inv_ack_valid;
+  logic        inv_ack_ready;
+
+  // AXI4 read
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [51:0]  axi_araddr;
+  logic [3:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arlock;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic [3:0]   axi_arqos;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [3:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // Register ring
+  logic       ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic       ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  // Test ports
+  logic        scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  gpc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .chk0_req_valid(req_valid[0]),
+    .chk0_req_ready(req_ready[0]),
+    .chk0_req_addr(req_addr[0]),
+    .chk0_req_world(req_world[0]),
+    .chk0_req_id(req_id[0]),
+    .chk0_vrd_valid(vrd_valid[0]),
+    .chk0_vrd_ready(vrd_ready[0]),
+    .chk0_vrd_allow(vrd_allow[0]),
+    .chk0_vrd_id(vrd_id[0]),
+    .chk1_req_valid(req_valid[1]),
+    .chk1_req_ready(req_ready[1]),
+    .chk1_req_addr(req_addr[1]),
+    .chk1_req_world(req_world[1]),
+    .chk1_req_id(req_id[1]),
+    .chk1_vrd_valid(vrd_valid[1]),
+    .chk1_vrd_ready(vrd_ready[1]),
+    .chk1_vrd_allow(vrd_allow[1]),
+    .chk1_vrd_id(vrd_id[1]),
+    .chk2_req_valid(req_valid[2]),
+    .chk2_req_ready(req_ready[2]),
+    .chk2_req_addr(req_addr[2]),
+    .chk2_req_world(req_world[2]),
+    .chk2_req_id(req_id[2]),
+    .chk2_vrd_valid(vrd_valid[2]),
+    .chk2_vrd_ready(vrd_ready[2]),
+    .chk2_vrd_allow(vrd_allow[2]),
+    .chk2_vrd_id(vrd_id[2]),
+    .chk3_req_valid(req_valid[3]),
+    .chk3_req_ready(req_ready[3]),
+    .chk3_req_addr(req_addr[3]),
+    .chk3_req_world(req_world[3]),
+    .chk3_req_id(req_id[3]),
+    .chk3_vrd_valid(vrd_valid[3]),
+    .chk3_vrd_ready(vrd_ready[3]),
+    .chk3_vrd_allow(vrd_allow[3]),
+    .chk3_vrd_id(vrd_id[3]),
+    .inv_req_valid(inv_req_valid),
+    .inv_req_ready(inv_req_ready),
+    .inv_req_base(inv_req_base),
+    .inv_req_last(inv_req_last),
+    .inv_ack_valid(inv_ack_valid),
+    .inv_ack_ready(inv_ack_ready),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arlock(axi_arlock),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_arqos(axi_arqos),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench agents
+  for (genvar channel = 0; channel < 4; channel++) begin : g_port
+    gpc_tb_check_port #(.CHANNEL(channel)) u_port (
+      .clk(clk),
+      .rst_n(rst_n),
+      .req_valid(req_valid[channel]),
+      .req_ready(req_ready[channel]),
+      .req_addr(req_addr[channel]),
+      .req_world(req_world[channel]),
+      .req_id(req_id[channel]),
+      .req_expect(req_expect[channel]),
+      .vrd_valid(vrd_valid[channel]),
+      .vrd_ready(vrd_ready[channel])
+    );
+  end
+
+  gpc_tb_inv_port u_inv (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(inv_req_valid),
+    .req_ready(inv_req_ready),
+    .req_base(inv_req_base),
+    .req_last(inv_req_last),
+    .ack_valid(inv_ack_valid),
+    .ack_ready(inv_ack_ready)
+  );
+
+  gpc_tb_axi_mem u_mem (
+    .clk(clk),
+    .rst_n(rst_n),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr(axi_araddr),
+    .arid(axi_arid),
+    .arlen(axi_arlen),
+    .arsize(axi_arsize),
+    .arburst(axi_arburst),
+    .arlock(axi_arlock),
+    .arcache(axi_arcache),
+    .arprot(axi_arprot),
+    .arqos(axi_arqos),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rdata(axi_rdata),
+    .rid(axi_rid),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast)
+  );
+
+  gpc_tb_ring u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .in_valid(ring_in_valid),
+    .in_data(ring_in_data),
+    .out_valid(ring_out_valid),
+    .out_data(ring_out_data)
+  );
+
+  // Clock generation
+  initial begin
+    int high_ps;
+    int ring_offset_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_seed(seed);
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    reset_ps = 32 * period_ps;
+    if (reset_ps < 6 * ring_period_ps) begin
+      reset_ps = 6 * ring_period_ps;
+    end
+    high_ps = period_ps / 2;
+    ring_offset_ps = 100 + int'(random_below(4800));
+    fork
+      begin
+        #((reset_ps + 7) * 1ps);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end
+      forever begin
+        #(high_ps * 1ps) clk = 1'b1;
+        #((period_ps - high_ps) * 1ps) clk = 1'b0;
+      end
+      begin
+        #(ring_offset_ps * 1ps);
+        forever begin
+          #((ring_period_ps / 2) * 1ps) ring_clk = 1'b1;
+          #((ring_period_ps / 2) * 1ps) ring_clk = 1'b0;
+        end
+      end
+    join_none
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // Core reset drops the fabric's side as well
+  always @(negedge rst_n) begin
+    checks_reset();
+    invalidations_reset();
+    registers_reset();
+    walk_count_clear();
+  end
+
+  // Walk counter bounds
+  longint unsigned walk_level1_base = 0;
+  longint unsigned walk_accept_base = 0;
+
+  function automatic longint unsigned total_accepted();
+    return accepted[0] + accepted[1] + accepted[2] + accepted[3];
+  endfunction
+
+  function automatic void walk_count_clear();
+    walk_level1_base = level1_reads;
+    walk_accept_base = total_accepted();
+  endfunction
+
+  // Port monitor
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit request_ready_seen [4] = '{0, 0, 0, 0};
+  bit inv_ready_seen = 0;
+  int ready_after_reset_max = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+
+      // Checks
+      for (int channel = 0; channel < 4; channel++) begin
+        if (req_valid[channel] && req_ready[channel]) begin
+          check_accepted(channel, req_id[channel], req_addr[channel], req_world[channel], req_expect[channel]);
+        end
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        if (vrd_valid[channel] && vrd_ready[channel]) begin
+          check_retired(channel, vrd_id[channel], vrd_allow[channel]);
+        end
+      end
+
+      // Invalidations
+      if (invalidation_busy && inv_req_ready && cycle > invalidation_accept_cycle) begin
+        fail("inv_req_ready high before the acknowledgement was taken");
+      end
+      if (inv_req_valid && inv_req_ready) begin
+        invalidation_accepted(inv_req_base, inv_req_last);
+      end
+      if (inv_ack_valid) begin
+        ack_presented();
+      end
+      if (inv_ack_valid && inv_ack_ready) begin
+        ack_taken();
+      end
+      if (invalidation_busy && cycle - invalidation_accept_cycle == longint'(invalidation_timeout)) begin
+        fail($sformatf("invalidation %h..%h not acknowledged after %0d cycles", invalidation_base, invalidation_last, invalidation_timeout));
+      end
+    end
+
+    // Port state around a core reset
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      for (int channel = 0; channel < 4; channel++) begin
+        request_ready_seen[channel] = 1'b0;
+      end
+      inv_ready_seen = 1'b0;
+      if (core_low_edges > 8) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          if (req_ready[channel] !== 1'b0) begin
+            fail($sformatf("chk%0d_req_ready is not low in reset", channel));
+          end
+        end
+        if (inv_req_ready !== 1'b0) begin
+          fail("inv_req_ready is not low in reset");
+        end
+        if (axi_arvalid !== 1'b0) begin
+          fail("axi_arvalid is not low in reset");
+        end
+      end
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+      for (int channel = 0; channel < 4; channel++) begin
+        if (req_ready[channel] && !request_ready_seen[channel]) begin
+          request_ready_seen[channel] = 1'b1;
+          if (core_high_edges > ready_after_reset_max) begin
+            ready_after_reset_max = core_high_edges;
+          end
+        end
+      end
+      if (inv_req_ready) begin
+        inv_ready_seen = 1'b1;
+      end
+      if (core_high_edges == 9) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          if (!request_ready_seen[channel]) begin
+            fail($sformatf("chk%0d_req_ready still low 8 cycles after the core reset", channel));
+          end
+        end
+        if (!inv_ready_seen) begin
+          fail("inv_req_ready still low 8 cycles after the core reset");
+        end
+      end
+    end
+
+    // Timeouts and watchdog
+    if (cycle[8:0] == 0) begin
+      verdict_age_check();
+    end
+    if (cycle >= cycle_limit || errors >= error_limit) begin
+      if (cycle >= cycle_limit) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      end
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $finish;
+    end
+    cycle <= cycle + 1;
+  end
+
+  // Background traffic
+  bit traffic_on = 0;
+  int traffic_percent = 60;
+  int traffic_gb_low = 0;
+  int traffic_gb_high = 15;
+  int traffic_hot_percent = 70;
+  bit [51:0] hot_address [4][16];
+
+  function automatic bit [51:0] granule_address(int gigabyte, int descriptor, int granule);
+    return {22'(gigabyte), 14'(descriptor), 4'(granule), 12'(random_below(4096))};
+  endfunction
+
+  function automatic bit [51:0] random_address(int gb_low, int gb_high);
+    return granule_address(random_range(gb_low, gb_high), random_below(64), random_below(16));
+  endfunction
+
+  function automatic void pick_hot_set(int gb_low, int gb_high);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int index = 0; index < 16; index++) begin
+        hot_address[channel][index] = random_address(gb_low, gb_high);
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit [51:0] address;
+    if (traffic_on && rst_n) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (check_queue[channel].size() < 2 && random_percent(traffic_percent)) begin
+          if (random_percent(traffic_hot_percent)) begin
+            address = hot_address[channel][random_below(16)];
+            address[15:12] = 4'(random_below(16));
+          end else begin
+            address = random_address(traffic_gb_low, traffic_gb_high);
+          end
+          push_check(channel, address, 2'(random_below(4)));
+        end
+      end
+    end
+  end
+
+  // Waiting
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain();
+    while (total_queued() > 0 || total_outstanding() > 0 || invalidation_queue.size() > 0 || invalidation_busy) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic wait_invalidations();
+    while (invalidation_queue.size() > 0 || invalidation_busy) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic invalidate(bit [39:0] base, bit [39:0] last);
+    push_invalidation(base, last);
+    wait_invalidations();
+  endtask
+
+  task automatic wait_accepted(longint unsigned count);
+    while (invalidations_accepted < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Reset pulses at the specification's minimum length
+  task automatic pulse_reset(bit core, bit ring);
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+    end
+    #(reset_ps * 1ps);
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (ring) begin
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic off_edge();
+    int offset_ps;
+    offset_ps = 100 + int'(random_below(period_ps - 200));
+    @(posedge clk);
+    #(offset_ps * 1ps);
+  endtask
+
+  // Register access
+  localparam bit [4:0] ALLOW_OK = 5'b00001;
+  localparam bit [4:0] ALLOW_BUSY = 5'b00010;
+  localparam bit [4:0] ALLOW_RESET = 5'b00100;
+  localparam bit [4:0] ALLOW_NO_REGISTER = 5'b01000;
+  localparam bit [4:0] ALLOW_LOST = 5'b10000;
+
+  function automatic bit mapped(bit [7:0] address);
+    return address <= 8'h06 || (address >= 8'h08 && address <= 8'h0D);
+  endfunction
+
+  function automatic void model_write(bit [7:0] address, bit [31:0] data);
+    case (address)
+      REG_CTRL: reg_ctrl = {31'h0, data[0]};
+      REG_PPS: reg_pps = {26'h0, data[5:0]};
+      REG_GPT_BASE_LO: reg_base_lo = data;
+      REG_GPT_BASE_HI: reg_base_hi = {24'h0, data[7:0]};
+      REG_FAULT_COUNT: fault_count = 0;
+      REG_FAULT_LAST: fault_last = 0;
+      REG_WALK_COUNT: walk_count_clear();
+      REG_INV_COUNT: inv_count = 0;
+      default: begin
+        if (address >= REG_CHECK_COUNT0 && address <= REG_CHECK_COUNT0 + 3) begin
+          check_count[address - REG_CHECK_COUNT0] = 0;
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic ring_write(bit [7:0] address, bit [31:0] data);
+    int status;
+    bit [31:0] value;
+    u_ring.access(1'b1, address, data, mapped(address) ? ALLOW_OK : ALLOW_NO_REGISTER, status, value);
+    if (status == STATUS_OK) begin
+      model_write(address, data);
+    end
+  endtask
+
+  // Read while no check is in flight, so that counters are exact
+  task automatic read_check(bit [7:0] address);
+    int status;
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit good;
+    longint unsigned low;
+    longint unsigned high;
+    u_ring.access(1'b0, address, 0, mapped(address) ? ALLOW_OK : ALLOW_NO_REGISTER, status, value);
+    if (status != STATUS_OK && status != STATUS_NO_REGISTER) begin
+      return;
+    end
+    good = 1'b1;
+    expected = 0;
+    case (address)
+      REG_ID: expected = ID_VALUE;
+      REG_CTRL: expected = reg_ctrl;
+      REG_PPS: begin
+        expected = reg_pps;
+        if ((reg_pps < 32 || reg_pps > 52) && value == 52) begin
+          expected = 52;
+        end
+      end
+      REG_GPT_BASE_LO: expected = reg_base_lo;
+      REG_GPT_BASE_HI: expected = reg_base_hi;
+      REG_FAULT_COUNT: expected = fault_count;
+      REG_FAULT_LAST: expected = fault_last;
+      REG_INV_COUNT: expected = inv_count;
+      REG_WALK_COUNT: begin
+        low = level1_reads - walk_level1_base;
+        high = total_accepted() - walk_accept_base;
+        expected = value;
+        if (value < low || value > high) begin
+          fail($sformatf("WALK_COUNT %0d outside %0d to %0d", value, low, high));
+        end
+      end
+      default: begin
+        if (address >= REG_CHECK_COUNT0 && address <= REG_CHECK_COUNT0 + 3) begin
+          expected = check_count[address - REG_CHECK_COUNT0];
+        end
+      end
+    endcase
+    if (value != expected) begin
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  task automatic read_all_registers();
+    for (int address = 0; address <= 13; address++) begin
+      read_check(8'(address));
+    end
+  endtask
+
+  task automatic configure(bit [51:0] base, bit [5:0] pps, bit enable);
+    ring_write(REG_GPT_BASE_LO, base[43:12]);
+    ring_write(REG_GPT_BASE_HI, {24'h0, base[51:44]});
+    ring_write(REG_PPS, {26'h0, pps});
+    ring_write(REG_CTRL, {31'h0, enable});
+    invalidate(40'h0, '1);
+  endtask
+
+  // Standard table
+  function automatic void standard_table();
+    for (int gigabyte = 0; gigabyte < TABLE_COUNT; gigabyte++) begin
+      poke(GPT_BASE + 52'(gigabyte * 8), table_entry(table_of(gigabyte)));
+    end
+    poke(GPT_BASE + 52'(2 * 8), block_entry(4'hF));
+    poke(GPT_BASE + 52'(3 * 8), block_entry(4'h9));
+    poke(GPT_BASE + 52'(4 * 8), 64'h0);
+    poke(GPT_BASE + 52'(5 * 8), block_entry(4'h5));
+    poke(GPT_BASE + 52'(14 * 8), 64'h0000_0000_0001_0005);
+    poke(GPT_BASE + 52'(1500 * 8), block_entry(4'hF));
+  endfunction
+
+  function automatic bit [51:0] descriptor_word_address(bit [51:0] address);
+    return table_of(int'(address[51:30])) + {address[29:16], 3'b000};
+  endfunction
+
+  // Replace the GPI of one granule in the current version
+  function automatic void set_gpi(bit [51:0] address, bit [3:0] gpi);
+    bit [51:0] word_address;
+    bit [63:0] descriptor;
+    word_address = descriptor_word_address(address);
+    descriptor = word_now(word_address[51:3]);
+    descriptor[address[15:12] * 4 +: 4] = gpi;
+    poke(word_address, descriptor);
+  endfunction
+
+  function automatic bit [3:0] gpi_of(bit [51:0] address);
+    bit [51:0] word_address;
+    bit [63:0] descriptor;
+    word_address = descriptor_word_address(address);
+    descriptor = word_now(word_address[51:3]);
+    return descriptor[address[15:12] * 4 +: 4];
+  endfunction
+
+  function automatic bit [1:0] world_with(bit [51:0] address, bit allow);
+    for (int world = 0; world < 4; world++) begin
+      if (verdict_now(address, 2'(world)) == allow) begin
+        return 2'(world);
+      end
+    end
+    return 2'(random_below(4));
+  endfunction
+
+  // Memory defaults
+  task automatic memory_defaults();
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
+    latency_min = 4;
+    latency_max_cycles = 12;
+    long_latency_percent = 0;
+    beat_gap = 0;
+    interleave = 1'b1;
+  endtask
+
+  task automatic ports_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      request_idle_percent[channel] = 0;
+      verdict_ready_percent[channel] = 100;
+      verdict_hold[channel] = 1'b0;
+    end
+    ack_ready_percent = 100;
+    ack_hold = 1'b0;
+  endtask
+
+  task automatic start();
+    standard_table();
+    memory_defaults();
+    ports_defaults();
+    while (!rst_n || !ring_rst_n) begin
+      @(posedge clk);
+    end
+    cycles(12);
+  endtask
+
+  task automatic finish_run();
+    traffic_on = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_hold[channel] = 1'b0;
+    end
+    ack_hold = 1'b0;
+    drain();
+    u_ring.wait_quiet();
+    cycles(20);
+    if (total_outstanding() != 0) begin
+      fail("checks still in flight at the end of the run");
+    end
+    $display("checks accepted %0d %0d %0d %0d, allowed %0d, faulted %0d, largest latency %0d",
+             accepted[0], accepted[1], accepted[2], accepted[3], allowed_count, faulted_count, latency_max);
+    $display("reads level 0 %0d level 1 %0d, most in flight %0d, invalidations %0d",
+             level0_reads, level1_reads, reads_in_flight_max, invalidations_acked);
+    $display("ring forwarded %0d, responses %0d, forward delay %0d, response delay %0d ring cycles",
+             u_ring.packets_forwarded, u_ring.responses, u_ring.forward_delay_max, u_ring.response_delay_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Sustained hit workload
+  task automatic test_workload();
+    bit [51:0] working [4][16];
+    longint unsigned reads_before;
+    longint unsigned rate;
+    configure(GPT_BASE, 52, 1'b1);
+    latency_min = 10;
+    latency_max_cycles = 40;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int index = 0; index < 16; index++) begin
+        working[channel][index] = granule_address(index < 12 ? 1 : 2, channel * 16 + index, 0);
+      end
+    end
+
+    // Warm the caches
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 16; index++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          push_check(channel, working[channel][index] | 52'(random_below(16) << 12), 2'(random_below(4)));
+        end
+      end
+      drain();
+    end
+
+    // Measured window
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int count = 0; count < 2600; count++) begin
+        push_check(channel, working[channel][random_below(16)] | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+    end
+    cycles(30);
+    reads_before = level0_reads + level1_reads;
+    window_accepted = 0;
+    window_start = cycle + 1;
+    window_end = window_start + 2200;
+    while (cycle < window_end + 1) begin
+      @(posedge clk);
+    end
+    if (level0_reads + level1_reads != reads_before) begin
+      $display("note: %0d table reads during the measured window", level0_reads + level1_reads - reads_before);
+    end
+    drain();
+    rate = window_accepted * 1000 / (window_end - window_start);
+    $display("FIGURE hit_checks_per_kcycle %0d", rate);
+    $display("FIGURE hit_latency_cycles %0d", window_latency_max);
+    if (rate < 4000) begin
+      fail($sformatf("hit throughput %0d checks per 1000 cycles, below 4000", rate));
+    end
+    if (window_latency_max > 6) begin
+      fail($sformatf("hit latency %0d cycles, above 6", window_latency_max));
+    end
+  endtask
+
+  // Misses on one line against each fill beat
+  task automatic test_miss();
+    int line;
+    bit [51:0] first;
+    bit [51:0] second;
+    bit [51:0] third;
+    int other;
+    configure(GPT_BASE, 52, 1'b1);
+    latency_min = 10;
+    latency_max_cycles = 10;
+    beat_gap = 2;
+    interleave = 1'b0;
+    verdict_timeout = 3000;
+    line = 0;
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        if (mode == 2 && (beat == 1 || beat == 2)) begin
+          continue;
+        end
+        for (int delay = -1; delay < 25; delay++) begin
+          first = granule_address(6 + line / 2048, (line % 2048) * 8 + 6 + int'(random_below(2)), random_below(16));
+          second = granule_address(6 + line / 2048, (line % 2048) * 8 + beat * 2 + int'(random_below(2)), random_below(16));
+          third = granule_address(6 + line / 2048, (line % 2048) * 8 + int'(random_below(8)), random_below(16));
+          other = mode == 0 ? 0 : 1 + line % 3;
+          line++;
+          push_check(0, first, 2'(random_below(4)));
+          if (delay >= 0) begin
+            while (line_reads(first) == 0) begin
+              @(posedge clk);
+            end
+            cycles(delay);
+          end
+          push_check(other, second, 2'(random_below(4)));
+          if (mode == 2) begin
+            push_check(other % 3 + 1, third, 2'(random_below(4)));
+          end
+          drain();
+        end
+      end
+    end
+    $display("miss trials %0d, level-1 reads %0d", line, level1_reads);
+  endtask
+
+  // Verdict back-pressure, full buffers, misses in a hit stream
+  task automatic test_backpressure();
+    bit [51:0] warm [4][8];
+    bit [51:0] fresh [4][32];
+    int fresh_reads [4][32];
+    int fresh_count [4];
+    bit fresh_waiting [4];
+    bit [51:0] address;
+    configure(GPT_BASE, 52, 1'b1);
+
+    // Full pending buffer and miss queue behind held verdicts
+    latency_min = 150;
+    latency_max_cycles = 200;
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_hold[channel] = channel != 2;
+    end
+    verdict_ready_percent[2] = 20;
+    for (int index = 0; index < 40; index++) begin
+      push_check(0, granule_address(7, (index / 2) * 8 + (index % 2) * 5, random_below(16)), 2'(random_below(4)));
+    end
+    for (int index = 0; index < 30; index++) begin
+      push_check(1, granule_address(8, (index % 2) * 8 + int'(random_below(8)), random_below(16)), 2'(random_below(4)));
+    end
+    for (int index = 0; index < 30; index++) begin
+      push_check(2, granule_address(9, (index / 2) * 8 + int'(random_below(8)), random_below(16)), 2'(random_below(4)));
+    end
+    for (int index = 0; index < 12; index++) begin
+      push_check(3, granule_address(10, index * 8, random_below(16)), 2'(random_below(4)));
+    end
+    cycles(700);
+    $display("held checks in flight %0d %0d %0d %0d, queued %0d %0d %0d %0d",
+             outstanding[0], outstanding[1], outstanding[2], outstanding[3],
+             check_queue[0].size(), check_queue[1].size(), check_queue[2].size(), check_queue[3].size());
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_hold[channel] = 1'b0;
+    end
+    drain();
+    verdict_ready_percent[2] = 100;
+
+    // Misses inside a sustained hit stream
+    latency_min = 8;
+    latency_max_cycles = 30;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int index = 0; index < 8; index++) begin
+        warm[channel][index] = granule_address(1, channel * 16 + index, 0);
+      end
+      fresh_count[channel] = 0;
+      fresh_waiting[channel] = 1'b0;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 8; index++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          push_check(channel, warm[channel][index] | 52'(random_below(16) << 12), 2'(random_below(4)));
+        end
+      end
+      drain();
+    end
+    for (int step = 0; step < 2500; step++) begin
+      @(posedge clk);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (fresh_waiting[channel]) begin
+          address = fresh[channel][fresh_count[channel] - 1];
+          if (descriptor_retired.exists({2'(channel), address[51:16]})) begin
+            fresh_waiting[channel] = 1'b0;
+            fresh_reads[channel][fresh_count[channel] - 1] = line_reads(address);
+          end
+        end
+        if (check_queue[channel].size() < 2) begin
+          if (!fresh_waiting[channel] && fresh_count[channel] < 32 && random_percent(1)) begin
+            address = granule_address(11 + channel, fresh_count[channel] * 8, random_below(16));
+            fresh[channel][fresh_count[channel]] = address;
+            fresh_count[channel]++;
+            fresh_waiting[channel] = 1'b1;
+          end else if (fresh_count[channel] > int'(fresh_waiting[channel]) && random_percent(30)) begin
+            address = fresh[channel][random_below(fresh_count[channel] - int'(fresh_waiting[channel]))];
+          end else begin
+            address = warm[channel][random_below(8)];
+          end
+          address[15:12] = 4'(random_below(16));
+          push_check(channel, address, 2'(random_below(4)));
+        end
+      end
+    end
+    drain();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int index = 0; index < fresh_count[channel] - int'(fresh_waiting[channel]); index++) begin
+        if (line_reads(fresh[channel][index]) != fresh_reads[channel][index]) begin
+          fail($sformatf("channel %0d descriptor %h walked %0d more times after its miss was resolved",
+                         channel, fresh[channel][index][51:16], line_reads(fresh[channel][index]) - fresh_reads[channel][index]));
+        end
+      end
+      $display("channel %0d resolved %0d new descriptors inside the hit stream", channel, fresh_count[channel]);
+    end
+
+    // Random verdict back-pressure
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_ready_percent[channel] = 30;
+    end
+    pick_hot_set(0, 3);
+    traffic_gb_low = 0;
+    traffic_gb_high = 3;
+    traffic_on = 1'b1;
+    cycles(1500);
+    traffic_on = 1'b0;
+    drain();
+  endtask
+
+  // Invalidation under traffic
+  task automatic change_range(bit [39:0] base, bit [39:0] last);
+    bit [51:0] address;
+    for (bit [40:0] granule = {1'b0, base}; granule <= {1'b0, last}; granule++) begin
+      address = {granule[39:0], 12'h000};
+      if (address[51:30] < TABLE_COUNT && word_now(level0_address(address) >> 3) == table_entry(table_of(int'(address[51:30])))) begin
+        set_gpi(address, 4'(random_below(16)));
+      end
+    end
+  endtask
+
+  task automatic test_inv();
+    bit [51:0] address;
+    bit [51:0] other;
+    bit [51:0] level0;
+    bit [51:0] line_address;
+    bit [39:0] base;
+    bit [39:0] last;
+    bit [1:0] world;
+    longint unsigned acked;
+    configure(GPT_BASE, 52, 1'b1);
+
+    // Table changes under traffic
+    latency_min = 4;
+    latency_max_cycles = 30;
+    ar_ready_percent = 80;
+    r_valid_percent = 80;
+    ack_ready_percent = 50;
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_ready_percent[channel] = 80;
+    end
+    pick_hot_set(0, 2);
+    traffic_gb_low = 0;
+    traffic_gb_high = 2;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      cycles(int'(random_range(60, 200)));
+      new_version();
+      if (round % 5 == 4) begin
+        poke(GPT_BASE + 52'(2 * 8), block_entry(round % 2 == 0 ? 4'h9 : 4'hF));
+        push_invalidation({22'd2, 18'h0}, {22'd2, 18'h3FFFF});
+      end else begin
+        address = round % 2 == 0 ? hot_address[random_below(4)][random_below(16)] : random_address(0, 1);
+        if (address[51:30] == 2) begin
+          address[51:30] = 1;
+        end
+        base = address[51:12] - 40'(random_below(3));
+        last = base + 40'(random_below(40));
+        change_range(base, last);
+        push_invalidation(base, last);
+      end
+    end
+    traffic_on = 1'b0;
+    drain();
+    ack_ready_percent = 100;
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_ready_percent[channel] = 100;
+    end
+    memory_defaults();
+
+    // Older hits held behind verdict back-pressure
+    address = granule_address(1, 5, 3);
+    for (int pass = 0; pass < 2; pass++) begin
+      push_check(0, address, 2'(random_below(4)));
+      drain();
+    end
+    verdict_hold[0] = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      push_check(0, address, 2'(index % 4));
+    end
+    cycles(20);
+    new_version();
+    set_gpi(address, gpi_of(address) ^ 4'h6);
+    acked = invalidations_acked;
+    push_invalidation(address[51:12], address[51:12]);
+    cycles(300);
+    if (invalidations_acked != acked) begin
+      fail("invalidation acknowledged while older verdicts in its range were held");
+    end
+    verdict_hold[0] = 1'b0;
+    wait_invalidations();
+    push_check(0, address, world_with(address, 1'b1));
+    push_check(1, address, world_with(address, 1'b0));
+    drain();
+
+    // Acknowledgement held while new checks arrive
+    ack_hold = 1'b1;
+    new_version();
+    set_gpi(address, gpi_of(address) ^ 4'h1);
+    push_invalidation(address[51:12], address[51:12]);
+    cycles(40);
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, address, 2'(random_below(4)));
+    end
+    cycles(60);
+    ack_hold = 1'b0;
+    drain();
+    push_check(2, address, 2'(random_below(4)));
+    drain();
+
+    // Beats in flight and installs queued at the invalidation
+    latency_min = 8;
+    latency_max_cycles = 8;
+    beat_gap = 1;
+    interleave = 1'b0;
+    for (int delay = -4; delay < 14; delay++) begin
+      address = granule_address(12, (delay + 4) * 8 + 3, random_below(16));
+      world = world_with(address, 1'b1);
+      line_address = descriptor_word_address(address) & ~52'h3F;
+      hold_reads[line_address] = 1'b1;
+      for (int index = 0; index < 6; index++) begin
+        push_check(1, granule_address(1, 16 + index, 0) | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+      push_check(1, address, world);
+      for (int index = 0; index < 20; index++) begin
+        push_check(1, granule_address(1, 16 + index % 6, 0) | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+      while (line_reads(address) == 0) begin
+        @(posedge clk);
+      end
+      new_version();
+      set_gpi(address, gpi_of(address) ^ 4'h7);
+      if (delay < 0) begin
+        hold_reads.delete(line_address);
+        cycles(-delay);
+        push_invalidation(address[51:16] << 4, (address[51:16] << 4) | 40'hF);
+      end else begin
+        acked = invalidations_accepted;
+        push_invalidation(address[51:16] << 4, (address[51:16] << 4) | 40'hF);
+        wait_accepted(acked + 1);
+        cycles(delay);
+        hold_reads.delete(line_address);
+      end
+      wait_invalidations();
+      push_check(1, address, world);
+      push_check(2, address, world);
+      drain();
+    end
+    memory_defaults();
+
+    // Out-of-range walk in the same gigabyte with a late level-0 read
+    address = granule_address(20, 100, 4);
+    other = granule_address(20, 7, 9);
+    level0 = level0_address(address);
+    poke(level0, block_entry(4'hF));
+    invalidate(40'h0, '1);
+    hold_reads[level0] = 1'b1;
+    push_check(0, address, 2'd1);
+    while (!read_accept_cycle.exists(level0)) begin
+      @(posedge clk);
+    end
+    new_version();
+    poke(level0, table_entry(table_of(40)));
+    poke(table_of(40) + 52'(100 * 8), uniform_descriptor(4'hF));
+    poke(table_of(40) + 52'(7 * 8), 64'hFFFF_FFFF_FFFF_FFFF & ~(64'hF << (9 * 4)));
+    push_invalidation(other[51:12], other[51:12]);
+    for (int wait_cycles = 0; wait_cycles < 400 && invalidation_busy | (invalidation_queue.size() > 0); wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (invalidation_busy) begin
+      $display("note: the acknowledgement waited for an out-of-range walk");
+    end
+    hold_reads.delete(level0);
+    drain();
+    push_check(1, other, 2'd1);
+    push_check(0, other, 2'd1);
+    push_check(0, address, 2'd1);
+    drain();
+
+    // Two invalidations with a stale walk answered late
+    address = granule_address(13, 40, 2);
+    line_address = descriptor_word_address(address) & ~52'h3F;
+    hold_reads[line_address] = 1'b1;
+    push_check(2, address, world_with(address, 1'b1));
+    while (line_reads(address) == 0) begin
+      @(posedge clk);
+    end
+    new_version();
+    set_gpi(address, gpi_of(address) ^ 4'h3);
+    acked = invalidations_acked;
+    push_invalidation(address[51:12], address[51:12]);
+    cycles(200);
+    push_check(3, address, 2'(random_below(4)));
+    cycles(50);
+    hold_reads.delete(line_address);
+    wait_invalidations();
+    if (last_beat_cycle.exists(line_address) && last_beat_cycle[line_address] >= last_ack_cycle) begin
+      fail("invalidation acknowledged before its stale walk delivered its last beat");
+    end
+    new_version();
+    set_gpi(address, gpi_of(address) ^ 4'h5);
+    invalidate(address[51:12], address[51:12]);
+    push_check(2, address, 2'(random_below(4)));
+    push_check(3, address, 2'(random_below(4)));
+    drain();
+
+    // Empty range
+    invalidate(40'h10, 40'h0F);
+  endtask
+
+  // AXI4 errors and back-pressure
+  task automatic test_axi();
+    bit [51:0] address;
+    bit [51:0] level0;
+    bit [51:0] word_address;
+    longint unsigned reads;
+    int line_count;
+    configure(GPT_BASE, 52, 1'b1);
+
+    // Level-0 read error
+    address = granule_address(9, 3, 0);
+    level0 = level0_address(address);
+    set_error(level0, 1'b1);
+    for (int index = 0; index < 4; index++) begin
+      push_check(0, granule_address(9, index * 8, random_below(16)), 2'(random_below(4)));
+      push_check(1, granule_address(9, index * 8 + 1, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+    reads = level0_reads;
+    push_check(2, granule_address(9, 0, 5), 2'(random_below(4)));
+    push_check(0, granule_address(9, 0, 5), 2'(random_below(4)));
+    drain();
+    if (level0_reads == reads) begin
+      fail("a check after a level-0 read error was answered without a new read");
+    end
+    set_error(level0, 1'b0);
+    push_check(0, granule_address(9, 0, 5), world_with(granule_address(9, 0, 5), 1'b1));
+    drain();
+
+    // Level-1 beat error
+    address = granule_address(1, 200 + 4, 6);
+    word_address = descriptor_word_address(address);
+    set_error(word_address, 1'b1);
+    for (int descriptor = 0; descriptor < 8; descriptor++) begin
+      address = granule_address(1, 200 + descriptor, descriptor);
+      push_check(0, address, world_with(address, 1'b1));
+    end
+    push_check(3, granule_address(1, 205, 1), 2'd0);
+    drain();
+    address = granule_address(1, 204, 6);
+    line_count = line_reads(address);
+    push_check(0, address, 2'(random_below(4)));
+    drain();
+    if (line_reads(address) == line_count) begin
+      fail("a check of an error beat was answered without a new read");
+    end
+    set_error(word_address, 1'b0);
+    if (gpi_of(address) == 4'hF) begin
+      set_gpi(address, 4'h8);
+    end
+    line_count = line_reads(address);
+    push_check(0, address, world_with(address, 1'b0));
+    drain();
+    if (line_reads(address) == line_count) begin
+      fail("an error beat was installed");
+    end
+
+    // Error beats while checks of several slices wait on one line
+    address = granule_address(1, 216 + 2, 0);
+    set_error(descriptor_word_address(address), 1'b1);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int descriptor = 0; descriptor < 8; descriptor += 3) begin
+        push_check(channel, granule_address(1, 216 + descriptor, random_below(16)), 2'(random_below(4)));
+      end
+    end
+    drain();
+    set_error(descriptor_word_address(address), 1'b0);
+
+    // Back-pressure, interleaving and long latency
+    ar_ready_percent = 30;
+    r_valid_percent = 40;
+    latency_min = 1;
+    latency_max_cycles = 60;
+    long_latency_percent = 3;
+    interleave = 1'b1;
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_ready_percent[channel] = 70;
+    end
+    pick_hot_set(0, 15);
+    traffic_gb_low = 0;
+    traffic_gb_high = 15;
+    traffic_hot_percent = 40;
+    traffic_on = 1'b1;
+    cycles(1500);
+
+    // arready held low
+    ar_ready_percent = 0;
+    cycles(300);
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
+    cycles(500);
+    traffic_on = 1'b0;
+    drain();
+    memory_defaults();
+  endtask
+
+  // Register ring
+  task automatic test_ring();
+    int status;
+    int first;
+    int second;
+    int third;
+    bit [31:0] value;
+    longint unsigned reads;
+    bit [7:0] unmapped [6] = '{8'h07, 8'h0E, 8'h0F, 8'h10, 8'h5A, 8'hFF};
+
+    // Reset values
+    read_all_registers();
+
+    // Writes and reads
+    ring_write(REG_CTRL, 32'h1);
+    read_check(REG_CTRL);
+    ring_write(REG_CTRL, 32'hFFFF_FFFF);
+    read_check(REG_CTRL);
+    ring_write(REG_CTRL, 32'h0);
+    read_check(REG_CTRL);
+    ring_write(REG_PPS, 32'd40);
+    read_check(REG_PPS);
+    ring_write(REG_PPS, 32'hFFFF_FF14);
+    read_check(REG_PPS);
+    ring_write(REG_PPS, 32'd52);
+    read_check(REG_PPS);
+    ring_write(REG_GPT_BASE_LO, 32'hDEAD_BEEF);
+    read_check(REG_GPT_BASE_LO);
+    ring_write(REG_GPT_BASE_HI, 32'h1234_56A5);
+    read_check(REG_GPT_BASE_HI);
+    ring_write(REG_ID, 32'h0);
+    read_check(REG_ID);
+    for (int index = 0; index < 6; index++) begin
+      read_check(unmapped[index]);
+      ring_write(unmapped[index], 32'hFFFF_FFFF);
+    end
+    read_all_registers();
+
+    // Disabled unit allows everything without a table read
+    configure(GPT_BASE, 52, 1'b0);
+    reads = level0_reads + level1_reads;
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(4, channel, 0), 2'(channel));
+      push_check(channel, granule_address(5, channel, 0), 2'(channel));
+      push_check(channel, random_address(0, 20), 2'(channel));
+    end
+    drain();
+    if (level0_reads + level1_reads != reads) begin
+      fail("the disabled unit read the table");
+    end
+
+    // Protected size
+    configure(GPT_BASE, 40, 1'b1);
+    reads = level0_reads + level1_reads;
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(1500, channel, 0), 2'(channel));
+      push_check(channel, granule_address(1024, channel, 0), 2'(channel));
+      push_check(channel, {52'hF_FFFF_FFFF_F000}, 2'(channel));
+    end
+    drain();
+    if (level0_reads + level1_reads != reads) begin
+      fail("a granule above the protected size was read from the table");
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(1, channel, 1), 2'(channel));
+      push_check(channel, granule_address(1023, channel, 0), 2'(channel));
+    end
+    drain();
+    configure(GPT_BASE, 20, 1'b1);
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(1500, channel, 0), 2'(channel));
+    end
+    drain();
+
+    // Counters
+    pick_hot_set(0, 5);
+    traffic_gb_low = 0;
+    traffic_gb_high = 5;
+    traffic_on = 1'b1;
+    cycles(400);
+    traffic_on = 1'b0;
+    invalidate(40'h100, 40'h1FF);
+    drain();
+    read_all_registers();
+    for (int address = 5; address <= 13; address++) begin
+      ring_write(8'(address), 32'hFFFF_FFFF);
+    end
+    read_all_registers();
+
+    // Back-to-back requests to this node
+    first = u_ring.request(1'b1, REG_CTRL, 32'h1, ALLOW_OK);
+    second = u_ring.request(1'b0, REG_ID, 0, ALLOW_BUSY);
+    u_ring.wait_done(first);
+    u_ring.wait_done(second);
+    model_write(REG_CTRL, 32'h1);
+    first = u_ring.request(1'b0, REG_PPS, 0, ALLOW_OK);
+    second = u_ring.request(1'b1, REG_GPT_BASE_LO, 32'h0BAD_0BAD, ALLOW_BUSY);
+    third = u_ring.request(1'b1, REG_GPT_BASE_HI, 32'h77, ALLOW_BUSY);
+    u_ring.wait_done(first);
+    u_ring.wait_done(second);
+    u_ring.wait_done(third);
+    read_all_registers();
+
+    // Packets for other nodes
+    for (int hop = 1; hop < 16; hop++) begin
+      u_ring.foreign_request(4'(hop), hop % 2, 8'(hop), random_word(), hop % 3);
+    end
+    u_ring.foreign_response(2'd1, 1'b0, 8'hA5, 32'h1234_5678, 0);
+    u_ring.foreign_response(2'd0, 1'b1, 8'hA6, 32'h0, 0);
+    u_ring.wait_quiet();
+
+    // Passing traffic while responses are sent
+    for (int round = 0; round < 12; round++) begin
+      value = random_word();
+      first = u_ring.request(round % 3 == 0, REG_GPT_BASE_LO, value, ALLOW_OK);
+      for (int index = 0; index < 10; index++) begin
+        if (random_percent(50)) begin
+          u_ring.foreign_request(4'(random_range(1, 15)), random_below(2), 8'(random_word()), random_word(), round < 6 ? 0 : int'(random_below(3)));
+        end else begin
+          u_ring.foreign_response(2'(random_below(4)), random_below(2), 8'hA0 + 8'(index), random_word(), round < 6 ? 0 : int'(random_below(3)));
+        end
+      end
+      u_ring.wait_done(first);
+      u_ring.wait_quiet();
+      if (u_ring.own_status[first] == STATUS_OK && u_ring.own_write[first]) begin
+        reg_base_lo = value;
+      end
+      read_check(REG_GPT_BASE_LO);
+    end
+
+    // A request arriving in the middle of passing traffic
+    for (int index = 0; index < 4; index++) begin
+      u_ring.foreign_request(4'd2, 1'b0, 8'h11, random_word(), 0);
+    end
+    first = u_ring.request(1'b0, REG_ID, 0, ALLOW_OK);
+    for (int index = 0; index < 4; index++) begin
+      u_ring.foreign_request(4'd3, 1'b1, 8'h22, random_word(), 0);
+    end
+    u_ring.wait_done(first);
+    u_ring.wait_quiet();
+    read_all_registers();
+  endtask
+
+  // Resets
+  task automatic first_cycle_requests(bit core);
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, random_address(0, 3), 2'(random_below(4)));
+    end
+    if (core) begin
+      push_invalidation(40'h0, '1);
+    end
+  endtask
+
+  task automatic settle_after_reset(bit core, bit ring);
+    int status;
+    bit [31:0] value;
+    drain();
+    u_ring.wait_quiet();
+    if (core) begin
+      // The first ring access may still meet the core in reset
+      status = STATUS_RESET;
+      for (int attempt = 0; attempt < 20 && status == STATUS_RESET; attempt++) begin
+        u_ring.access(1'b0, REG_ID, 0, ALLOW_OK | ALLOW_RESET, status, value);
+      end
+      read_all_registers();
+      configure(GPT_BASE, 52, 1'b1);
+    end else begin
+      read_all_registers();
+    end
+  endtask
+
+  task automatic test_reset(bit core, bit ring);
+    int tag;
+    int read_tag;
+    int status;
+    int steps;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    bit [31:0] again;
+    bit [4:0] allowed;
+    longint unsigned sent;
+    configure(GPT_BASE, 52, 1'b1);
+    latency_min = 4;
+    latency_max_cycles = 40;
+    ar_ready_percent = 70;
+    r_valid_percent = 70;
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_ready_percent[channel] = 70;
+    end
+
+    // Random start states
+    for (int trial = 0; trial < 4; trial++) begin
+      pick_hot_set(0, 15);
+      traffic_gb_low = 0;
+      traffic_gb_high = 15;
+      traffic_on = 1'b1;
+      repeat (int'(random_range(2, 6))) begin
+        push_invalidation(40'(random_word()), 40'(random_word()) + 40'(random_below(4096)));
+      end
+      for (int index = 0; index < 4; index++) begin
+        u_ring.foreign_request(4'(random_range(1, 15)), random_below(2), 8'(random_word()), random_word(), int'(random_below(4)));
+      end
+      tag = u_ring.request(1'b0, REG_ID, 0, ALLOW_OK | (core ? ALLOW_RESET : 5'b0) | (ring ? ALLOW_LOST : 5'b0), int'(random_below(6)));
+      cycles(int'(random_range(50, 500)));
+      off_edge();
+      if (core) begin
+        traffic_on = 1'b0;
+      end
+      fork
+        pulse_reset(core, ring);
+      join_none
+      #((reset_ps - 200) * 1ps);
+      if (core) begin
+        first_cycle_requests(1'b1);
+      end
+      if (ring) begin
+        read_tag = u_ring.request(1'b0, REG_CTRL, 0, ALLOW_OK | ALLOW_LOST | (core ? ALLOW_RESET : 5'b0));
+      end
+      #(400 * 1ps);
+      cycles(200);
+      traffic_on = 1'b0;
+      settle_after_reset(core, ring);
+    end
+
+    // Resets in each cycle of a register transfer
+    u_ring.access(1'b1, REG_GPT_BASE_LO, 32'h1357_9BDF, ALLOW_OK, status, value);
+    model_write(REG_GPT_BASE_LO, 32'h1357_9BDF);
+    steps = (u_ring.response_delay_max + 4) * ring_period_ps / period_ps;
+    $display("register transfer sweep over %0d core cycles", steps + 32);
+    for (int step = -32; step < steps; step++) begin
+      old_value = reg_base_lo;
+      new_value = random_word();
+      allowed = ALLOW_OK | (core ? ALLOW_RESET : 5'b0) | (ring ? ALLOW_LOST : 5'b0);
+      if (step % 4 == 1) begin
+        pick_hot_set(0, 3);
+        traffic_gb_low = 0;
+        traffic_gb_high = 3;
+        traffic_on = 1'b1;
+      end
+      u_ring.wait_quiet();
+      tag = u_ring.request(1'b1, REG_GPT_BASE_LO, new_value, allowed);
+      while (u_ring.own_sent[tag] == 0) begin
+        @(posedge ring_clk);
+      end
+      if (step < 0) begin
+        cycles(32 + step);
+      end else begin
+        sent = u_ring.own_sent[tag];
+        while (ring_cycle < sent) begin
+          @(posedge ring_clk);
+        end
+        cycles(step);
+      end
+      off_edge();
+      if (core) begin
+        traffic_on = 1'b0;
+      end
+      fork
+        pulse_reset(core, ring);
+      join_none
+      #((reset_ps - 200) * 1ps);
+      if (core) begin
+        first_cycle_requests(1'b0);
+      end
+      read_tag = u_ring.request(1'b0, REG_GPT_BASE_LO, 0, ALLOW_OK | ALLOW_LOST | (core ? ALLOW_RESET : 5'b0));
+      #(400 * 1ps);
+      u_ring.wait_done(tag);
+      u_ring.wait_done(read_tag);
+      traffic_on = 1'b0;
+      drain();
+      u_ring.wait_quiet();
+
+      // Settled value, read twice to catch a late write
+      status = STATUS_RESET;
+      for (int attempt = 0; attempt < 20 && status != STATUS_OK; attempt++) begin
+        u_ring.access(1'b0, REG_GPT_BASE_LO, 0, ALLOW_OK | ALLOW_RESET, status, value);
+      end
+      repeat (30) @(posedge ring_clk);
+      u_ring.access(1'b0, REG_GPT_BASE_LO, 0, ALLOW_OK, status, again);
+      if (again != value) begin
+        fail($sformatf("GPT_BASE_LO changed from %h to %h with no write after the reset", value, again));
+      end
+      if (core) begin
+        if (value != 0 && !(value == new_value && u_ring.own_status[tag] == STATUS_OK)) begin
+          fail($sformatf("GPT_BASE_LO reads %h after a core reset (write %h answered with status %0d)",
+                         value, new_value, u_ring.own_status[tag]));
+        end
+      end else begin
+        if (value != old_value && value != new_value) begin
+          fail($sformatf("GPT_BASE_LO reads %h after a ring reset, neither %h nor %h", value, old_value, new_value));
+        end
+        if (u_ring.own_status[tag] == STATUS_OK && value != new_value) begin
+          fail($sformatf("GPT_BASE_LO reads %h after a write of %h answered OK", value, new_value));
+        end
+      end
+      reg_base_lo = value;
+      if (u_ring.own_status[read_tag] == STATUS_OK && u_ring.own_data[read_tag] != value) begin
+        fail($sformatf("first read after the reset gave %h, later reads %h", u_ring.own_data[read_tag], value));
+      end
+    end
+    if (core) begin
+      configure(GPT_BASE, 52, 1'b1);
+    end
+    read_all_registers();
+  endtask
+
+  // Checks from the model's generated case
+  logic [127:0] case_lines [0:16383];
+
+  task automatic test_random();
+    int checks;
+    int mismatches;
+    bit [51:0] address;
+    bit [51:0] base;
+    bit [5:0] pps;
+    bit enable;
+    int expect_allow;
+    for (int index = 0; index < 16384; index++) begin
+      case_lines[index] = '0;
+    end
+    $readmemh("tests/cases/random.memh", case_lines);
+    base = GPT_BASE;
+    pps = 52;
+    enable = 1'b1;
+    for (int index = 0; index < 16384 && case_lines[index][127:124] != 4'h0 && case_lines[index][127:124] != 4'hF; index++) begin
+      case (case_lines[index][127:124])
+        4'h1: begin
+          base = case_lines[index][115:64];
+          pps = case_lines[index][5:0];
+          enable = case_lines[index][8];
+        end
+        4'h2: poke(case_lines[index][115:64], case_lines[index][63:0]);
+        4'h4: set_error(case_lines[index][115:64], 1'b1);
+        default: ;
+      endcase
+    end
+    configure(base, pps, enable);
+    ar_ready_percent = 70;
+    r_valid_percent = 70;
+    latency_min = 2;
+    latency_max_cycles = 40;
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_ready_percent[channel] = 75;
+    end
+    checks = 0;
+    mismatches = 0;
+    for (int index = 0; index < 16384 && case_lines[index][127:124] != 4'h0 && case_lines[index][127:124] != 4'hF; index++) begin
+      if (case_lines[index][127:124] == 4'h3) begin
+        address = case_lines[index][115:64];
+        expect_allow = int'(case_lines[index][116]);
+        if (verdict_now(address, case_lines[index][121:120]) != case_lines[index][116]) begin
+          mismatches++;
+        end
+        push_check(int'(case_lines[index][123:122]), address, case_lines[index][121:120], int'(case_lines[index][15:0]), expect_allow);
+        checks++;
+      end
+    end
+    if (checks == 0) begin
+      fail("tests/cases/random.memh holds no checks");
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("the bench's reference disagrees with the case file on %0d checks", mismatches));
+    end
+    $display("case file: %0d checks", checks);
+    drain();
+  endtask
+
+  // Test sequence
+  initial begin
+    #(1ps);
+    $display("test %s, seed %0d, clk period %0d ps, reset %0d ps", test_name, seed, period_ps, reset_ps);
+    start();
+    case (test_name)
+      "workload": test_workload();
+      "miss": test_miss();
+      "backpressure": test_backpressure();
+      "inv": test_inv();
+      "axi": test_axi();
+      "ring": test_ring();
+      "reset_core": test_reset(1'b1, 1'b0);
+      "reset_ring": test_reset(1'b0, 1'b1);
+      "reset_both": test_reset(1'b1, 1'b1);
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
