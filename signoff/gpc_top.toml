@@ -40,31 +40,39 @@ reason = "asynchronous resets from outside, each taken only by its two-flop sync
 # Each domain's reset as seen by the other
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.top_stage_n", "u_reset.ring_node_rst_n"]
+from = ["u_reset.top_stage_n", "ring_node_rst_n"]
 reason = "the synchronised reset of one clock enters a two-flop synchroniser in the other"
 
-# Register ring crossing, request side
+# Register ring crossing. Each side changes its toggle once a transfer, and
+# the far side takes the held payload only on the synchronised change.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_toggle_q"]
-reason = "request toggle, one change for each register request"
+from = ["request_toggle"]
+reason = "request toggle of the ring node, one change for each register request"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.payload_q", "u_ring_node.write_q"]
-reason = "request payload, held from before the toggle changes until the response toggle comes back"
-
-# Register ring crossing, response side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.response_toggle_q"]
+from = ["response_toggle"]
 stages = 3
-reason = "response toggle, one stage longer than the core reset synchroniser so that a core reset is seen first"
+reason = "response toggle of the register file, one stage longer than the core reset synchroniser so that a core reset is seen first"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.response_*"]
-reason = "response status and data, held from before the toggle changes until the next request"
+from = ["request_address", "request_write", "request_data"]
+reason = "request payload, held from before the request toggle changes until the response toggle comes back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_status", "response_data"]
+reason = "response status and data, held from before the response toggle changes until the next request"
+
+# Fixed AR fields that the walker ties (burst, lock, cache, prot, qos, the
+# high bits of len and size and the low address bits). The walker's timing
+# view gives them no clock.
+[[crossing]]
+scheme = "static"
+from = ["u_walker.axi_ar*"]
+reason = "constant outputs of the walker, passed straight to the top's AR pins"
 
 [[inserted]]
 hold = { scan_en = 0 }
