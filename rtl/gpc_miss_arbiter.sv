@@ -11,7 +11,6 @@ module gpc_miss_arbiter (
   output logic [32:0]      walk_req_line
 );
 
-  logic [3:0]       push;
   logic [3:0]       pop;
   logic [3:0]       head_valid;
   logic [3:0][32:0] head_line;
@@ -19,23 +18,26 @@ module gpc_miss_arbiter (
 
   // Slice buffers
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    logic        write_pointer_q;
-    logic        read_pointer_q;
-    logic [1:0]  count_q;
-    logic [1:0]  count_next;
+    logic             write_pointer_q;
+    logic             read_pointer_q;
+    logic [1:0]       count_q;
+    logic [1:0]       count_next;
     logic [1:0][32:0] entry_line;
-    logic        slice_ready_q;
+    logic             slice_ready_q;
+    logic             slice_push;
+    logic             slice_pop;
 
     assign ready_q[s] = slice_ready_q;
-    assign push[s] = miss_valid[s] && slice_ready_q;
+    assign slice_push = miss_valid[s] && slice_ready_q;
+    assign slice_pop = pop[s];
     assign head_valid[s] = (count_q != 2'd0);
     assign head_line[s] = entry_line[read_pointer_q];
 
     always_comb begin
       count_next = count_q;
-      if (push[s] && !pop[s]) begin
+      if (slice_push && !slice_pop) begin
         count_next = count_q + 2'd1;
-      end else if (pop[s] && !push[s]) begin
+      end else if (slice_pop && !slice_push) begin
         count_next = count_q - 2'd1;
       end
     end
@@ -47,10 +49,10 @@ module gpc_miss_arbiter (
         count_q <= 2'd0;
         slice_ready_q <= 1'b0;
       end else begin
-        if (push[s]) begin
+        if (slice_push) begin
           write_pointer_q <= !write_pointer_q;
         end
-        if (pop[s]) begin
+        if (slice_pop) begin
           read_pointer_q <= !read_pointer_q;
         end
         count_q <= count_next;
@@ -64,7 +66,7 @@ module gpc_miss_arbiter (
 
       gpc_clock_gate u_gate (
         .clk(clk),
-        .enable(push[s] && (write_pointer_q == 1'(e))),
+        .enable(slice_push && (write_pointer_q == 1'(e))),
         .scan_en(scan_en),
         .gated_clk(entry_clk)
       );

@@ -51,6 +51,22 @@ module gpc_ring_node (
   logic          header_request;
   logic          header_for_node;
   logic [1:0]    reply_status;
+  logic          in_discard_q;
+  logic          in_valid;
+
+  // The node leaves reset a few cycles after ring_rst_n rises, possibly in
+  // the middle of a packet. A packet that began while the node was still in
+  // reset is dropped up to the next idle cycle, so that its tail is never
+  // taken for a header.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      in_discard_q <= ring_in_valid;
+    end else if (!ring_in_valid) begin
+      in_discard_q <= 1'b0;
+    end
+  end
+
+  assign in_valid = ring_in_valid && !in_discard_q;
 
   assign header_request = !ring_in_data[7];
   assign header_for_node = header_request && (ring_in_data[3:0] == 4'd0);
@@ -73,7 +89,7 @@ module gpc_ring_node (
     if (!rst_n) begin
       in_position_q <= 3'd0;
       in_class_q <= CLASS_PASS;
-    end else if (ring_in_valid && (in_position_q != LAST_FLIT)) begin
+    end else if (in_valid && (in_position_q != LAST_FLIT)) begin
       in_position_q <= in_position_q + 3'd1;
       in_class_q <= in_class;
     end else begin
@@ -99,7 +115,7 @@ module gpc_ring_node (
     end
   end
 
-  assign passed_valid = ring_in_valid && (in_class != CLASS_TAKE);
+  assign passed_valid = in_valid && (in_class != CLASS_TAKE);
 
   // Request payload
   logic        take_flit;
@@ -108,7 +124,7 @@ module gpc_ring_node (
   logic        write_q;
   logic [39:0] payload_q;
 
-  assign take_flit = ring_in_valid && (in_class == CLASS_TAKE);
+  assign take_flit = in_valid && (in_class == CLASS_TAKE);
   assign take_done = take_flit && (in_position_q == LAST_FLIT);
 
   gpc_clock_gate u_payload_gate (
