@@ -5,7 +5,6 @@
 module gpc_inv_engine (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        inv_req_valid,
   output logic        inv_req_ready,
   input  logic [39:0] inv_req_base,
@@ -35,24 +34,19 @@ module gpc_inv_engine (
   logic        command_valid_q;
   logic        sequence_q;
   logic        accept;
-  logic        range_clk;
   logic [39:0] base_q;
   logic [39:0] last_q;
   logic        all_done;
 
   assign accept = inv_req_valid && ready_q;
 
-  // Range register
-  gpc_clock_gate u_range_gate (
-    .clk(clk),
-    .enable(accept),
-    .scan_en(scan_en),
-    .gated_clk(range_clk)
-  );
-
-  always_ff @(posedge range_clk) begin
-    base_q <= inv_req_base;
-    last_q <= inv_req_last;
+  // Port registers stay on ungated clock branches, so the range register
+  // loads through an enable rather than a clock gate.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      base_q <= inv_req_base;
+      last_q <= inv_req_last;
+    end
   end
 
   assign all_done = (slice_inv_done == {4{sequence_q}}) && (walker_inv_done == sequence_q);

@@ -339,7 +339,6 @@ module gpc_top (
   gpc_inv_engine u_inv_engine (
     .clk(clk),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
     .inv_req_valid(inv_req_valid),
     .inv_req_ready(inv_req_ready),
     .inv_req_base(inv_req_base),
