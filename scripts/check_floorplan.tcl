@@ -1,6 +1,4 @@
-# Floorplan and scan targets of a placed level.
-# LEVEL=gpc_slice ODB=build/gpc_slice/3_gpl.odb openroad -no_init -exit scripts/check_floorplan.tcl
-# Exits 1 when a target is missed.
+# Floorplan and scan targets, run as LEVEL=gpc_slice ODB=build/gpc_slice/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,12 +1,9 @@
-# Scan chain stitching by location, on the loaded block after global
-# placement and the scan swap. Each chain stays in one clock domain. The
-# partitions have chains 0 and 1 on clk, the top chain 10 on clk and chain 11
-# on ring_clk. A chain never ends on the first stage of a synchroniser,
-# because its scan output would then be a second load on that stage.
+# Scan chains by location, sourced in OpenROAD after global placement
 
 set block [ord::get_db_block]
 
-# Chains of this level: port index and clock port
+# Chains of this level: port index and clock port. Each chain stays in one
+# clock domain.
 if {![info exists ::scan_chains]} {
     if {[$block getName] eq "gpc_top"} {
         set ::scan_chains {{10 clk} {11 ring_clk}}
@@ -209,7 +206,9 @@ foreach chain $::scan_chains {
         set forward [expr {!$forward}]
     }
 
-    # Move the nearest other flop to the end in place of a first stage
+    # A chain never ends on a synchroniser's first stage, whose output would
+    # then have the scan port as a second load. The nearest other flop takes
+    # the last place.
     set last [expr {[llength $ordered] - 1}]
     while {$last >= 0 && [lindex $ordered $last] in $first_stages} {
         incr last -1

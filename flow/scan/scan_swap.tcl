@@ -1,9 +1,4 @@
-# Scan flop swap, on the loaded block after the floorplan and before the
-# power grid. Every DFFHQNx* becomes the SDFHx* of the same size and flavour.
-# Both cells store !D and drive it on QN (SDFH with SE low), so D and QN keep
-# their nets and the logic is unchanged. SE goes to scan_en. SI is tied to
-# scan_en as well, which is 0 in functional mode, until the chains are
-# stitched after global placement. New cells need global_connect afterwards.
+# Scan flop swap, sourced in OpenROAD after the floorplan and before global_connect
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -29,6 +24,9 @@ foreach inst [$block getInsts] {
         error "scan swap: no SDFH${size}_$flavour for [$inst getName]"
     }
 
+    # Both cells store !D and drive it on QN (SDFH with SE low), so D and QN
+    # keep their nets. SI sits on scan_en, which is 0 in functional mode,
+    # until the chains are stitched.
     set name [$inst getName]
     set scan [odb::dbInst_create $block $twin ${name}_scan]
     if {[$inst isPlaced]} {

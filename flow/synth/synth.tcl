@@ -1,5 +1,4 @@
-# Synthesis of one level: yosys -c flow/synth/synth.tcl, from the project root,
-# with LEVEL set to gpc_slice, gpc_walker or gpc_top
+# Synthesis of one level, run from the project root as LEVEL=gpc_slice yosys -c flow/synth/synth.tcl
 
 yosys -import
 package require json
