@@ -148,6 +148,7 @@ module gpc_ring_node (
 
   // Crossing
   logic crossing_reset;
+  logic request_launch_q;
   logic request_toggle_q;
   logic response_seen;
   logic response_arrived;
@@ -169,16 +170,22 @@ module gpc_ring_node (
     .q(response_seen)
   );
 
+  // The toggle changes one cycle after the last payload flit, so the payload
+  // is stable before the core domain can see the change.
   always_ff @(posedge ring_clk) begin
     if (crossing_reset) begin
+      request_launch_q <= 1'b0;
       request_toggle_q <= 1'b0;
-    end else if (take_done) begin
-      request_toggle_q <= !request_toggle_q;
+    end else begin
+      request_launch_q <= take_done;
+      if (request_launch_q) begin
+        request_toggle_q <= !request_toggle_q;
+      end
     end
   end
 
   assign request_toggle = request_toggle_q;
-  assign response_arrived = outstanding_q && !core_in_reset && (response_seen == request_toggle_q);
+  assign response_arrived = outstanding_q && !request_launch_q && !core_in_reset && (response_seen == request_toggle_q);
   assign request_cut = (outstanding_q || take_done) && core_in_reset;
   assign response_load = response_arrived || request_cut;
 
