@@ -643,7 +643,7 @@ invariant "no done flag before the command"
   engine != ENGINE_COMMAND
   | (walker_done != engine_seq & forall s: slice_t do slice[s].inv_done != engine_seq end);
 
-invariant "no stale or error descriptor cached"
+invariant "no outdated descriptor cached"
   forall s: slice_t do forall l: line_t do forall b: beat_t do
     !slice[s].cache[l][b].valid | !outdated(l, slice[s].cache[l][b].time, acked)
   end end end;
