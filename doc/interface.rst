@@ -27,13 +27,15 @@ Clocks and resets
        ``ring_rst_n`` is sampled on its rising edge.
    * - ``rst_n``
      - in
-     - Core reset, asynchronous assertion, active low. Synchronised inside.
+     - Core reset, active low, asynchronous to both clocks. Synchronised
+       inside, so it takes effect 4 to 5 ``clk`` cycles after it falls.
    * - ``ring_clk``
      - in
      - Register ring clock, 5 ns, asynchronous to ``clk``.
    * - ``ring_rst_n``
      - in
-     - Ring reset, asynchronous assertion, active low. Synchronised inside.
+     - Ring reset, active low, asynchronous to both clocks. Synchronised
+       inside, so it takes effect 2 to 3 ``ring_clk`` cycles after it falls.
 
 Each reset must be held low for at least 6 ``ring_clk`` cycles and at least 32
 ``clk`` cycles, whichever is longer (30.2 ns at the nominal clocks). This covers
@@ -51,9 +53,19 @@ invalidation that was accepted before the reset gets no answer.
 While the logic behind a port is in reset, the port accepts nothing:
 ``chkN_req_ready``, ``inv_req_ready`` and ``axi_arvalid`` are low, and no
 verdict, acknowledgement or ring response from before the reset is delivered.
-The core ports come out of reset at most 8 ``clk`` cycles after ``rst_n``
-rises. A request presented in the first cycle after release simply waits for
-its ready.
+Because the resets act through synchronisers, a port can still accept a
+transfer in the 4 to 5 ``clk`` cycles after ``rst_n`` falls. Such a transfer
+is dropped with the rest. The core ports come out of reset at most 8 ``clk``
+cycles after ``rst_n`` rises. A request presented in the first cycle after
+release simply waits for its ready.
+
+The ring has no ready. The ring node leaves reset 2 to 3 ``ring_clk`` cycles
+after ``ring_rst_n`` rises, and a packet whose first flit arrives before that
+is dropped whole, up to the next idle cycle. The ring's controller, which is
+reset by the same ``ring_rst_n``, must send nothing for 4 ``ring_clk`` cycles
+after release. The ring side sees the core leave reset about 4 ``clk`` plus 3
+``ring_clk`` cycles after ``rst_n`` rises (about 19 ns), and until then it
+answers requests for this node with status ``reset``.
 
 A reset of one domain alone leaves the other running:
 
@@ -426,7 +438,7 @@ register numbers, not byte offsets. Reserved bits read 0 and ignore writes.
      - RW
      - 52
      - Bits 5:0: protected size as a power of two in bytes, 32 to 52.
-       Values outside are taken as 52.
+       Values outside are taken as 52 but read back as written.
    * - 0x03
      - ``GPT_BASE_LO``
      - RW
@@ -446,7 +458,9 @@ register numbers, not byte offsets. Reserved bits read 0 and ignore writes.
      - ``FAULT_LAST``
      - RO, write clears
      - 0
-     - Last fault taken: bit 31 valid, bits 13:12 channel, bits 9:0 ID
+     - Last fault taken: bit 31 valid, bits 13:12 channel, bits 9:0 ID.
+       With faults on several channels in one cycle, the highest channel
+       is recorded.
    * - 0x08 to 0x0B
      - ``CHECK_COUNT0`` to ``3``
      - RO, write clears
