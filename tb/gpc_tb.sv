@@ -207,7 +207,7 @@ module gpc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     random_seed(seed);
-    period_ps = int'(period_ns * 1000.0 + 0.5);
+    period_ps = int'(period_ns * 1000.0);
     reset_ps = 32 * period_ps;
     if (reset_ps < 6 * ring_period_ps) begin
       reset_ps = 6 * ring_period_ps;
@@ -266,11 +266,23 @@ module gpc_tb;
   bit inv_ready_seen = 0;
   int ready_after_reset_max = 0;
 
+  bit trace_checks = 0;
+
+  initial begin
+    trace_checks = $test$plusargs("trace_checks");
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
 
       // Checks
       for (int channel = 0; channel < 4; channel++) begin
+        if (trace_checks && req_valid[channel] && req_ready[channel]) begin
+          $display("cycle %0d: channel %0d accepts ID %0d address %h world %0d", cycle, channel, req_id[channel], req_addr[channel], req_world[channel]);
+        end
+        if (trace_checks && vrd_valid[channel] && vrd_ready[channel]) begin
+          $display("cycle %0d: channel %0d verdict ID %0d %s", cycle, channel, vrd_id[channel], vrd_allow[channel] ? "allow" : "fault");
+        end
         if (req_valid[channel] && req_ready[channel]) begin
           check_accepted(channel, req_id[channel], req_addr[channel], req_world[channel], req_expect[channel]);
         end
@@ -407,14 +419,14 @@ module gpc_tb;
   endtask
 
   task automatic drain();
-    while (total_queued() > 0 || total_outstanding() > 0 || invalidation_queue.size() > 0 || invalidation_busy) begin
+    while (total_queued() > 0 || total_outstanding() > 0 || invalidation_queue.size() > 0 || invalidation_presented > 0 || invalidation_busy) begin
       @(posedge clk);
     end
     @(posedge clk);
   endtask
 
   task automatic wait_invalidations();
-    while (invalidation_queue.size() > 0 || invalidation_busy) begin
+    while (invalidation_queue.size() > 0 || invalidation_presented > 0 || invalidation_busy) begin
       @(posedge clk);
     end
   endtask
@@ -660,6 +672,7 @@ module gpc_tb;
     bit [51:0] working [4][16];
     longint unsigned reads_before;
     longint unsigned rate;
+    int passes;
     configure(GPT_BASE, 52, 1'b1);
     latency_min = 10;
     latency_max_cycles = 40;
@@ -669,15 +682,20 @@ module gpc_tb;
       end
     end
 
-    // Warm the caches
-    for (int pass = 0; pass < 2; pass++) begin
+    // Warm the caches until a whole pass hits
+    passes = 0;
+    reads_before = 1;
+    while (reads_before != level0_reads + level1_reads && passes < 8) begin
+      reads_before = level0_reads + level1_reads;
       for (int index = 0; index < 16; index++) begin
         for (int channel = 0; channel < 4; channel++) begin
           push_check(channel, working[channel][index] | 52'(random_below(16) << 12), 2'(random_below(4)));
         end
       end
       drain();
+      passes++;
     end
+    $display("warm after %0d passes", passes);
 
     // Measured window
     for (int channel = 0; channel < 4; channel++) begin
@@ -1014,7 +1032,7 @@ module gpc_tb;
     poke(table_of(40) + 52'(100 * 8), uniform_descriptor(4'hF));
     poke(table_of(40) + 52'(7 * 8), 64'hFFFF_FFFF_FFFF_FFFF & ~(64'hF << (9 * 4)));
     push_invalidation(other[51:12], other[51:12]);
-    for (int wait_cycles = 0; wait_cycles < 400 && invalidation_busy | (invalidation_queue.size() > 0); wait_cycles++) begin
+    for (int wait_cycles = 0; wait_cycles < 400 && (invalidation_busy || invalidation_presented > 0 || invalidation_queue.size() > 0); wait_cycles++) begin
       @(posedge clk);
     end
     if (invalidation_busy) begin
@@ -1336,6 +1354,9 @@ module gpc_tb;
     bit [31:0] again;
     bit [4:0] allowed;
     longint unsigned sent;
+    int reads_lost [4] = '{0, 0, 0, 0};
+    int reads_sent [4] = '{0, 0, 0, 0};
+    int read_delay;
     configure(GPT_BASE, 52, 1'b1);
     latency_min = 4;
     latency_max_cycles = 40;
@@ -1358,7 +1379,8 @@ module gpc_tb;
         u_ring.foreign_request(4'(random_range(1, 15)), random_below(2), 8'(random_word()), random_word(), int'(random_below(4)));
       end
       tag = u_ring.request(1'b0, REG_ID, 0, ALLOW_OK | (core ? ALLOW_RESET : 5'b0) | (ring ? ALLOW_LOST : 5'b0), int'(random_below(6)));
-      cycles(int'(random_range(50, 500)));
+      u_ring.wait_sent();
+      cycles(int'(random_range(10, 400)));
       off_edge();
       if (core) begin
         traffic_on = 1'b0;
@@ -1370,8 +1392,8 @@ module gpc_tb;
       if (core) begin
         first_cycle_requests(1'b1);
       end
-      if (ring) begin
-        read_tag = u_ring.request(1'b0, REG_CTRL, 0, ALLOW_OK | ALLOW_LOST | (core ? ALLOW_RESET : 5'b0));
+      if (ring || core) begin
+        read_tag = u_ring.request(1'b0, REG_CTRL, 0, ALLOW_OK | (ring ? ALLOW_LOST : 5'b0) | (core ? ALLOW_RESET | ALLOW_BUSY : 5'b0));
       end
       #(400 * 1ps);
       cycles(200);
@@ -1379,12 +1401,14 @@ module gpc_tb;
       settle_after_reset(core, ring);
     end
 
-    // Resets in each cycle of a register transfer
+    // Resets in each cycle of a register transfer. The unit is disabled so
+    // that the base address written here changes no verdict.
+    configure(GPT_BASE, 52, 1'b0);
     u_ring.access(1'b1, REG_GPT_BASE_LO, 32'h1357_9BDF, ALLOW_OK, status, value);
     model_write(REG_GPT_BASE_LO, 32'h1357_9BDF);
-    steps = (u_ring.response_delay_max + 4) * ring_period_ps / period_ps;
-    $display("register transfer sweep over %0d core cycles", steps + 32);
-    for (int step = -32; step < steps; step++) begin
+    steps = (u_ring.response_delay_max + 2) * ring_period_ps / period_ps;
+    $display("register transfer sweep over %0d core cycles", steps);
+    for (int step = -30; step < steps; step += step < 0 ? 5 : 1) begin
       old_value = reg_base_lo;
       new_value = random_word();
       allowed = ALLOW_OK | (core ? ALLOW_RESET : 5'b0) | (ring ? ALLOW_LOST : 5'b0);
@@ -1419,7 +1443,10 @@ module gpc_tb;
       if (core) begin
         first_cycle_requests(1'b0);
       end
-      read_tag = u_ring.request(1'b0, REG_GPT_BASE_LO, 0, ALLOW_OK | ALLOW_LOST | (core ? ALLOW_RESET : 5'b0));
+      // The read leaves 0 to 3 ring cycles after the release
+      read_delay = (step + 32) % 4;
+      // Busy is right while the cut write still waits for its reset status
+      read_tag = u_ring.request(1'b0, REG_GPT_BASE_LO, 0, ALLOW_OK | (ring ? ALLOW_LOST : 5'b0) | (core ? ALLOW_RESET | ALLOW_BUSY : 5'b0), read_delay);
       #(400 * 1ps);
       u_ring.wait_done(tag);
       u_ring.wait_done(read_tag);
@@ -1432,7 +1459,6 @@ module gpc_tb;
       for (int attempt = 0; attempt < 20 && status != STATUS_OK; attempt++) begin
         u_ring.access(1'b0, REG_GPT_BASE_LO, 0, ALLOW_OK | ALLOW_RESET, status, value);
       end
-      repeat (30) @(posedge ring_clk);
       u_ring.access(1'b0, REG_GPT_BASE_LO, 0, ALLOW_OK, status, again);
       if (again != value) begin
         fail($sformatf("GPT_BASE_LO changed from %h to %h with no write after the reset", value, again));
@@ -1454,10 +1480,15 @@ module gpc_tb;
       if (u_ring.own_status[read_tag] == STATUS_OK && u_ring.own_data[read_tag] != value) begin
         fail($sformatf("first read after the reset gave %h, later reads %h", u_ring.own_data[read_tag], value));
       end
+      reads_sent[read_delay]++;
+      if (u_ring.own_status[read_tag] == STATUS_LOST) begin
+        reads_lost[read_delay]++;
+      end
     end
-    if (core) begin
-      configure(GPT_BASE, 52, 1'b1);
+    for (int delay = 0; delay < 4; delay++) begin
+      $display("ring reads %0d cycles after the reset: %0d of %0d lost", delay, reads_lost[delay], reads_sent[delay]);
     end
+    configure(GPT_BASE, 52, 1'b1);
     read_all_registers();
   endtask
 

@@ -33,6 +33,11 @@ module gpc_tb_axi_mem
   bit [127:0] slot_data [16][4];
   bit [1:0] slot_resp [16][4];
   int current_id = -1;
+  bit trace = 0;
+
+  initial begin
+    trace = $test$plusargs("trace_reads");
+  end
 
   // AR stability
   bit ar_waiting = 0;
@@ -120,6 +125,9 @@ module gpc_tb_axi_mem
       ar_held_address = araddr;
       ar_held_id = arid;
       if (arvalid && arready) begin
+        if (trace) begin
+          $display("cycle %0d: read %h id %0d length %0d", cycle, araddr, arid, arlen);
+        end
         if (slot_busy[arid]) begin
           fail($sformatf("AXI read with ID %0d while that ID has a read outstanding", arid));
         end

@@ -50,6 +50,7 @@ module gpc_tb_check_port
           id = allocate_id(CHANNEL);
           if (id >= 0) begin
             check = check_queue[CHANNEL].pop_front();
+            presented[CHANNEL]++;
             req_valid <= 1'b1;
             req_addr <= check.address;
             req_world <= check.world;

@@ -29,6 +29,7 @@ module gpc_tb_inv_port
       if (!req_valid || req_ready) begin
         if (invalidation_queue.size() > 0 && !(req_valid && req_ready)) begin
           item = invalidation_queue.pop_front();
+          invalidation_presented++;
           req_valid <= 1'b1;
           req_base <= item.base;
           req_last <= item.last;

@@ -273,6 +273,9 @@ package gpc_tb_pkg;
 
   check_t check_queue [4][$];
 
+  // Checks taken from a queue and presented but not yet accepted
+  int presented [4] = '{0, 0, 0, 0};
+
   // Driver knobs
   int request_idle_percent [4] = '{0, 0, 0, 0};
   int verdict_ready_percent [4] = '{100, 100, 100, 100};
@@ -298,7 +301,6 @@ package gpc_tb_pkg;
   int verdict_timeout = 20000;
 
   // Measurement window
-  bit window_open = 0;
   longint unsigned window_start = 0;
   longint unsigned window_end = 0;
   longint unsigned window_accepted = 0;
@@ -330,6 +332,7 @@ package gpc_tb_pkg;
     if (pending[channel][id]) begin
       fail($sformatf("channel %0d accepted ID %0d while it is in flight", channel, id));
     end
+    presented[channel]--;
     pending[channel][id] = 1'b1;
     pending_address[channel][id] = address;
     pending_world[channel][id] = world;
@@ -339,7 +342,7 @@ package gpc_tb_pkg;
     pending_marked[channel][id] = 1'b0;
     outstanding[channel]++;
     accepted[channel]++;
-    if (window_open) begin
+    if (cycle >= window_start && cycle < window_end) begin
       window_accepted++;
     end
   endfunction
@@ -401,6 +404,7 @@ package gpc_tb_pkg;
         id_taken[channel][id] = 1'b0;
       end
       outstanding[channel] = 0;
+      presented[channel] = 0;
       check_queue[channel].delete();
     end
     marked_count = 0;
@@ -411,7 +415,8 @@ package gpc_tb_pkg;
   endfunction
 
   function automatic int total_queued();
-    return check_queue[0].size() + check_queue[1].size() + check_queue[2].size() + check_queue[3].size();
+    return check_queue[0].size() + check_queue[1].size() + check_queue[2].size() + check_queue[3].size()
+           + presented[0] + presented[1] + presented[2] + presented[3];
   endfunction
 
   function automatic void verdict_age_check();
@@ -444,6 +449,7 @@ package gpc_tb_pkg;
   } invalidation_t;
 
   invalidation_t invalidation_queue [$];
+  int invalidation_presented = 0;
   int ack_ready_percent = 100;
   bit ack_hold = 0;
   bit invalidation_busy = 0;
@@ -465,6 +471,7 @@ package gpc_tb_pkg;
     if (invalidation_busy) begin
       fail("invalidation accepted while one is in progress");
     end
+    invalidation_presented--;
     invalidation_busy = 1'b1;
     invalidation_base = base;
     invalidation_last = last;
@@ -530,6 +537,7 @@ package gpc_tb_pkg;
 
   function automatic void invalidations_reset();
     invalidation_queue.delete();
+    invalidation_presented = 0;
     invalidation_busy = 1'b0;
     ack_seen = 1'b0;
     marked_count = 0;

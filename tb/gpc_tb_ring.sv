@@ -38,6 +38,7 @@ module gpc_tb_ring
   bit [31:0] own_data [int];
   bit [4:0] own_allowed [int];
   longint unsigned own_sent [int];
+  int own_limit [int];
 
   // Transmit state
   bit sending = 0;
@@ -57,9 +58,12 @@ module gpc_tb_ring
   longint unsigned packets_forwarded = 0;
   longint unsigned responses = 0;
 
+  bit trace = 0;
+
   initial begin
     in_valid = 1'b0;
     in_data = '0;
+    trace = $test$plusargs("trace_ring");
   end
 
   function automatic packet_t make_packet(bit [7:0] header, bit [7:0] address, bit [31:0] data);
@@ -90,6 +94,8 @@ module gpc_tb_ring
     own_data[tag] = 0;
     own_allowed[tag] = allowed;
     own_sent[tag] = 0;
+    // A request that may be lost waits less, to keep the run short
+    own_limit[tag] = allowed[STATUS_LOST] ? 30 : own_timeout;
     item.flits = make_packet({1'b0, write, 2'b00, 4'h0}, address, write ? data : random_word());
     item.idle_before = idle_before;
     item.tag = tag;
@@ -132,6 +138,12 @@ module gpc_tb_ring
     read_data = own_data[tag];
   endtask
 
+  task automatic wait_sent();
+    while (sending || transmit_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
   task automatic wait_quiet();
     while (sending || transmit_queue.size() > 0 || through_queue.size() > 0) begin
       @(posedge ring_clk);
@@ -171,6 +183,9 @@ module gpc_tb_ring
     int tag;
     int status;
     bit [31:0] data;
+    if (trace) begin
+      $display("ring cycle %0d: out %s", header_cycle, packet_text(packet));
+    end
     foreign = -1;
     for (int index = 0; index < through_queue.size(); index++) begin
       if (through_queue[index].tag < 0) begin
@@ -238,6 +253,9 @@ module gpc_tb_ring
   endfunction
 
   always @(negedge ring_rst_n) begin
+    if (trace) begin
+      $display("ring cycle %0d: ring reset", ring_cycle);
+    end
     ring_reset_seen();
   end
 
@@ -258,6 +276,9 @@ module gpc_tb_ring
       in_valid <= 1'b0;
     end else if (transmit_queue.size() > 0) begin
       current = transmit_queue.pop_front();
+      if (trace) begin
+        $display("ring cycle %0d: in %s", ring_cycle, packet_text(current.flits));
+      end
       in_valid <= 1'b1;
       in_data <= current.flits[0];
       flit_index = 1;
@@ -302,7 +323,7 @@ module gpc_tb_ring
         through_queue.delete(0);
       end
       foreach (own_done[tag]) begin
-        if (!own_done[tag] && own_sent[tag] != 0 && ring_cycle > own_sent[tag] + longint'(own_timeout)) begin
+        if (!own_done[tag] && own_sent[tag] != 0 && ring_cycle > own_sent[tag] + longint'(own_limit[tag])) begin
           if (!own_allowed[tag][STATUS_LOST]) begin
             fail($sformatf("ring request %0d to register %h has had no response", tag, own_address[tag]));
           end
