@@ -1,7 +1,7 @@
 package gpc_pkg;
 
   // Sizing
-  localparam int PENDING_ENTRIES = 16;
+  localparam int PENDING_ENTRIES = 14;
   localparam int LINE_ENTRIES = PENDING_ENTRIES / 2;
   localparam int WALKS = 16;
 
