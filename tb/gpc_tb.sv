@@ -207,6 +207,7 @@ module gpc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     random_seed(seed);
+    checks_reset();
     period_ps = int'(period_ns * 1000.0);
     reset_ps = 32 * period_ps;
     if (reset_ps < 6 * ring_period_ps) begin

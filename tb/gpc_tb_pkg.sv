@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Shared state of the top-level testbench: table image, scoreboard, knobs
+// Shared state of the top-level testbench
 package gpc_tb_pkg;
 
   // Run state

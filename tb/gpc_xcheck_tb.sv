@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Four-state check of gpc_top: no control output is unknown once the resets end
+// Four-state check of gpc_top after its resets
 module gpc_xcheck_tb;
 
   reg clk = 1'b0;
