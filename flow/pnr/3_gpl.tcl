@@ -34,62 +34,112 @@ if {$level eq "gpc_walker"} {
   }
 }
 
+# Port registers. Every partition port is a register, or drives one through
+# at most a buffer, so these cells go to their pins before global placement
+# and stay there while it runs. The detailed placement legalises them.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc port_cells {port} {
+  set cells {}
+  set net [$port getNet]
+  if {[$port getIoType] eq "OUTPUT"} {
+    while {[set inst [driver_of $net]] ne ""} {
+      lappend cells $inst
+      if {![is_repeater $inst]} {
+        return [expr {[is_register $inst] ? $cells : {}}]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return {}
+  }
+  set nets [list $net]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_repeater $inst]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# Cells of each pin in rows from the edge inwards, each as near its pin's x
+# as the row allows
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_pitch [ord::microns_to_dbu 0.27]
+set site_pitch [ord::microns_to_dbu 0.054]
+set pinned {}
+if {$level ne "gpc_top"} {
+  array set row_end {}
+  set wanted {}
+  foreach port [$block getBTerms] {
+    if {[regexp {^(clk|rst_n|scan_)} [$port getName]]} {
+      continue
+    }
+    set cells [port_cells $port]
+    set registers [llength [lmap inst $cells {expr {[is_register $inst] ? $inst : [continue]}}]]
+    if {$registers == 0 || $registers > 2} {
+      continue
+    }
+    set box [$port getBBox]
+    set edge [expr {[$box yMin] <= [$core yMin] ? "south" : "north"}]
+    foreach inst $cells {
+      lappend wanted [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] $edge]
+    }
+  }
+  foreach item [lsort -integer -index 1 $wanted] {
+    lassign $item inst x edge
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max([$core xMin], $x - $width / 2) / $site_pitch * $site_pitch}]
+    for {set row 0} {[info exists row_end($edge,$row)] && $row_end($edge,$row) > $x + 20 * $site_pitch} {incr row} {}
+    if {[info exists row_end($edge,$row)]} {
+      set x [expr {max($x, $row_end($edge,$row))}]
+    }
+    set row_end($edge,$row) [expr {$x + $width}]
+    if {$edge eq "south"} {
+      set y [expr {[$core yMin] + $row * $row_pitch}]
+    } else {
+      set y [expr {[$core yMax] - ($row + 1) * $row_pitch}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend pinned $inst
+  }
+}
+puts "port cells placed at their pins: [llength $pinned]"
+
 # tee takes the command as a list, without substitution inside braces
 set placement [list global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
 tee -variable placement_log $placement
 regexp {Routability final weighted congestion:\s*([0-9.]+)} $placement_log -> congestion
 
-# The walker's AXI4 registers sit at their pins, with the inverters and
-# buffers between, because the port budget leaves about 85 ps inside. The
-# detailed placement legalises them.
-proc move_to_pin {inst port} {
-  set box [$port getBBox]
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
-  set y [expr {[$box yMin] <= [$core yMin] ? [$core yMin] : [$core yMax] - [[$inst getMaster] getHeight]}]
-  $inst setLocation $x $y
-}
-proc port_register_cone {port} {
-  set net [$port getNet]
-  set cells {}
-  if {[$port getIoType] eq "OUTPUT"} {
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      lappend cells $driver
-      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-  } else {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
-        lappend cells [$iterm getInst]
-      }
-    }
-  }
-  return $cells
-}
-if {$level eq "gpc_walker"} {
-  set moved 0
-  foreach port [[ord::get_db_block] getBTerms] {
-    if {[string match axi_* [$port getName]]} {
-      foreach inst [port_register_cone $port] {
-        move_to_pin $inst $port
-        incr moved
-      }
-    }
-  }
-  puts "AXI4 port cells moved to their pins: $moved"
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
 }
 
 # Scan chains by location

@@ -12,7 +12,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# The margin covers the step from placement to routed parasitics, which
+# cost the walker's fill path about 70 ps
+repair_timing -setup -repair_tns 100 -setup_margin 40
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -26,6 +28,10 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} \
   > $reports/3_place_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/3_place_drv.rpt
+
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e9}]
 
 # Cells, taps and macros apart
 set block [ord::get_db_block]
@@ -59,15 +65,22 @@ set top_layer [expr {$level eq "gpc_top" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 tee -variable route_log [list global_route -verbose -allow_congestion \
   -congestion_report_file $reports/3_place_congestion.rpt]
+estimate_parasitics -global_routing
+set routed_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+set routed_tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  > $reports/3_place_setup_paths_routed.rpt
 set usage "unknown"
 set overflow "unknown"
 regexp {Total\s+\d+\s+\d+\s+([0-9.]+%)\s+(\d+\s*/\s*\d+\s*/\s*\d+)} $route_log -> usage overflow
 
 set out [open $reports/3_place_summary.rpt w]
 puts $out "level                   $level"
-puts $out [format "setup wns ns            %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
-puts $out [format "setup tns ns            %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-puts $out [format "hold wns ns (ideal)     %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts $out [format "setup wns ns            %.3f" $setup_wns]
+puts $out [format "setup tns ns            %.3f" $setup_tns]
+puts $out [format "hold wns ns (ideal)     %.3f" $hold_wns]
+puts $out [format "setup wns ns, routed    %.3f" $routed_wns]
+puts $out [format "setup tns ns, routed    %.3f" $routed_tns]
 puts $out "placed cells            $placed_cells"
 puts $out "synthesised cells       $synth_cells"
 if {$synth_cells > 0} {

@@ -54,7 +54,7 @@ create_blockage -soft -region [list $b0_x0 $core_inset_y [expr {$die_width - $co
 proc partition_pin_x {port} {
   set net [$port getNet]
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] isBlock} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       set box [$iterm getBBox]
       return [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
     }

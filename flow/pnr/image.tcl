@@ -21,4 +21,6 @@ set margin [expr {0.02 * [ord::dbu_to_microns [$die dx]]}]
 set area [list \
   [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
   [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
-save_image -area $area -width 800 $level_dir/reports/$stage.png
+# The top needs more pixels, or its cells are too small to be drawn
+set width [expr {[ord::dbu_to_microns [$die dx]] > 200 ? 3200 : 500}]
+save_image -area $area -width $width $level_dir/reports/$stage.png
