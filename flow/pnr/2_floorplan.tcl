@@ -104,19 +104,18 @@ proc place_edge_pins {pins edge x_start pitch} {
   }
 }
 
-# Even spread of pins over a span, at whole M5 tracks apart
+# Even spread of pins over a span, each on its nearest M5 track, at least
+# two tracks apart
 proc spread_pins {pins edge x_min x_max} {
   global m5_pitch
   set count [llength $pins]
-  set tracks [expr {int(floor(($x_max - $x_min) / $count / $m5_pitch))}]
-  if {$tracks < 2} {
-    error "[llength $pins] pins do not fit between $x_min and $x_max um"
+  set pitch [expr {($x_max - $x_min) / $count}]
+  if {$pitch < 2 * $m5_pitch} {
+    error "$count pins do not fit between $x_min and $x_max um"
   }
-  set pitch [expr {$tracks * $m5_pitch}]
-  set used [expr {$pitch * ($count - 1)}]
-  set x_start [expr {$x_min + ($x_max - $x_min - $used) / 2.0}]
+  set x_start [expr {$x_min + $pitch / 2.0}]
   place_edge_pins $pins $edge $x_start $pitch
-  return [list $x_start [expr {$x_start + $used}] $pitch]
+  return [list $x_start [expr {$x_start + $pitch * ($count - 1)}] $pitch]
 }
 
 # SRAMs by master, told apart by instance name

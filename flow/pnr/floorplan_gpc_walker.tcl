@@ -1,4 +1,4 @@
-# Walker: walk-cache SRAMs at mid-height, pin edges facing the lookup column
+# Walker: walk-cache SRAMs at mid-height on the west edge, pin edges facing the lookup logic
 
 set rams [find_macros fakeram7_128x64]
 if {[llength $rams] != 2} {
@@ -8,30 +8,29 @@ lassign $rams way0_ram way1_ram
 set ram_width [um [[$way0_ram getMaster] getWidth]]
 set ram_height [um [[$way0_ram getMaster] getHeight]]
 
-# Outline. Way 0 mirrored at the west edge and way 1 at the east edge face
-# the lookup column between them. The AXI4 logic sits below them and the
-# intake and fill logic above.
+# Outline. Both ways stand mirrored at the west edge, one above the other
+# at mid-height, with their pins facing the lookup logic to the east. Side
+# by side across a column they would set the width, and the walker would
+# start well below the target utilisation. The AXI4 logic sits below them
+# and the intake and fill logic above.
 set min_column $::env(MIN_COLUMN_WIDTH)
-# One strap step covers the snapping of way 1 below.
-partition_outline [expr {2 * $ram_width + 2 * $halo + $min_column + $strap_step}]
+partition_outline [expr {$ram_width + $halo + $min_column}]
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
-# SRAM rows start on a multiple of 2.16 um, where rows and M4 tracks meet
-set ram_y [expr {[snap_down [expr {($core_y0 + $core_y1 - $ram_height) / 2.0}] 2.16]}]
-set way1_x [expr {$core_x0 + [snap_down [expr {$core_x1 - $core_x0 - $ram_width}] $strap_step]}]
-place_sram $way0_ram $core_x0 $ram_y MY
-place_sram $way1_ram $way1_x $ram_y R0
+# SRAM rows start on a multiple of 2.16 um, where rows and M4 tracks meet.
+# The two halos between the ways carry no rows.
+set ram_step [snap_up [expr {$ram_height + 2 * $halo}] 2.16]
+set way0_y [snap_down [expr {($core_y0 + $core_y1 - $ram_step - $ram_height) / 2.0}] 2.16]
+place_sram $way0_ram $core_x0 $way0_y MY
+place_sram $way1_ram $core_x0 [expr {$way0_y + $ram_step}] MY
 set halo_x $halo
 set halo_y $halo
 set column_x0 [expr {$core_x0 + $ram_width + $halo}]
-set column_x1 [expr {$way1_x - $halo}]
-if {$column_x1 - $column_x0 < $min_column} {
-  error "lookup column is only [expr {$column_x1 - $column_x0}] um wide"
-}
+set column_x1 $core_x1
 
 # AXI4 read port on the south edge
 set die_width [um [[$block getDieArea] xMax]]
