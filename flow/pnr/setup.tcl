@@ -39,9 +39,3 @@ proc set_flow_rc {} {
 
 # Cells kept out of synthesis and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-
-proc report_line {file text} {
-  set out [open $file a]
-  puts $out $text
-  close $out
-}
