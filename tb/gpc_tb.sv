@@ -768,6 +768,167 @@ module gpc_tb;
       end
     end
     $display("miss trials %0d, level-1 reads %0d", line, level1_reads);
+    memory_defaults();
+    verdict_timeout = 20000;
+    cache_sets();
+    walk_cache_sets();
+  endtask
+
+  // One pass over the list on every channel
+  task automatic check_pass(input bit [51:0] addresses [$], output longint unsigned reads);
+    longint unsigned reads_before;
+    bit [51:0] address;
+    reads_before = level0_reads + level1_reads;
+    foreach (addresses[index]) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        address = addresses[index];
+        address[15:12] = 4'(random_below(16));
+        push_check(channel, address, 2'(random_below(4)));
+      end
+    end
+    drain();
+    reads = level0_reads + level1_reads - reads_before;
+  endtask
+
+  // Passes until one reads nothing
+  task automatic warm_list(input bit [51:0] addresses [$], input string name);
+    longint unsigned reads;
+    int passes;
+    reads = 1;
+    passes = 0;
+    while (reads != 0 && passes < 8) begin
+      check_pass(addresses, reads);
+      passes++;
+    end
+    if (reads != 0) begin
+      fail($sformatf("%s still reads the table after %0d passes", name, passes));
+    end
+  endtask
+
+  function automatic bit [1:0] world_changed(bit [51:0] address);
+    for (int world = 0; world < 4; world++) begin
+      if (verdict_at(address, 2'(world), version - 1) != verdict_now(address, 2'(world))) begin
+        return 2'(world);
+      end
+    end
+    return 2'(random_below(4));
+  endfunction
+
+  // Replacement and clearing in every set of every slice
+  task automatic cache_sets();
+    bit [51:0] first [$];
+    bit [51:0] second [$];
+    bit [51:0] third [$];
+    longint unsigned reads;
+    bit [51:0] address;
+    bit [39:0] base;
+    int low [6] = '{0, 3, 15, 31, 100, 201};
+    int high [6] = '{0, 20, 16, 95, 200, 255};
+    for (int set = 0; set < 256; set++) begin
+      first.push_back(granule_address(21, set, 0));
+      second.push_back(granule_address(21, 256 + set, 0));
+      third.push_back(granule_address(21, 512 + set, 0));
+    end
+    warm_list(first, "first tag in every set");
+    warm_list(second, "second tag in every set");
+    check_pass(first, reads);
+    if (reads != 0) begin
+      fail($sformatf("both ways of every set filled, yet %0d reads for the first tag", reads));
+    end
+    warm_list(third, "third tag in every set");
+    check_pass(first, reads);
+    if (reads != 0) begin
+      fail($sformatf("a third tag evicted the most recently used way (%0d reads)", reads));
+    end
+
+    // Range invalidations over parts of the sets
+    for (int window = 0; window < 6; window++) begin
+      for (int region = 0; region < 2; region++) begin
+        new_version();
+        for (int set = low[window]; set <= high[window]; set++) begin
+          address = region == 0 ? first[set] : third[set];
+          poke(descriptor_word_address(address), word_now(descriptor_word_address(address) >> 3) ^ 64'h7777_7777_7777_7777);
+        end
+        address = region == 0 ? first[low[window]] : third[low[window]];
+        base = address[51:12] & ~40'hF;
+        address = region == 0 ? first[high[window]] : third[high[window]];
+        invalidate(base, address[51:12] | 40'hF);
+      end
+      for (int set = low[window] - 1; set <= high[window] + 1; set++) begin
+        if (set >= 0 && set < 256) begin
+          for (int channel = 0; channel < 4; channel++) begin
+            address = first[set] | 52'(random_below(16) << 12);
+            push_check(channel, address, world_changed(address));
+            address = third[set] | 52'(random_below(16) << 12);
+            push_check(channel, address, world_changed(address));
+          end
+        end
+      end
+      drain();
+    end
+  endtask
+
+  // Both ways of every walk-cache set, and invalidations over set ranges
+  task automatic walk_cache_sets();
+    bit [51:0] lines [$];
+    longint unsigned reads;
+    int passes;
+    int next_line;
+    int channel;
+    bit [51:0] address;
+    bit [39:0] base;
+    bit [39:0] last;
+    bit [3:0] gpi_choice [6] = '{4'hF, 4'h9, 4'h8, 4'hB, 4'h0, 4'hA};
+    int first_gigabyte [6] = '{256, 259, 287, 350, 424, 494};
+    int last_gigabyte [6] = '{256, 275, 288, 400, 484, 511};
+    bit partial [6] = '{0, 1, 0, 1, 1, 0};
+    for (int gigabyte = 256; gigabyte < 512; gigabyte++) begin
+      poke(GPT_BASE + 52'(gigabyte * 8), block_entry(gpi_choice[gigabyte % 6]));
+    end
+    invalidate(40'h0, '1);
+
+    // A new line in every gigabyte each pass, so that only the walker can hit
+    next_line = 0;
+    reads = 1;
+    passes = 0;
+    while (reads != 0 && passes < 8) begin
+      reads = level0_reads;
+      for (int gigabyte = 256; gigabyte < 512; gigabyte++) begin
+        push_check(gigabyte % 4, granule_address(gigabyte, next_line * 8, random_below(16)), 2'(random_below(4)));
+      end
+      drain();
+      reads = level0_reads - reads;
+      next_line++;
+      passes++;
+    end
+    if (reads != 0) begin
+      fail($sformatf("the walk cache still reads level 0 after %0d passes over both ways", passes));
+    end
+
+    for (int window = 0; window < 6; window++) begin
+      new_version();
+      for (int gigabyte = first_gigabyte[window]; gigabyte <= last_gigabyte[window]; gigabyte++) begin
+        poke(GPT_BASE + 52'(gigabyte * 8), block_entry(gpi_choice[(gigabyte + window + 1) % 6]));
+      end
+      base = {22'(first_gigabyte[window]), 18'h0};
+      last = {22'(last_gigabyte[window]), 18'h3FFFF};
+      if (partial[window]) begin
+        base = base + 40'h1234;
+        last = last - 40'h2345;
+      end
+      invalidate(base, last);
+      channel = 0;
+      for (int gigabyte = first_gigabyte[window] - 1; gigabyte <= last_gigabyte[window] + 1; gigabyte++) begin
+        address = granule_address(gigabyte, next_line * 8, 0);
+        address[29:12] = partial[window] ? 18'h1234 + 18'(random_below(4096)) : 18'(random_below(262144));
+        if (address[51:12] >= base && address[51:12] <= last) begin
+          push_check(channel, address, world_changed(address));
+          channel = (channel + 1) % 4;
+        end
+      end
+      next_line++;
+      drain();
+    end
   endtask
 
   // Verdict back-pressure, full buffers, misses in a hit stream
@@ -1244,6 +1405,22 @@ module gpc_tb;
     configure(GPT_BASE, 20, 1'b1);
     for (int channel = 0; channel < 4; channel++) begin
       push_check(channel, granule_address(1500, channel, 0), 2'(channel));
+    end
+    drain();
+    poke(GPT_BASE + 52'(2100 * 8), block_entry(4'hF));
+    configure(GPT_BASE, 41, 1'b1);
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(1500, channel + 4, 0), 2'(channel));
+      push_check(channel, granule_address(2100, channel + 4, 0), 2'(channel));
+      push_check(channel, granule_address(2047, channel + 4, 0), 2'(channel));
+    end
+    drain();
+    configure(GPT_BASE, 33, 1'b1);
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(7, channel * 4, random_below(16)), 2'(channel));
+      push_check(channel, granule_address(6, channel * 4 + 1, random_below(16)), 2'(3 - channel));
+      push_check(channel, granule_address(8, channel, 0), 2'(channel));
+      push_check(channel, granule_address(9, channel, 0), 2'(channel));
     end
     drain();
 
