@@ -69,3 +69,12 @@ entries. All ten bench runs passed at 14 before the change was committed
 One pending entry costs about 950 placed cells in a slice, twice the
 architecture's estimate of 475, mostly the 40-bit range compare and the field
 select of each entry. The clock tree and hold repair will add to the total.
+
+Measured after the change (placement at 14 entries, commit 278c0f9): the
+slice placed 23,474 cells, the walker 19,126 and the top 5,740 of its own,
+118,762 in all, against the projected 118,500. One entry cost about 750
+placed cells a slice in that run. An odd value was not considered, because
+the miss queue is sized as exactly half the pending-check buffer; 13 entries
+would have given about 115,800 before the clock tree and hold buffers, and 12
+about 112,800. The clock tree and hold repair raise every total, so the
+final figure is taken from the routed levels and stated in the README.
