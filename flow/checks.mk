@@ -9,7 +9,7 @@ SLEW_CORNERS := SS TT FF
 STA ?= sta
 export CHECK_STAGE
 
-.PHONY: own-checks scan-sim flat-timing targets final-netlists
+.PHONY: own-checks scan-sim flat-timing targets final-views
 .PHONY: $(addprefix scan-sim-,$(LEVELS)) scan-sim-damaged flat-timing-damaged targets-damaged
 
 own-checks: scan-sim flat-timing targets
@@ -35,16 +35,16 @@ scan-sim-damaged:
 	  echo "the scan simulation fails the cut chain, as it must"; \
 	fi
 
-# Netlists written from the final databases, for levels that sign-off has
-# not exported
-final-netlists:
+# Netlists and parasitics of the final databases, for levels that sign-off
+# has not exported
+final-views:
 	@mkdir -p $(CHECKS_DIR)/views/$(CHECK_STAGE)
 	@for level in $(LEVELS); do \
-	  database=build/$$level/$(CHECK_STAGE).odb; netlist=$(CHECKS_DIR)/views/$(CHECK_STAGE)/$$level.v; \
-	  if [ ! -f $$database ]; then echo "FAIL  final-netlists: no database $$database"; exit 1; fi; \
-	  if [ ! $$netlist -nt $$database ]; then \
-	    ODB=$$database OUT=$$netlist $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl > $$netlist.log 2>&1 \
-	      || { tail -5 $$netlist.log; echo "FAIL  final-netlists: no netlist from $$database"; exit 1; }; \
+	  database=build/$$level/$(CHECK_STAGE).odb; out=$(CHECKS_DIR)/views/$(CHECK_STAGE)/$$level; \
+	  if [ ! -f $$database ]; then echo "FAIL  final-views: no database $$database"; exit 1; fi; \
+	  if [ ! $$out.v -nt $$database ] || [ ! $$out.spef -nt $$database ]; then \
+	    ODB=$$database OUT=$$out.v SPEF=$$out.spef $(OPENROAD) -no_init -no_splash -exit scripts/export_level.tcl > $$out.log 2>&1 \
+	      || { tail -5 $$out.log; echo "FAIL  final-views: no netlist or parasitics from $$database"; exit 1; }; \
 	  fi; \
 	done
 
@@ -55,7 +55,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 flat-timing: $(FLAT_RUNS)
 	@grep -h '^PASS\|^FAIL' $(foreach run,$(FLAT_RUNS),$(CHECKS_DIR)/$(run).log)
 
-$(FLAT_RUNS): flat-timing-%: final-netlists
+$(FLAT_RUNS): flat-timing-%: final-views
 	@mkdir -p $(CHECKS_DIR)
 	@run=$*; MODE=$${run%-*} CORNER=$${run##*-} timeout 3600 $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl \
 	  > $(CHECKS_DIR)/flat-timing-$*.log 2>&1; status=$$?; \
@@ -64,7 +64,7 @@ $(FLAT_RUNS): flat-timing-%: final-netlists
 	  exit $$status
 
 # Uncertainty beyond the period, which the flat timing must fail
-flat-timing-damaged: final-netlists
+flat-timing-damaged: final-views
 	@if MODE=func CORNER=SS EXTRA_SDC=tests/cases/flat_timing_tight.sdc WORK_DIR=$(CHECKS_DIR)/damaged \
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat-timing-damaged.log 2>&1; then \
 	  echo "flat timing passed a clock with 600 ps of uncertainty"; exit 1; \
@@ -93,7 +93,7 @@ clock-slew:
 else
 clock-slew: $(SLEW_RUNS)
 
-$(SLEW_RUNS): clock-slew-%: final-netlists
+$(SLEW_RUNS): clock-slew-%: final-views
 	@run=$*; corner=$${run##*-}; rest=$${run%-*}; \
 	  LEVEL=$${rest%-*} MODE=$${rest##*-} CORNER=$$corner timeout 3600 $(STA) -no_init -no_splash -exit scripts/clock_slew.tcl \
 	  > $(CHECKS_DIR)/clock-slew-$*.log 2>&1; status=$$?; \

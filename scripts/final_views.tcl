@@ -39,9 +39,8 @@ proc read_corner_liberty {corner} {
 }
 
 # Netlist and parasitics of a level: sign-off's own export and extraction
-# where they are newer than the level's database, else the netlist written
-# from the database and the flow's SPEF. ASAP7 has one set of extraction
-# rules, so a single flow SPEF serves every corner.
+# where they are newer than the level's database, else the netlist and
+# extraction that make final-views writes from the database
 proc final_views {level corner} {
     global stage views
     if {[info exists ::env(NETLIST_$level)] && [info exists ::env(SPEF_$level)]} {
@@ -57,15 +56,14 @@ proc final_views {level corner} {
     if {[file exists $netlist] && [file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
         return [list $netlist $spef "sign-off's extraction $spef"]
     }
-    set spef build/$level/$stage.spef
     set netlist $views/$level.v
-    if {![file exists $spef]} {
-        error "no parasitics for $level: neither $signoff_dir/parasitics/$corner.spef newer than $database nor $spef"
+    set spef $views/$level.spef
+    foreach file [list $netlist $spef] {
+        if {![file exists $file] || [file mtime $file] < [file mtime $database]} {
+            error "no $file written from $database, and no export of sign-off's in $signoff_dir"
+        }
     }
-    if {![file exists $netlist] || [file mtime $netlist] < [file mtime $database]} {
-        error "no netlist $netlist written from $database"
-    }
-    return [list $netlist $spef "the flow's $spef"]
+    return [list $netlist $spef "own extraction $spef"]
 }
 
 # A SPEF whose names hold slashes says so by another divider

@@ -62,7 +62,7 @@ trace() {
   [ -f "$database" ] || fail "no database $database"
   rm -f "$work/$name/chains.txt"
   ODB=$database OUT=$work/$name/netlist.v \
-    openroad -no_init -no_splash -exit scripts/write_netlist.tcl > "$work/$name.netlist.log" 2>&1 \
+    openroad -no_init -no_splash -exit scripts/export_level.tcl > "$work/$name.netlist.log" 2>&1 \
     || fail "no netlist from $database, see $work/$name.netlist.log"
   LEVEL=$name ODB=$database OUT_DIR=$work/$name PARTITION_DIR=$work \
     openroad -no_init -no_splash -exit scripts/scan_chains.tcl > "$work/$name.trace.log" 2>&1
