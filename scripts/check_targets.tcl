@@ -76,6 +76,7 @@ foreach level $levels {
         }
     }
     set placed($level) $cells
+    set slvt_cells($level) $slvt
     if {$cells == 0} {
         result slvt/$level 0 "no standard cell in the database"
         continue
@@ -101,6 +102,15 @@ foreach partition $partitions {
     incr total [expr {$count * $placed($partition)}]
     append terms " + $count x $placed($partition) $partition"
 }
+set block_slvt $slvt_cells(gpc_top)
+foreach partition $partitions {
+    set count [expr {[dict exists $copies $partition] ? [dict get $copies $partition] : 0}]
+    incr block_slvt [expr {$count * $slvt_cells($partition)}]
+}
+set share [expr {double($block_slvt) / $total}]
+result slvt/block [expr {$share <= $slvt_limit}] \
+    [format "%.1f%% SLVT (%d of %d cells, each partition copy counted), limit %.0f%%" [expr {100 * $share}] $block_slvt $total [expr {100 * $slvt_limit}]]
+
 set difference [expr {$total - $planned_cells}]
 set off [expr {abs($difference) / double($planned_cells)}]
 set note [expr {$off > 0.05 ? ", more than 5% from the plan, which must state the figure" : ""}]
