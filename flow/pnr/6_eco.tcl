@@ -1,0 +1,134 @@
+# Repair on extracted parasitics of the routed block, then reroute what moved
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/corners.tcl
+source $script_dir/summary.tcl
+read_db $level_dir/5_route.odb
+set_flow_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
+set block [ord::get_db_block]
+
+# One extraction serves both corners, since the kit has one set of rules
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+  global corners platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+extract $level_dir/5_route.spef
+
+# Constraints after the parasitics, as sign-off reads them, so that the
+# budgets' reference register is measured on the extracted tree
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# Scan enable is timed for setup in shift mode only
+set_false_path -setup -from [get_ports scan_en]
+write_summary 6_eco_before
+
+proc failing {} {
+  global corners
+  foreach corner $corners {
+    foreach side {max min} {
+      if {[slack_ns $corner $side] < 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Pins of each signal net, and place and master of each cell
+proc snapshot {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [list $nets $cells]
+}
+
+set rounds 0
+while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
+  incr rounds
+  lassign [snapshot] nets_before cells_before
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement
+
+  # Wires of every net whose pins changed or whose cells moved or were
+  # resized are removed, so that the router draws them again
+  lassign [snapshot] nets_after cells_after
+  set touched {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name place} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $rounds: [dict size $touched] nets to reroute"
+  global_route -end_incremental
+
+  detailed_route \
+    -output_drc $reports/6_eco_drc.rpt \
+    -or_seed 7 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement
+  extract $level_dir/6_eco_$rounds.spef
+}
+
+set violations 0
+if {$rounds > 0 && [file exists $reports/6_eco_drc.rpt]} {
+  set channel [open $reports/6_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+} elseif {[file exists $reports/5_route_drc.rpt]} {
+  set channel [open $reports/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_summary 6_final [list "eco rounds" $rounds "router violations" $violations]
