@@ -735,6 +735,22 @@ module gpc_tb;
     bit [51:0] third;
     int other;
     configure(GPT_BASE, 52, 1'b1);
+
+    // Fill every set but the first of each group of 16, then probe those
+    // sets. A valid bit set by an install elsewhere shows as a hit on a tag
+    // of zero.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int set = 0; set < 256; set++) begin
+        if ((set % 16 == 0) == (pass == 1)) begin
+          for (int channel = 0; channel < 4; channel++) begin
+            first = granule_address(0, set, random_below(16));
+            push_check(channel, first, world_with(first, 1'b1));
+          end
+        end
+      end
+      drain();
+    end
+
     latency_min = 10;
     latency_max_cycles = 10;
     beat_gap = 2;
@@ -868,11 +884,30 @@ module gpc_tb;
     end
   endtask
 
+  // A new line in every gigabyte each pass, so that only the walker can hit
+  task automatic walk_pass(int low, int high, int most, inout int next_line, output longint unsigned reads);
+    int passes;
+    reads = 1;
+    passes = 0;
+    while (reads != 0 && passes < most) begin
+      reads = level0_reads;
+      for (int gigabyte = low; gigabyte < high; gigabyte++) begin
+        push_check(gigabyte % 4, granule_address(gigabyte, next_line * 8, random_below(16)), 2'(random_below(4)));
+      end
+      drain();
+      reads = level0_reads - reads;
+      next_line++;
+      passes++;
+    end
+    if (reads != 0 && most > 1) begin
+      fail($sformatf("level-0 entries of gigabytes %0d to %0d still read after %0d passes", low, high - 1, passes));
+    end
+  endtask
+
   // Both ways of every walk-cache set, and invalidations over set ranges
   task automatic walk_cache_sets();
     bit [51:0] lines [$];
     longint unsigned reads;
-    int passes;
     int next_line;
     int channel;
     bit [51:0] address;
@@ -882,30 +917,23 @@ module gpc_tb;
     int first_gigabyte [6] = '{256, 259, 287, 350, 424, 494};
     int last_gigabyte [6] = '{256, 275, 288, 400, 484, 511};
     bit partial [6] = '{0, 1, 0, 1, 1, 0};
-    for (int gigabyte = 256; gigabyte < 512; gigabyte++) begin
+    for (int gigabyte = 256; gigabyte < 768; gigabyte++) begin
       poke(GPT_BASE + 52'(gigabyte * 8), block_entry(gpi_choice[gigabyte % 6]));
     end
     invalidate(40'h0, '1);
 
-    // A new line in every gigabyte each pass, so that only the walker can hit
+    // Replacement with a third tag in every set
     next_line = 0;
-    reads = 1;
-    passes = 0;
-    while (reads != 0 && passes < 8) begin
-      reads = level0_reads;
-      for (int gigabyte = 256; gigabyte < 512; gigabyte++) begin
-        push_check(gigabyte % 4, granule_address(gigabyte, next_line * 8, random_below(16)), 2'(random_below(4)));
-      end
-      drain();
-      reads = level0_reads - reads;
-      next_line++;
-      passes++;
-    end
+    walk_pass(256, 512, 8, next_line, reads);
+    walk_pass(256, 384, 1, next_line, reads);
+    walk_pass(640, 768, 8, next_line, reads);
+    walk_pass(256, 384, 1, next_line, reads);
     if (reads != 0) begin
-      fail($sformatf("the walk cache still reads level 0 after %0d passes over both ways", passes));
+      fail($sformatf("a third level-0 entry evicted the most recently used way (%0d reads)", reads));
     end
 
     for (int window = 0; window < 6; window++) begin
+      walk_pass(256, 512, 8, next_line, reads);
       new_version();
       for (int gigabyte = first_gigabyte[window]; gigabyte <= last_gigabyte[window]; gigabyte++) begin
         poke(GPT_BASE + 52'(gigabyte * 8), block_entry(gpi_choice[(gigabyte + window + 1) % 6]));
@@ -1415,6 +1443,15 @@ module gpc_tb;
       push_check(channel, granule_address(2047, channel + 4, 0), 2'(channel));
     end
     drain();
+    // Every odd size, with an allowed gigabyte just below it
+    for (int pps = 33; pps < 52; pps += 2) begin
+      poke(GPT_BASE + 52'(((1 << (pps - 31)) + 3) * 8), block_entry(4'hF));
+      ring_write(REG_PPS, pps);
+      invalidate(40'h0, '1);
+      push_check(pps % 4, granule_address((1 << (pps - 31)) + 3, pps, 0), 2'(pps % 4));
+      push_check((pps + 1) % 4, granule_address((1 << (pps - 30)) + 3, pps, 0), 2'(pps % 4));
+      drain();
+    end
     configure(GPT_BASE, 33, 1'b1);
     for (int channel = 0; channel < 4; channel++) begin
       push_check(channel, granule_address(7, channel * 4, random_below(16)), 2'(channel));
