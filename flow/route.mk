@@ -47,13 +47,14 @@ partition_views = $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD_DIR)/$(
   $(BUILD_DIR)/$(p)/views/$(p).lef)
 cts_inputs = $(BUILD_DIR)/$(1)/3_place.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/4_cts.tcl \
   $(if $(filter gpc_top,$(1)),$(partition_views))
-route_inputs = $(BUILD_DIR)/$(1)/4_cts.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/5_route.tcl
+grt_inputs = $(BUILD_DIR)/$(1)/4_cts.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/5_grt.tcl
+route_inputs = $(BUILD_DIR)/$(1)/5_grt.odb $(PNR_DIR)/5_route.tcl
 final_inputs = $(BUILD_DIR)/$(1)/5_route.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/6_eco.tcl
 gds_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(PNR_DIR)/6_gds.py \
   $(if $(filter gpc_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/6_final.gds))
 final_views_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/views_final.tcl
 
-.PHONY: $(foreach stage,cts route final gds,$(addprefix $(stage)-,$(PNR_LEVELS)))
+.PHONY: $(foreach stage,cts grt route final gds,$(addprefix $(stage)-,$(PNR_LEVELS)))
 .PHONY: $(addprefix final-views-,$(PARTITIONS))
 
 cts-gpc_top: $(addprefix final-views-,$(PARTITIONS))
@@ -61,7 +62,11 @@ cts-gpc_top: $(addprefix final-views-,$(PARTITIONS))
 $(addprefix cts-,$(PNR_LEVELS)): cts-%: place-%
 	$(call route_step,$*,4_cts,$(call cts_inputs,$*),$(BUILD_DIR)/$*/4_cts.odb,$(call openroad_step,4_cts.tcl))
 
-$(addprefix route-,$(PNR_LEVELS)): route-%: cts-%
+# Global route is judged on its own, before hours of detailed routing
+$(addprefix grt-,$(PNR_LEVELS)): grt-%: cts-%
+	$(call route_step,$*,5_grt,$(call grt_inputs,$*),$(BUILD_DIR)/$*/5_grt.odb,$(call openroad_step,5_grt.tcl))
+
+$(addprefix route-,$(PNR_LEVELS)): route-%: grt-%
 	$(call route_step,$*,5_route,$(call route_inputs,$*),$(BUILD_DIR)/$*/5_route.odb,$(call openroad_step,5_route.tcl))
 
 $(addprefix final-,$(PNR_LEVELS)): final-%: route-%

@@ -64,6 +64,13 @@ proc snapshot {} {
   return [list $nets $cells]
 }
 
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {L SL} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+
 set rounds 0
 while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
@@ -111,8 +118,7 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
     -or_seed 7 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose 1
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement $fill_cells
   global_connect
   check_placement
   extract $level_dir/6_eco_$rounds.spef
