@@ -10,6 +10,7 @@ stage = "6_final"
 [files]
 synth = "build/gpc_slice/1_synth.v"
 odb = "build/gpc_slice/$stage.odb"
+gds = "build/gpc_slice/$stage.gds"
 
 [[mode]]
 name = "func"

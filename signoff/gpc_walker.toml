@@ -10,6 +10,7 @@ stage = "6_final"
 [files]
 synth = "build/gpc_walker/1_synth.v"
 odb = "build/gpc_walker/$stage.odb"
+gds = "build/gpc_walker/$stage.gds"
 
 [[mode]]
 name = "func"
