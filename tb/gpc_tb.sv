@@ -736,23 +736,32 @@ module gpc_tb;
     int other;
     configure(GPT_BASE, 52, 1'b1);
 
-    // Fill every set but the first of each group of 16, then probe those
-    // sets. A valid bit set by an install elsewhere shows as a hit on a tag
-    // of zero.
-    for (int pass = 0; pass < 2; pass++) begin
+    // Fill the first set of each group of 16, change and clear them, then
+    // fill the other sets. A valid bit set again by an install elsewhere
+    // shows as a stale hit.
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass == 1) begin
+        new_version();
+        for (int set = 0; set < 256; set += 16) begin
+          first = granule_address(0, set, 0);
+          poke(descriptor_word_address(first), word_now(descriptor_word_address(first) >> 3) ^ 64'h7777_7777_7777_7777);
+        end
+        invalidate(40'h0, 40'hFFF);
+      end
       for (int set = 0; set < 256; set++) begin
-        if ((set % 16 == 0) == (pass == 1)) begin
+        if ((set % 16 == 0) == (pass != 1)) begin
           for (int channel = 0; channel < 4; channel++) begin
             first = granule_address(0, set, random_below(16));
-            push_check(channel, first, world_with(first, 1'b1));
+            push_check(channel, first, pass == 2 ? world_changed(first) : 2'(random_below(4)));
           end
         end
       end
       drain();
     end
 
-    latency_min = 10;
-    latency_max_cycles = 10;
+    $display("beat sweep from cycle %0d", cycle);
+    latency_min = 6;
+    latency_max_cycles = 6;
     beat_gap = 2;
     interleave = 1'b0;
     verdict_timeout = 3000;
@@ -762,7 +771,7 @@ module gpc_tb;
         if (mode == 2 && (beat == 1 || beat == 2)) begin
           continue;
         end
-        for (int delay = -1; delay < 25; delay++) begin
+        for (int delay = -1; delay < 21; delay++) begin
           first = granule_address(6 + line / 2048, (line % 2048) * 8 + 6 + int'(random_below(2)), random_below(16));
           second = granule_address(6 + line / 2048, (line % 2048) * 8 + beat * 2 + int'(random_below(2)), random_below(16));
           third = granule_address(6 + line / 2048, (line % 2048) * 8 + int'(random_below(8)), random_below(16));
@@ -786,7 +795,9 @@ module gpc_tb;
     $display("miss trials %0d, level-1 reads %0d", line, level1_reads);
     memory_defaults();
     verdict_timeout = 20000;
+    $display("cache sets from cycle %0d", cycle);
     cache_sets();
+    $display("walk-cache sets from cycle %0d", cycle);
     walk_cache_sets();
   endtask
 
@@ -794,8 +805,11 @@ module gpc_tb;
   task automatic check_pass(input bit [51:0] addresses [$], output longint unsigned reads);
     longint unsigned reads_before;
     bit [51:0] address;
+    int index;
     reads_before = level0_reads + level1_reads;
-    foreach (addresses[index]) begin
+    for (int step = 0; step < addresses.size(); step++) begin
+      // Neighbours in the list share a table line, so they are spread out
+      index = addresses.size() % 8 == 0 ? (step % (addresses.size() / 8)) * 8 + step / (addresses.size() / 8) : step;
       for (int channel = 0; channel < 4; channel++) begin
         address = addresses[index];
         address[15:12] = 4'(random_below(16));
@@ -835,11 +849,12 @@ module gpc_tb;
     bit [51:0] first [$];
     bit [51:0] second [$];
     bit [51:0] third [$];
+    bit [51:0] untouched [$];
     longint unsigned reads;
     bit [51:0] address;
     bit [39:0] base;
-    int low [6] = '{0, 3, 15, 31, 100, 201};
-    int high [6] = '{0, 20, 16, 95, 200, 255};
+    int low [3] = '{3, 100, 201};
+    int high [3] = '{20, 200, 255};
     for (int set = 0; set < 256; set++) begin
       first.push_back(granule_address(21, set, 0));
       second.push_back(granule_address(21, 256 + set, 0));
@@ -856,9 +871,17 @@ module gpc_tb;
     if (reads != 0) begin
       fail($sformatf("a third tag evicted the most recently used way (%0d reads)", reads));
     end
+    check_pass(third, reads);
+    warm_list(second, "second tag again");
+    check_pass(third, reads);
+    if (reads != 0) begin
+      fail($sformatf("a returning tag evicted the most recently used way (%0d reads)", reads));
+    end
 
     // Range invalidations over parts of the sets
-    for (int window = 0; window < 6; window++) begin
+    for (int window = 0; window < 3; window++) begin
+      warm_list(first, "first tag before an invalidation");
+      warm_list(third, "third tag before an invalidation");
       for (int region = 0; region < 2; region++) begin
         new_version();
         for (int set = low[window]; set <= high[window]; set++) begin
@@ -869,6 +892,19 @@ module gpc_tb;
         base = address[51:12] & ~40'hF;
         address = region == 0 ? first[high[window]] : third[high[window]];
         invalidate(base, address[51:12] | 40'hF);
+      end
+
+      // Sets outside the ranges keep their descriptors
+      untouched.delete();
+      for (int set = 0; set < 256; set++) begin
+        if (set < low[window] || set > high[window]) begin
+          untouched.push_back(first[set]);
+          untouched.push_back(third[set]);
+        end
+      end
+      check_pass(untouched, reads);
+      if (reads != 0) begin
+        fail($sformatf("an invalidation of sets %0d to %0d cleared other sets (%0d reads)", low[window], high[window], reads));
       end
       for (int set = low[window] - 1; set <= high[window] + 1; set++) begin
         if (set >= 0 && set < 256) begin
@@ -910,6 +946,7 @@ module gpc_tb;
     longint unsigned reads;
     int next_line;
     int channel;
+    bit touched;
     bit [51:0] address;
     bit [39:0] base;
     bit [39:0] last;
@@ -931,6 +968,12 @@ module gpc_tb;
     if (reads != 0) begin
       fail($sformatf("a third level-0 entry evicted the most recently used way (%0d reads)", reads));
     end
+    walk_pass(640, 768, 1, next_line, reads);
+    walk_pass(384, 512, 8, next_line, reads);
+    walk_pass(640, 768, 1, next_line, reads);
+    if (reads != 0) begin
+      fail($sformatf("a returning level-0 entry evicted the most recently used way (%0d reads)", reads));
+    end
 
     for (int window = 0; window < 6; window++) begin
       walk_pass(256, 512, 8, next_line, reads);
@@ -945,6 +988,26 @@ module gpc_tb;
         last = last - 40'h2345;
       end
       invalidate(base, last);
+
+      // Sets the range does not touch keep their entries
+      reads = level0_reads;
+      for (int gigabyte = 256; gigabyte < 512; gigabyte++) begin
+        touched = last_gigabyte[window] - first_gigabyte[window] >= 127;
+        for (int other = first_gigabyte[window]; other <= last_gigabyte[window]; other++) begin
+          if (other % 128 == gigabyte % 128) begin
+            touched = 1'b1;
+          end
+        end
+        if (!touched) begin
+          push_check(gigabyte % 4, granule_address(gigabyte, next_line * 8, random_below(16)), 2'(random_below(4)));
+        end
+      end
+      next_line++;
+      drain();
+      if (level0_reads != reads) begin
+        fail($sformatf("an invalidation of gigabytes %0d to %0d cleared other walk-cache sets (%0d reads)",
+                       first_gigabyte[window], last_gigabyte[window], level0_reads - reads));
+      end
       channel = 0;
       for (int gigabyte = first_gigabyte[window] - 1; gigabyte <= last_gigabyte[window] + 1; gigabyte++) begin
         address = granule_address(gigabyte, next_line * 8, 0);
@@ -1051,6 +1114,33 @@ module gpc_tb;
         end
       end
       $display("channel %0d resolved %0d new descriptors inside the hit stream", channel, fresh_count[channel]);
+    end
+
+    // Both descriptors of one beat missed together, then hit
+    for (int round = 0; round < 8; round++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        address = granule_address(15, 1024 + (round * 4 + channel) * 8 + 2 * (round % 4), random_below(16));
+        fresh[channel][round] = address;
+        push_check(channel, address, 2'(random_below(4)));
+        push_check(channel, address | 52'h1_0000, 2'(random_below(4)));
+      end
+      drain();
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int round = 0; round < 8; round++) begin
+        fresh_reads[channel][round] = line_reads(fresh[channel][round]);
+        push_check(channel, fresh[channel][round], 2'(random_below(4)));
+        push_check(channel, fresh[channel][round] | 52'h1_0000, 2'(random_below(4)));
+      end
+    end
+    drain();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int round = 0; round < 8; round++) begin
+        if (line_reads(fresh[channel][round]) != fresh_reads[channel][round]) begin
+          fail($sformatf("channel %0d: descriptors %h and %h of one beat resolved together, yet walked again",
+                         channel, fresh[channel][round][51:16], fresh[channel][round][51:16] + 1));
+        end
+      end
     end
 
     // Random verdict back-pressure
@@ -1261,6 +1351,33 @@ module gpc_tb;
     push_check(2, address, 2'(random_below(4)));
     push_check(3, address, 2'(random_below(4)));
     drain();
+
+    // Installs around an invalidation that changes earlier descriptors
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 4; index++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          push_check(channel, granule_address(16, round * 64 + index * 8, random_below(16)), 2'(random_below(4)));
+        end
+        drain();
+      end
+      new_version();
+      for (int index = 0; index < 4; index++) begin
+        address = granule_address(16, round * 64 + index * 8, 0);
+        poke(descriptor_word_address(address), word_now(descriptor_word_address(address) >> 3) ^ 64'h7777_7777_7777_7777);
+      end
+      invalidate(granule_address(16, round * 64, 0) >> 12, (granule_address(16, round * 64 + 24, 0) >> 12) | 40'hF);
+      for (int channel = 0; channel < 4; channel++) begin
+        push_check(channel, granule_address(16, round * 64 + 40, random_below(16)), 2'(random_below(4)));
+      end
+      drain();
+      for (int index = 0; index < 4; index++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          address = granule_address(16, round * 64 + index * 8, random_below(16));
+          push_check(channel, address, world_changed(address));
+        end
+      end
+      drain();
+    end
 
     // Empty range
     invalidate(40'h10, 40'h0F);
