@@ -3,14 +3,15 @@ Elsinore-GPC design review
 
 The plan was reviewed against the requirements before any design work, and
 reviewed again before the RTL. Each finding is a concrete case that broke the
-plan as it then stood. The fixes are now part of the specification (*Elsinore-GPC
-plan* and *Elsinore-GPC interface*). Findings 1 to 10 come from the first
-review, and S1 to S5 from the second.
+plan as it then stood. The fixes are now part of the specification
+(*Elsinore-GPC plan* and *Elsinore-GPC interface*). Findings 1 to 10 come from
+the first review, and S1 to S5 from the second.
 
 Every row names the testbench run (``+test=NAME``), protocol model
-(``make model``) or flow run that covers it. None of these has yet been run on
-the RTL, so every result is pending, and each is entered here when its run
-passes.
+(``make model``) or flow run that covers it, with its result. The ten bench
+runs pass on the RTL at commit 46a052f. Both Murphi models finish without
+error, as the protocol models document records. Rules that the models forced
+beyond these findings are listed there.
 
 .. list-table::
    :header-rows: 1
@@ -31,17 +32,23 @@ passes.
      - A check joins a line entry only while it is fresh and has received no
        beat. The walker merges only into a fresh walk that has forwarded no
        beat. Checks in S0 to S2 compare every passing beat.
-     - ``+test=miss``, slice pipeline model
+     - ``+test=miss`` (a second check on the line timed against each beat,
+       in one slice and across slices) and the slice pipeline model. Both
+       pass.
    * - 2
      - With ``chk_vrd_ready`` low, the verdict queue fills while checks are
        still in the pipeline and one more is accepted behind the registered
-       ready. A 17th miss or a 9th new line finds no free entry. A steady hit
-       stream starves resolved verdicts.
+       ready. One miss more than the pending entries, or one new line more
+       than the line entries, finds no free entry. A steady hit stream
+       starves resolved verdicts.
      - high (lost verdicts)
      - ``chk_req_ready`` is driven by credits over queue slots, pending
        entries and line entries against the checks in S0 to S2. Resolved
        verdicts take S0 slots ahead of new hits, oldest first.
-     - ``+test=backpressure``
+     - ``+test=backpressure`` (held verdicts with a full pending buffer and
+       miss queue, misses inside a hit stream) and the slice pipeline model.
+       Both pass, and the RTL's assertions that every miss finds a pending
+       entry and every verdict a queue slot held in every bench run.
    * - 3
      - At one check per cycle the SRAMs are never free, so no fill is ever
        installed and every check of a missed descriptor walks again. Two
@@ -50,8 +57,10 @@ passes.
      - medium
      - Descriptors that resolved a check are installed with priority through
        S0 slots. One install runs at a time.
-     - ``+test=backpressure`` (walks per descriptor), slice pipeline model
-       (one read-modify-write per set)
+     - ``+test=backpressure`` (no descriptor walks again once its miss is
+       resolved) and the slice pipeline model (one read-modify-write per
+       set). Both pass, and the RTL's assertion that an install write follows
+       the tag read of its own set held in every bench run.
    * - 4
      - Hits on granule G wait in S3 and the verdict queue under back-pressure.
        An invalidation over G finds no pending entry in range, the slice
@@ -61,7 +70,8 @@ passes.
      - Each slice marks every check in S0 to S3 and the verdict queue, and
        the pending entries in range, and reports done only when all have
        retired.
-     - ``+test=inv``, both models
+     - ``+test=inv`` (hits held behind verdict back-pressure, and the
+       acknowledgement must wait for them) and both models. All pass.
    * - 5
      - An install waits behind lookups, the invalidation clears the set and is
        acknowledged, and the install then writes the old descriptor back.
@@ -69,9 +79,13 @@ passes.
        are installed.
      - high (stale data after acknowledgement)
      - The command drops every queued install. It goes only to the walker,
-       which marks its walks and then puts the command into its own fill
-       stream, so fills and commands reach the slices in one order.
-     - ``+test=inv``, message model
+       which marks its walks in the cycle in which it puts the command into
+       its own fill stream, so fills and commands reach the slices in one
+       order.
+     - ``+test=inv`` (a held line read released from 4 cycles before to 13
+       after the invalidation, with installs queued, and installs around an
+       invalidation) and the message model. Both pass. The pipeline model's
+       case 2 (install not aborted) covers the same fix.
    * - 6
      - After an odd number of register transfers both toggles are 1. A ring
        reset alone clears one toggle and the core runs the cleared payload. A
@@ -81,7 +95,10 @@ passes.
      - Either reset clears both halves of the crossing, each synchronized into
        the other clock. A cut request, and a request during a core reset, get
        status ``reset``. Minimum lengths are given in both clocks.
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_both``
+       (minimum length, random start states, each cycle of a register
+       transfer, requests in the first cycle after). All pass. The models
+       leave resets out.
    * - 7
      - Two reads are sent back to back to this node. The second arrives while
        the first is crossing, and the ring has no ready, so it is lost or
@@ -89,7 +106,8 @@ passes.
      - medium
      - One request per node is outstanding. A second one is answered busy in
        place.
-     - ``+test=ring``
+     - ``+test=ring`` (back-to-back requests, the later ones answered busy
+       in place). Pass.
    * - 8
      - In b0 ``axi_araddr`` leaves a walker flop with 396 ps left after 519 ps
        outside and the uncertainty. With 30% inside the walker, 113 ps remain
@@ -98,8 +116,11 @@ passes.
      - The walker's AXI4 ports take only a buffer and the flop inside (about
        10%), with their flops at the pins. The top's tree balances partition
        registers with its own, and port registers sit on ungated branches.
-     - trial placement timed in ``func_b0`` before a0 is frozen, port skew
-       in ``signoff`` at every level
+     - Not covered yet. The trial placement was timed in ``func`` only, and
+       no ``signoff`` run has checked port skew. At placement the walker's
+       AXI4 outputs met their 85 ps. After the clock tree its R inputs cannot
+       meet setup and hold together at SS, which is open (run record "Clock
+       tree and routing of the partitions").
    * - 9
      - The estimates add to exactly 116,000 at 16 entries, but the flow adds
        tree, repair and hold buffers. One entry is about 475 cells a slice, so
@@ -109,14 +130,17 @@ passes.
        times). ``PENDING_ENTRIES`` is set from the first synthesis and the
        trial placement's ratio, and the planned size is corrected if the range
        cannot reach it.
-     - run records of the first synthesis and trial placement
+     - Run record "Sizing run: PENDING_ENTRIES". ``PENDING_ENTRIES`` is 14,
+       and the placed total is 118,762. The clock tree and hold repair raise
+       it further, so the final count from the routed levels is still open.
    * - 10
      - With the SRAMs addressed from a separate S1 register, the hit verdict is
        valid exactly in cycle 6, with no margin.
      - low
      - The SRAMs are addressed from the S0 register, so the verdict is valid
        in cycle 4.
-     - ``+test=workload`` (``hit_latency_cycles``, at most 6)
+     - ``+test=workload`` prints ``hit_latency_cycles`` 4 against the limit
+       of 6. Pass.
    * - S1
      - A walk for another line in the same gigabyte has sampled an old block
        entry, and its beat is late. The table is changed and granule g is
@@ -126,7 +150,8 @@ passes.
      - high (wrong allow)
      - Every walk that is live at an invalidation gets the no-install mark,
        whatever its line.
-     - ``+test=inv``, message model
+     - ``+test=inv`` (out-of-range walk in the same gigabyte with a late
+       level-0 read) and the message model (its case 3). Both pass.
    * - S2
      - Walk W1 is marked stale by invalidation 1, and a fresh walk of the same
        line answers first. Invalidation 1 is acknowledged with W1 still out. A
@@ -135,7 +160,8 @@ passes.
      - high (old data after acknowledgement)
      - The walker reports done only when every walk it marked stale has put
        its last beat into the fill stream.
-     - ``+test=inv`` (two invalidations), message model
+     - ``+test=inv`` (two invalidations with a stale walk answered late)
+       and the message model (its case 4). Both pass.
    * - S3
      - A level-1 burst is outstanding when ``rst_n`` alone is asserted. After
        reset the walker reuses the same AXI ID, and the old beats arrive first
@@ -145,8 +171,10 @@ passes.
        the core ports, and that the memory discards every outstanding read and
        returns no beat for it after release. The design cannot tell such
        beats apart, so this is an integration rule.
-     - ``+test=reset_core``, ``+test=reset_both`` (memory model discards at
-       ``rst_n``)
+     - ``+test=reset_core`` and ``+test=reset_both``, whose memory model
+       discards every outstanding read at ``rst_n``. Both pass. They show the
+       block works when the rule is kept. Whether the fabric keeps it is not
+       tested here.
    * - S4
      - Beat 2 of a level-1 burst returns SLVERR. It faults its check, but the
        install rule then installs its data, and a later check hits it. The
@@ -155,7 +183,9 @@ passes.
      - high (wrong allow)
      - Error beats are never installed. A level-1 error faults only the checks
        of that beat, and a level-0 error faults the whole line.
-     - ``+test=axi``
+     - ``+test=axi`` (a level-0 error, a level-1 beat error with a later
+       check that must walk again, error beats while checks of several slices
+       wait on the line). Pass. The message model leaves level-1 errors out.
    * - S5
      - The node starts a delayed response while the ring is idle, and a
        packet for another node arrives two cycles later. Having no ready and
@@ -164,4 +194,6 @@ passes.
      - The node has a six-flit through-buffer. Busy and reset responses are
        made in place. A delayed response starts only with the buffer empty
        and no packet partly forwarded.
-     - ``+test=ring``, ``+test=reset_core``
+     - ``+test=ring`` (passing traffic while responses are sent, a request
+       in the middle of passing traffic) and the reset runs (busy and reset
+       responses in place). All pass.

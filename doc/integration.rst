@@ -3,8 +3,8 @@ Elsinore-GPC integration notes
 
 Elsinore-GPC is the granule protection check unit of one memory-side fabric
 port, and the die carries twelve copies. It is delivered as a hard block in
-ASAP7, about 380 x 152 um (a first estimate, replaced by the outline in the
-delivered LEF), with all wide buses on the south edge and the register ring on
+ASAP7, 422.5 x 166.9 um at its first placement (the delivered LEF gives the
+final outline), with all wide buses on the south edge and the register ring on
 the west edge. The signals, their meaning and the register map are given in
 *Elsinore-GPC interface*. This page covers what chip integration needs beyond
 that. The block comes in two revisions, a0 and b0 (the next stepping).
@@ -40,7 +40,7 @@ Pins and edges
      - ``chk3``
      - 79
    * - South
-     - east end, free in a0, AXI4 read in b0
+     - east end, 48.6 um free in a0, AXI4 read in b0
      -
    * - West
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
@@ -52,8 +52,8 @@ Pins and edges
 
 Inside a group the pins follow the order of the interface tables, with bit 0
 of each bus at the west. This is the fabric neighbour's pin order, so the buses
-run straight south without crossing. The pins are on M5. The exact positions
-are those of each revision's LEF.
+run straight south without crossing. The south pins are on M5 and the west
+pins on M6. The exact positions are those of each revision's LEF.
 
 The block routes signals on M1 to M7 and power on M7 to M9, so nothing may be
 routed over it.
@@ -99,11 +99,12 @@ tree can balance the ``clk`` pins of the twelve blocks. Inside the block the
 core skew is at most 100 ps.
 
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted asynchronously,
-and are synchronized inside. Each must be held low for at least 6 ``ring_clk``
-cycles and at least 32 ``clk`` cycles (about 30 ns at the functional clocks,
-320 ns in scan shift). The core ports leave reset at most 8 ``clk`` cycles
-after ``rst_n`` rises, and a request presented earlier simply waits for its
-ready. Either reset may be applied alone, and the other domain keeps running.
+and are synchronized inside. Their minimum lengths, their delays through the
+synchronizers and the quiet time that the ring's controller must keep after
+``ring_rst_n`` are given in *Elsinore-GPC interface*, section "Clocks and
+resets". In scan shift both clocks run at 10 ns, so a reset must then be held
+for 320 ns. Either reset may be applied alone, and the other domain keeps
+running.
 
 At ``rst_n`` the fabric must do the following:
 
@@ -114,7 +115,10 @@ At ``rst_n`` the fabric must do the following:
   walker reuses AXI IDs from zero after reset
 
 ``ring_rst_n`` resets only the ring node. A register request cut by it gets no
-response, so the ring's controller must time it out.
+response, so the ring's controller must time it out. Its timeout must also
+allow for a response held back by passing traffic. The response times seen in
+simulation are given in *Elsinore-GPC plan*, section "Register ring and
+crossing".
 
 Register ring
 -------------
@@ -137,8 +141,9 @@ The block has twelve scan chains, each in one clock domain. Chains 0 to 10 are
 in ``clk`` and chain 11 in ``ring_clk``. The assignment is given in
 *Elsinore-GPC interface*, section "Test ports". ``scan_en`` is 0 in function and
 1 in shift, where it also forces every clock gate open. Shift runs at 100 MHz.
-The chain lengths come from the scan stitching of each level and are entered
-here once it has run.
+The chain lengths are listed in *Elsinore-GPC plan*, section "Scan". They come
+from the stitching at placement and may still change slightly with the final
+layout.
 
 Power
 -----
@@ -148,13 +153,15 @@ only place power enters the block. The block's static IR limit of 3% of the
 supply (2.0% in the top level and 1.0% in each partition) is measured from
 those M9 pins, so the chip's grid down to them needs a budget of its own. For
 IR the 14 SRAMs count 40 mW. The block's total power at the sustained hit
-workload is entered here from the sign-off power run of the final netlist.
+workload comes from the sign-off power run of the final netlist, which has not
+been done yet.
 
 Hand-off views
 --------------
 
 Every view is delivered for the top and for both partitions, and for each
-revision. They are built by the Makefile from the signed-off databases.
+revision. They are built by the Makefile from the signed-off databases. No
+level has passed sign-off yet.
 
 .. list-table::
    :header-rows: 1
@@ -183,10 +190,9 @@ Revision b0
 -----------
 
 b0 differs from a0 in the place of the AXI4 read port and in two port
-budgets. The 220 AXI4 pins move to the east end of the south edge, in the same
-order, and their budget rises to 55% (519 ps). The check channels' budget
-rises to 50% (472 ps). The function,
-registers, clocks, resets, scan chains and every other pin are unchanged, and
-b0 is proved equivalent to the a0 RTL. The b0 LEF therefore differs from a0 in
-the AXI4 pin positions, and its Liberty in the timing of the moved and
-re-budgeted ports.
+budgets. The 220 AXI4 pins move to the free east end of the south edge, in
+the same order, and their budget rises to 55% (519 ps). The check channels'
+budget rises to 50% (472 ps). The function, registers, clocks, resets, scan
+chains and every other pin are unchanged, and b0 is proved equivalent to the
+a0 RTL. The b0 LEF therefore differs from a0 in the AXI4 pin positions, and
+its Liberty in the timing of the moved and re-budgeted ports.

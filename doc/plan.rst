@@ -49,6 +49,9 @@ reads the table for all four slices.
      - 40,000
      - two ``fakeram7_128x64``
 
+The first estimates are the architecture's. The synthesized and placed counts
+are given in the section "Measured sizes".
+
 The slice holds a 2-way descriptor cache of 256 sets. Way 0 and way 1 each
 live in their own 256x64 SRAM, and a third 256x64 SRAM holds both ways' 28-bit
 tags (way 0 in bits 27:0, way 1 in bits 59:32). The set index is PA[23:16] and
@@ -71,8 +74,8 @@ Check pipeline
 ~~~~~~~~~~~~~~
 
 Each slice runs a fixed four-stage lookup pipeline that accepts one check per
-cycle while checks hit, so the block takes four checks per cycle. The cycle in which ``chk_req_valid`` and
-``chk_req_ready`` are both high is cycle 0.
+cycle while checks hit, so the block takes four checks per cycle. The cycle in
+which ``chk_req_valid`` and ``chk_req_ready`` are both high is cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -104,21 +107,22 @@ for a hit that finds the queue empty and ``chk_vrd_ready`` high.
 ``chk_vrd_ready`` drives only the hold select of S3 and of the queue head, to
 keep the port path short.
 
-Every check in S0, S1 and S2 also compares the registered broadcast beat. A
-non-stale beat of the check's line whose beat number is PA[18:17] (or any beat
-with ``bcast_all``) resolves the check from the beat data, using half PA[16]
-and field PA[15:12]. A cache hit takes priority over a beat. Without this
-compare a beat seen while the check was between its SRAM read and its
-allocation would be lost.
+Each slice registers ``bcast_*`` once more in its own beat register. Every
+check in S0, S1 and S2 compares that beat. A beat that is not stale, of the
+check's line and with beat number PA[18:17] (or any beat with ``bcast_all``)
+resolves the check from the beat data, using half PA[16] and field PA[15:12].
+A cache hit takes priority over a beat. Without this compare a beat seen while
+the check was between its SRAM read and its allocation would be lost.
 
 Pending-check buffer and miss queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A miss waits in the pending-check buffer, which has ``PENDING_ENTRIES`` entries
-(16 planned). A pending entry keeps the granule, world, ID, its line entry, and
-the flags older, resolved and allow. The miss queue has ``LINE_ENTRIES`` =
-``PENDING_ENTRIES/2`` line entries, each with a line address, a stale flag, a
-4-bit mask of beats received and a request-pending flag.
+(set in the section "Sizing parameter"). A pending entry keeps the granule,
+world, ID, its line entry, and the flags older, resolved and allow. The miss
+queue has ``LINE_ENTRIES`` = ``PENDING_ENTRIES/2`` line entries, each with a
+line address, a stale flag, a 4-bit mask of beats received and a
+request-pending flag.
 
 In S2 an unresolved check is compared against every line entry and allocated
 in the same cycle. The compare, the free-entry pick and the write form the
@@ -148,34 +152,39 @@ A line entry accepts a beat when it is valid, the line matches, and either the
 entry is stale or the beat is not. It sets the beat's bit in its mask (all four
 for a uniform fill) and resolves every pending entry of that line entry whose
 descriptor is in the beat, directly from the beat data, so nothing replays
-through the SRAMs. The line entry is freed when its mask is full.
+through the SRAMs. The line entry is freed when its mask is full. By then every
+pending entry of it has been resolved, and one that still waits would be a
+design error.
 
 Resolved entries wait in the buffer and enter the verdict path oldest first.
 Each takes an S0 slot as a VERDICT operation, for which ``chk_req_ready`` is
 held low for one cycle, so resolved misses always go ahead of new hits. The
 pending entry is freed when its VERDICT operation reaches S2.
 
-Only descriptors that resolved a check are installed, one install queue entry
-per descriptor (4 entries, a full queue drops the newest). A stale or error
-beat is never installed. An install takes two consecutive S0 slots: a tag read,
-then the write of the merged tag word, the data word of the chosen way, the
-valid bit and the LRU bit. The way is an invalid one if there is one, else the
-LRU way. Only one install runs at a time, so at most one tag read-modify-write
-is ever in flight.
+Only descriptors that resolved a check are installed, and a stale or error beat
+is never installed. A beat that resolved checks is captured, and the two lowest
+descriptors it resolved enter a 4-entry install queue, one entry each. A
+uniform fill can resolve more than two, and the rest are dropped, as is a
+descriptor that finds the queue full, because the cache is only a copy. An
+install takes two consecutive S0 slots: a tag read, then the write of the
+merged tag word, the data word of the chosen way, the valid bit and the LRU
+bit. The way is an invalid one if there is one, else the LRU way. Only one
+install runs at a time, so at most one tag read-modify-write is ever in flight.
 
 Walker
 ~~~~~~
 
-The walker takes line requests from the miss arbiter through a small intake
+The walker takes line requests from the miss arbiter through a 4-entry intake
 queue, and keeps up to 16 walks in flight, one per AXI4 ID (the walk slot
 number). A request merges into a live walk of the same line only while that
 walk is fresh and has forwarded no fill beat. Otherwise it takes a free slot,
 and when all 16 are busy it waits.
 
-The walk-cache lookup is pipelined like the slice. Stage 0 reads both SRAMs at
-set PA[36:30] together with the valid and LRU bits, and stage 1 compares the
-tag PA[51:37]. An SRAM word holds the tag, the level-0 entry type, its GPI and
-the level-1 table base. The outcome decides the walk:
+The walk-cache lookup is pipelined like the slice. Stage 0 registers the new
+walk and reads both SRAMs at set PA[36:30] together with the valid and LRU
+bits, stage 1 compares the tag PA[51:37], and stage 2 registers the outcome. An
+SRAM word holds the tag, the level-0 entry type, its GPI and the level-1 table
+base. The outcome decides the walk:
 
 .. list-table::
    :header-rows: 1
@@ -195,37 +204,71 @@ the level-1 table base. The outcome decides the walk:
 
 A level-0 read is one 8-byte beat (``arlen`` 0). The entry read is installed in
 the walk cache through a 2-entry install queue, unless the read failed or the
-walk carries the no-install mark, and the walk continues as for a hit. A level-1 read is a
-burst of four 16-byte beats (``arlen`` 3), and each R beat becomes one fill
-beat with the walk's line, a beat number counted by the walker, the data and
-its own error flag. A uniform fill is one beat with ``fill_all`` set and the
-GPI repeated in all 32 fields. Every walk delivers its complete fill, stale or
-not, so every line entry that waits for it is completed.
+walk carries the no-install mark, and the walk continues as for a hit. An
+install writes when stage 0 leaves the SRAMs free, and the intake is held
+while the queue might not take the next entry. A level-1 read is a burst of
+four 16-byte beats (``arlen`` 3), and each R beat becomes one fill beat with
+the walk's line, a beat number counted by the walker, the data and its own
+error flag. A uniform fill is one beat with ``fill_all`` set and the GPI
+repeated in all 32 fields. Every walk delivers its complete fill, stale or not,
+so every line entry that waits for it is completed. An invalidation command
+goes into the fill stream ahead of any waiting beat, and level-1 beats and
+uniform fills take turns while both wait.
 
 The AXI4 ports have their flops at the pins. The AR channel is one output
-register, and the R channel is registered straight from the pins into a 4-entry
-beat buffer, whose fill level drives ``axi_rready`` from a register. Beats of
-different IDs may interleave, so each fill beat carries its own line address.
+register that takes a new read only while it is empty, so ``axi_arready``
+drives the ``axi_arvalid`` flop alone, at the cost of one read every two
+cycles at most. The R channel is registered straight from the pins into a
+4-entry beat buffer, whose fill level drives ``axi_rready`` from a register.
+Beats of different IDs may interleave, so each fill beat carries its own line
+address.
+
+The walker's own latencies, counted in ``clk`` cycles at its ports, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - ``walk_req`` transfer, walk-cache hit on a block or invalid entry
+     - ``fill_valid`` of the uniform fill
+     - 7
+   * - ``walk_req`` transfer, walk-cache miss
+     - ``axi_arvalid`` of the level-0 read
+     - 8
+   * - Level-0 R beat
+     - ``axi_arvalid`` of the level-1 read
+     - 5
+   * - Level-1 R beat
+     - ``fill_valid`` of its fill beat
+     - 3
+   * - ``inv_cmd`` transfer
+     - ``fill_valid`` with ``fill_inv``
+     - 12
 
 Top
 ~~~
 
-The miss arbiter buffers each slice's line requests and passes one a cycle to
-the walker, round robin over the four slices. ``walk_req_ready`` drives only
-the hold select of its output register.
+The miss arbiter buffers two line requests for each slice and passes one a
+cycle to the walker, round robin over the four slices. ``walk_req_ready``
+drives only the hold select of its output register.
 
 The broadcast stage registers the walker's fill stream, which has no ready,
 onto ``bcast_*``. It keeps four register copies loaded in the same cycle, one
 placed beside each slice, because the 128-bit broadcast to four slices is one
-of the critical paths. Every slice sees every fill beat and every invalidation
-command in the walker's order.
+of the critical paths. With the slices' own beat registers the fan-out is
+split over two register stages. Every slice sees every fill beat and every
+invalidation command in the walker's order.
 
 The invalidation engine takes one invalidation at a time. It toggles a
 sequence bit (the first invalidation after reset uses 1, since every done flag
 resets to 0), sends the command to the walker only, and waits until the four
 slices' and the walker's ``inv_done`` all equal the sequence bit. It then raises
 ``inv_ack_valid`` until ``inv_ack_ready``. An empty range (``last`` below
-``base``) is acknowledged without a command.
+``base``) is acknowledged without a command, and the sequence bit is left as
+it was. The range register takes ``inv_req_base`` and ``inv_req_last`` through
+a load enable rather than a clock gate, because it is a port register.
 
 Register ring and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,18 +276,21 @@ Register ring and crossing
 The ring node runs on ``ring_clk`` with one register stage. It frames six-flit
 packets, forwards requests for other nodes with the hop count decreased by one,
 and forwards responses unchanged. A request for this node is handed to the core
-domain by a toggle with a held payload (write flag, address, data). The core
-side sees the toggle through a three-stage synchronizer, executes the access in
-one cycle, holds the response payload and toggles an acknowledgement back
-through another three-stage synchronizer. The toggle synchronizers have one
-stage more than the reset synchronizers, so a reset of the other domain is
-always seen no later than a toggle change that it causes.
+domain by a toggle with a held payload (write flag, address, data). The toggle
+changes one cycle after the last payload flit, so the payload is stable before
+the core can see the change. The core side sees the toggle through a
+three-stage synchronizer, executes the access in one cycle, holds the response
+payload and toggles an acknowledgement back through another three-stage
+synchronizer. The toggle synchronizers have one stage more than the reset
+synchronizers, so a reset of the other domain is always seen no later than a
+toggle change that it causes.
 
 The response is sent from a six-flit through-buffer. The node starts a response
 only when the buffer is empty and no packet is partly forwarded, and packets
 arriving meanwhile wait in the buffer. Passing traffic is delayed by at most six
-cycles and never lost or mixed. The request-to-response time is measured in
-``+test=ring`` and entered here when that run passes.
+cycles and never lost or mixed. In the testbench the response starts 7
+``ring_clk`` cycles after the last flit of its request on an idle ring, and at
+most 10 cycles later with passing traffic (``+test=ring``).
 
 Special cases
 -------------
@@ -257,46 +303,61 @@ section "Invalidation channel". Every older check in the range has retired, and
 no check accepted after the acknowledgement uses a descriptor or level-0 entry
 read before the invalidation was accepted.
 
-The walker acts first. On the command it marks stale every live walk whose line
-overlaps the range, those still in its lookup pipeline included. It gives every
-live walk the no-install mark, in range or not. It clears the walk-cache valid
-bits of every set the range touches (level-0 index PA[51:30] from
-``base>>18`` to ``last>>18``, all 128 sets when the span is 128 or more) and
-drops its queued walk-cache installs. Only then does it put the command into
-its fill stream, so every beat behind the command carries the right marks. Its
-``inv_done`` takes the sequence bit once the clear has finished and every walk
-it marked stale has put its last beat into the fill stream.
+The walker acts first. It compares the range against the lines of its 16 walks,
+two walks a cycle over eight cycles, and holds its intake meanwhile, so no new
+walk starts while the marks are being decided. Comparing all 16 in one cycle
+would have cost about 5,000 cells for an event that is rare. The intake is held
+for about 11 cycles per invalidation. Then, in the single cycle in which the
+command enters the fill stream, the walker does the following:
 
-Each slice acts when the command reaches it on ``bcast_*``. It drops every
-queued install and aborts an install whose tag read is done but whose write is
-not. It clears the valid bits of every cache set the range touches (descriptor
-index PA[51:16] from ``base>>4`` to ``last>>4``, all sets when the span is 256
-or more). It marks stale every line entry whose 128 granules overlap the range,
-so no newer miss joins it. It marks as older every check in S0 to S3 and in the
-verdict queue, and every pending entry whose granule is in the range. A pending
-entry allocated from a marked check inherits the mark. ``inv_done`` takes the
-sequence bit once the clear has finished and no marked check remains. A check
-retires when its verdict handshake is done. The 40-bit range compares against
-every pending entry may be spread over two cycles, because the acknowledgement
-waits for retirement anyway.
+- marks stale every live walk whose line overlaps the range, those still in
+  its lookup pipeline included
+- gives every live walk the no-install mark, in range or not
+- clears the walk-cache valid bits of every set the range touches (level-0
+  index PA[51:30] from ``base>>18`` to ``last>>18``, every set when the range
+  covers 128 or more indices)
+- drops its queued walk-cache installs
+
+A beat that leaves before the command therefore carries the old flags, and
+every beat behind it carries the new ones. The marks must not be set any
+earlier. A stale beat would then run ahead of the command, every fresh line
+entry would ignore it, and its checks would never get a verdict (case 5 of the
+protocol models document). The walker's ``inv_done`` takes the sequence bit
+once every walk it marked stale has put its last beat into the fill stream.
+
+Each slice acts in the cycle in which the command is in its beat register. It
+drops every queued install. An install write in S0 in that cycle is dropped,
+and a tag read in S0 is not followed by its write. It marks stale every line
+entry whose 128 granules overlap the range, so no newer miss joins it. It marks
+as older every check in S0 to S3 and in the verdict queue, whatever its
+granule, and every pending entry whose granule is in the range. A lookup in S0
+in that cycle has read the old valid bits, and it is marked with the rest. The
+40-bit compare against every pending entry is done in that one cycle. A
+pending entry allocated from a marked check inherits the mark. In the next
+cycle the slice clears the valid bits of every cache set the range touches
+(descriptor index PA[51:16] from ``base>>4`` to ``last>>4``, every set when
+the range covers 256 or more descriptors). ``inv_done`` takes the sequence bit
+once the clear has finished and no marked check remains. A check retires when
+its verdict handshake is done.
 
 Consider granule g in line L, pending in slice 1 with walk W in flight. The
 invalidation over g marks W stale and puts the command in the fill stream ahead
-of W's beats. Slice 1 marks its line entry for L stale and its pending entry
-for g older. W's beats then arrive marked stale. The stale line entry accepts
-them and answers the older check, and nothing is installed. A new check of g
-accepted after the command misses, opens a fresh line entry and waits for a
-fresh walk, because a fresh entry takes no stale beat.
+of W's remaining beats. Slice 1 marks its line entry for L stale and its
+pending entry for g older. W's beats then arrive marked stale. The stale line
+entry accepts them and answers the older check, and nothing is installed. A new
+check of g accepted after the command misses, opens a fresh line entry and
+waits for a fresh walk, because a fresh entry takes no stale beat.
 
 Stale and no-install marks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stale mark keeps old table data away from checks that must see new data.
-A stale beat answers only stale line entries and is never installed. The
-no-install mark goes on every walk live at an invalidation, whatever its
-address. Without it, a walk outside the range whose level-0 read sampled an old
-block entry for the same gigabyte could install that entry after the walk-cache
-clear, and a later check of a changed granule would hit it.
+A stale beat answers only the pending entries of stale line entries, and is
+never installed. The no-install mark goes on every walk live at an
+invalidation, whatever its address. Without it, a walk outside the range
+whose level-0 read sampled an old block entry for the same gigabyte could
+install that entry after the walk-cache clear, and a later check of a changed
+granule would hit it.
 
 The walker's done waits for its stale walks. Without that wait, a stale walk
 could outlive the acknowledgement, meet a line entry made stale by a second
@@ -319,11 +380,14 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchronizer in its own clock. Every flop resets
 synchronously, because the ASAP7 scan flops have no asynchronous reset. The
-core reset is synchronized once at the top and pipelined to the partitions and
-the top's own core registers with equal depth, so that all core ports leave
-reset within 8 ``clk`` cycles of ``rst_n`` rising. Each reset is also
-synchronized into the other clock, and either reset clears both halves of the
-register crossing.
+core reset then passes two pipeline stages at the top. The last stage is copied
+six times (one copy for each slice, one for the walker and one for the top's
+own registers), so each copy can sit beside its loads while every core flop
+sees the same depth. The core ports leave reset 5 to 6 ``clk`` edges after
+``rst_n`` rises, inside the limit that *Elsinore-GPC interface*, section
+"Clocks and resets", gives together with the ring node's release. Each reset
+is also carried into the other clock by its own two-stage synchronizer, and
+either reset clears both halves of the register crossing.
 
 A core reset alone drops every check, walk and invalidation in flight and
 restores the registers. The fabric side of the core ports is reset with it, and
@@ -341,9 +405,9 @@ three-stage toggle synchronizer settle to its reset value, which takes 5
 6 ``ring_clk`` cycles, or 30 ns. The same 30 ns is 31.8 ``clk`` cycles, so the
 core side needs 32 ``clk`` cycles (30.2 ns), which also covers the core's own
 synchronizer and reset pipeline. Each reset must therefore be held low for at
-least 6 ``ring_clk`` and 32 ``clk`` cycles, as *Elsinore-GPC interface*,
-section "Clocks and resets", states. In ``shift`` mode both clocks run at
-10 ns, so the 32 ``clk`` cycles bind (320 ns).
+least 6 ``ring_clk`` and 32 ``clk`` cycles. Counting the stages as built, a
+core reset needs about 22 ``clk`` cycles of those 32. In ``shift`` mode both
+clocks run at 10 ns, so the 32 ``clk`` cycles bind (320 ns).
 
 While the logic behind a port is in reset, the port accepts nothing:
 ``chkN_req_ready``, ``inv_req_ready`` and ``axi_arvalid`` are low.
@@ -351,13 +415,16 @@ While the logic behind a port is in reset, the port accepts nothing:
 Back-pressure and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``chk_req_ready`` comes from a register and is decided one cycle ahead. It is
-high only when no internal operation (a VERDICT or an install) needs the next
-S0 slot, and the free verdict-queue slots, free pending entries and free line
-entries each exceed the number of checks that will be in S0 to S2 plus the
-VERDICT operations already reserved. Every check and every VERDICT that reaches
-S2 then finds room. With no misses, no installs and ``chk_vrd_ready`` high,
-the slice accepts a check every cycle.
+``chk_req_ready`` comes from a register and is decided one cycle ahead. The
+internal operations take the next S0 slot in a fixed order: an install write,
+then the oldest resolved miss as a VERDICT operation, then an install's tag
+read. A new check gets the slot only when none of them wants it, and when the
+free verdict slots (queue entries and an empty S3), the free pending entries
+and the free line entries each exceed the checks that will be in S0 to S2 plus
+the VERDICT operations already issued. A VERDICT operation is issued only under
+the same verdict-slot condition. Every check and every VERDICT that reaches S2
+then finds room. With no misses, no installs and ``chk_vrd_ready`` high, the
+slice accepts a check every cycle.
 
 ``chk_vrd_ready`` held low fills the verdict queue, and the credits then stop
 acceptance before any check could be stranded. ``miss_ready``,
@@ -365,7 +432,8 @@ acceptance before any check could be stranded. ``miss_ready``,
 output registers. The walker's fill stream and ``bcast_*`` have no ready, so
 every slice must take a beat in the cycle it arrives, which it does, because
 beat handling needs no SRAM cycle. ``axi_rready`` falls when the walker's beat
-buffer is nearly full, counted from registered state.
+buffer could not take the beat in its port register and one more, counted from
+registered state.
 
 Clocks, resets, modes and scan
 ------------------------------
@@ -407,7 +475,9 @@ Scan
 Every flop is a scan flop on a chain, and each chain stays in one clock domain.
 The chains follow *Elsinore-GPC interface*, section "Test ports". They are
 stitched by location after global placement, and no chain ends on the first
-stage of a synchronizer.
+stage of a synchronizer. The lengths below are those stitched at the first
+placement, and each chain shifts through in our scan shift simulation of that
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -415,31 +485,34 @@ stage of a synchronizer.
    * - Chains
      - Through
      - Domain
+     - Flops a chain
    * - 0 to 7
      - slices 0 to 3, chains 2N and 2N+1 in slice N
      - ``clk``
+     - 1,640
    * - 8, 9
      - walker
      - ``clk``
+     - 1,768
    * - 10
      - the top's core registers
      - ``clk``
+     - 1,496
    * - 11
      - the top's ring registers
      - ``ring_clk``
-
-The chain lengths come from the scan stitching of each level and are entered
-here once it has run.
+     - 165
 
 Clock gating
 ~~~~~~~~~~~~
 
 Register banks that share a load enable sit behind a ``gpc_clock_gate``
 (pending entry payloads, line addresses, install queues, verdict queue entries,
-walk slot payloads, the beat buffer, the broadcast copies, the ring payload
-registers and the register file). ``scan_en`` forces every gate open. Payload
-registers need no reset, and every valid or control bit has one. Port
-registers are never gated.
+walk slot payloads, the miss arbiter's buffers, the broadcast copies, the ring
+payload registers and the register file). ``scan_en`` forces every gate open.
+Payload registers need no reset, and every valid or control bit has one. Port
+registers are never gated. They include the walker's AR and fill registers and
+the invalidation engine's range register, which load through an enable.
 
 Floorplan
 ---------
@@ -454,8 +527,8 @@ slice 3, so each slice sits above its own check pins and the walker above the
 a0 invalidation and AXI4 pins.
 
 We size the partitions at 54% utilization (cells and macros over the core
-area), with the architecture's first estimate of 0.12 um\ :sup:`2` a cell.
-These figures are estimates.
+area). The first sizing below used the architecture's estimate of 0.12
+um\ :sup:`2` a cell, and every figure in it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -487,34 +560,83 @@ These figures are estimates.
 
 The flow computes the partition outlines from the synthesized cell area and
 macro area of each level, at the same 54%, and writes the result to its
-floorplan report. The first-estimate positions in the row are then, from the
-west: slice 0 at 3 um, slice 1 at 84 um, the walker at 165 um, slice 2 at
-223 um and slice 3 at 304 um.
+floorplan report.
 
 Measured sizes
 ~~~~~~~~~~~~~~
 
-This section is filled from the first synthesis and floorplan runs of each
-level: synthesized cells and cell area, macro area, the computed outlines, and
-the die. Until those runs are entered, the figures above stand as estimates.
+The first synthesis and placement at ``PENDING_ENTRIES`` = 14 gave the figures
+below (run records "Sizing run: PENDING_ENTRIES" and "First placement of every
+level", with the floorplan report of each level). Cell area is that of the
+synthesized netlist. The SRAMs have typical-only views, so the timing of these
+runs is an estimate, but the sizes are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Cell area (um\ :sup:`2`)
+     - Macro area (um\ :sup:`2`)
+     - Outline (um)
+     - Utilization at floorplan
+     - Placed cells
+   * - ``gpc_slice``
+     - 23,631
+     - 3,196
+     - 2,107
+     - 79.1 x 134.5
+     - 0.530
+     - 23,474
+   * - ``gpc_walker``
+     - 19,438
+     - 2,805
+     - 722
+     - 52.7 x 134.5
+     - 0.536
+     - 19,126
+   * - ``gpc_top``
+     - 5,323
+     -
+     -
+     - 422.5 x 166.9
+     -
+     - 5,740
+
+The mean cell is 0.135 um\ :sup:`2` in the slice and 0.144 um\ :sup:`2` in the
+walker, larger than the estimate, and the top has fewer than half of its
+estimated cells. The row height is chosen for a 2.5:1 die, which makes it
+134.5 um rather than 120 um. A slice must then be 75.5 um wide for its area,
+but its three SRAMs, their halos and the compare column need 76.5 um, so the
+macros set its width. The walker is set by its area.
+
+The die is 422.5 x 166.9 um (2.53:1). It has a corridor of 12.15 um, the row of
+134.46 um and a strip of 20.25 um, with channels of 10.8 um and an edge margin
+of 5.2 um. From the west, slice 0 starts at 5.2 um, slice 1 at 95.0 um, the
+walker at 184.9 um, slice 2 at 248.4 um and slice 3 at 338.3 um.
 
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
 
 A slice has its check pins on its south edge and every other signal pin
 (``bcast_*``, ``miss_*``, ``inv_done``, ``cfg_enable``, clock, reset and scan)
-on its north edge, where the top strip drives them. The two data SRAMs sit at
-the south edge either side of a compare column, pins facing it (way 0 mirrored),
-next to the request registers. The tag SRAM stands above way 1, also facing the
-column. Because each SRAM is 42 um tall, only the data SRAMs fit in the
-southern half. The pending-check buffer, miss queue and beat register fill the
-north, beside the ``bcast_*`` and ``miss_*`` pins.
+on its north edge, where the top strip drives them. The three SRAMs stand along
+the south edge, next to the request registers. From the west come way 0,
+mirrored so that its pins face east, the compare column (16 um wide), and then
+the tag SRAM and way 1, both with their pins facing west. The gap between the
+tag SRAM and way 1 carries only way 1's pin wires and has no rows. The check
+pins sit over the compare column, 79 pins at 0.203 um, and the north pins are
+spread evenly over the whole edge. The pending-check buffer, miss queue and
+beat register fill the north, beside the ``bcast_*`` and ``miss_*`` pins.
 
-The walker has its two SRAMs at the south edge either side of its lookup
-column, and its AXI4 pins on the south edge. ``fill_*``, ``walk_req_*``,
-``inv_cmd_*``, ``inv_done`` and ``cfg_*`` are on its north edge. That edge
-carries 340 pins over 48 um, about one pin every three M5 tracks, which makes
-it the densest partition edge. Partition pins are on M5.
+The walker has its two SRAMs mirrored one above the other at mid-height on its
+west edge, pins facing the lookup logic to the east. Side by side across a
+column they would set the walker's width, and its utilization would start well
+below the target. The AXI4 logic sits below them, and the intake and fill logic
+above. The AXI4 pins are on the south edge. ``fill_*``, ``walk_req_*``,
+``inv_cmd_*``, ``inv_done``, ``cfg_*``, clock, reset and scan are on the north
+edge, 340 pins at 0.143 um (three M5 tracks), which makes it the densest
+partition edge. Partition pins are on M5.
 
 South pins
 ~~~~~~~~~~
@@ -524,52 +646,59 @@ groups of 79 (66 request and 13 verdict), the invalidation group of 84 and the
 AXI4 group of 220. Their order is given in *Elsinore-GPC interface*, section
 "South pin order". The pins are on M5, whose pitch is 0.048 um.
 
-The densest stretch is under the walker. The invalidation and AXI4 groups with
-``clk`` and ``rst_n`` make 306 pins, and the walker with its two channels is
-about 68 um wide, which allows 0.22 um a pin. We place them at four M5 tracks
-(0.192 um), so the stretch is 59 um. The check groups sit at eight tracks
-(0.384 um), 30 um under each slice. The east end keeps 42 um free in a0 for the
-b0 AXI4 group at the same 0.192 um, so the chk3 group sits in the western part
-of slice 3 (from about 304 to 338 um).
+Each check pin and each AXI4 pin is placed straight below the partition pin of
+its net, so those wires run north through the corridor without a turn. A check
+group is therefore 15.8 um wide under its slice, and the AXI4 group takes 48.5
+um under the walker at 0.22 um a pin. The invalidation group feeds the engine
+in the top strip rather than a partition, so it is packed at three M5 tracks
+(0.144 um, 12.1 um in all) against the west end of the AXI4 group, with
+``clk`` and ``rst_n`` just west of it. They rise through the channel between
+slice 1 and the walker.
+
+The east end keeps 48.6 um free in a0. The b0 AXI4 group at four M5 tracks
+(0.192 um) needs 42 um of it.
 
 The west edge carries ``ring_in_*``, ``ring_out_*``, ``ring_clk``,
-``ring_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` (45 pins). North and
-east carry none.
+``ring_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` (45 pins) on M6,
+0.384 um apart from its north end down, beside the ring node in the strip.
+North and east carry none.
 
 Corridor and channels
 ~~~~~~~~~~~~~~~~~~~~~
 
-The corridor is 12 um high and holds one port buffer for each south pin. It has
-250 horizontal M4 tracks and 187 horizontal M6 tracks. The b0 AXI4 run needs
-220 of them, half of the total, before power.
+The 12.15 um corridor has 253 horizontal M4 tracks and 189 horizontal M6
+tracks. The b0 AXI4 run needs 220 of them, half of the total, before power.
+The top places its own cells only in the corridor and the strip. Its ports get
+no buffers from the a0 flow, because every south pin that meets a partition
+lies right below its partition pin.
 
-The channels between partitions are 10 um wide (at most 12 um), with 277 M3,
-208 M5 and 156 M7 vertical tracks each. The busiest is the channel between
-slice 1 and the walker, which takes ``clk``, ``rst_n`` and the 84 invalidation
-signals north to the strip. The top may also route over the partitions on M7,
-which they leave free.
+The channels between partitions are 10.8 um wide (at most 12 um), with 300 M3,
+225 M5 and 168 M7 vertical tracks each, and their rows are cut, so they carry
+wires alone. The busiest is the channel between slice 1 and the walker, which
+takes ``clk``, ``rst_n`` and the 84 invalidation signals north to the strip.
+The top may also route over the partitions on M7, which they leave free.
 
 The b0 reservation
 ~~~~~~~~~~~~~~~~~~
 
-In b0 the AXI4 group moves to the east end, so its wires run about 170 um along
-the corridor under slices 2 and 3 to the walker's south edge (from the group's
-centre near 359 um to the walker's centre near 189 um). The a0 floorplan keeps
-the corridor's rows from the walker's east channel to the east end free of the
-top's cells, except for the chk2 and chk3 port buffers, by a placement blockage.
-In b0 this area takes the moved AXI4 port buffers and their repeaters. About
-440 buffers of 0.10 um\ :sup:`2` (a moved port buffer and one repeater a bit)
-need far less than the 1,900 um\ :sup:`2` reserved, so the binding limit is the
-instance count of the ECO, not the area.
+In b0 the AXI4 group moves to the east end, so its wires run along the corridor
+under slices 2 and 3 to the walker's south edge. On the measured die that is
+about 185 um, from the group's centre near 397 um to the walker's centre near
+211 um (170 um on the first estimate). The a0 floorplan keeps
+the corridor's rows from the walker's east edge to the east end of the die free
+of the top's cells by a soft placement blockage, which still admits the cells
+that timing repair must put there. In b0 this area takes the repeaters of the
+moved group. The area is ample, so the binding limit is the instance count of
+the ECO, which is planned in the section "ECO plan for b0".
 
 Power grid and IR drop
 ----------------------
 
-The partitions have M1 followpin rails and straps up to M6, with their supply
-pins brought out on M6. The straps reach the SRAMs' supply pins on M4. The top
-has rails and straps from M1 to M7 for its own cells, and a mesh on M8 and M9
-that feeds everything. It joins the partitions' M6 pins from M7. Power enters
-the block only at the top's M9 mesh.
+The partitions have M1 and M2 followpin rails and straps on M5 and M6, with
+their supply pins brought out on M6. The SRAMs' supply pins on M4 join the M5
+straps. The top has the same rails and straps plus M7 for its own cells, and a
+mesh on M8 and M9 that feeds everything. It joins the partitions' M6 pins from
+M7. Power enters the block only at the top's M9 mesh.
 
 The static IR limit is 3% of the supply on each rail. It is shared as 2.0% for
 the top and 1.0% for each partition. The two drops add, because a partition
@@ -581,9 +710,9 @@ each partition.
 
 For the analysis each 256x64 SRAM counts 3 mW and each 128x64 SRAM 2 mW, which
 is 9 mW in each slice, 4 mW in the walker and 40 mW for the block. The standard
-cells' power comes from the ``+test=workload`` activity on the final netlists,
-and is entered here with the drop of each level when the power runs have been
-done.
+cells' power comes from the ``+test=workload`` activity on the final netlists.
+No power or IR run has been done yet, so neither the power nor the drop of any
+level is measured.
 
 Timing budgets
 --------------
@@ -637,22 +766,31 @@ period (283 ps) inside, so its outside delay is 70% (660 ps). The partition's
 own constraints charge the uncertainty too, which leaves 943 - 660 - 28 =
 255 ps for the logic behind the pin. Counting each partition at its full 30%,
 a path between two partition registers leaves the top at least
-943 - 2 x 283 - 28 = 349 ps for its wires and buffers. In the present design no signal runs straight between partitions
-(every one passes a top register), so the top's share of a partition-to-top
-path is 943 - 283 - 28 = 632 ps.
+943 - 2 x 283 - 28 = 349 ps for its wires and buffers. In the present design no
+signal runs straight between partitions (every one passes a top register), so
+the top's share of a partition-to-top path is 943 - 283 - 28 = 632 ps.
 
 The slices' check ports use the same 70%. In b0 this covers the 472 ps outside
-and leaves 660 - 472 = 188 ps for the 12 um corridor and the port buffer,
-because each slice sits right above its pins.
+and leaves 660 - 472 = 188 ps for the wire through the corridor, because each
+slice sits right above its pins.
 
-The walker's AXI4 ports take only a buffer and the flop's setup or
-clock-to-output inside, about 10%. Their outside delay is 88% (830 ps), which
+The walker's AXI4 ports take only the flop's setup or clock-to-output inside,
+with at most a buffer, about 10%. Their outside delay is 88% (830 ps), which
 leaves 943 - 830 - 28 = 85 ps inside. In b0 the top then has
 943 - 519 - 28 - 85 = 311 ps for the corridor run, which the architecture
-estimates at about 125 ps for 170 um. In ``shift`` every partition port takes
-40% of 10 ns, as at the top. The b0 port paths are timed at the trial
-placement in ``func_b0`` before a0 is frozen, and the result is entered in the
-run record of that placement.
+estimates at about 125 ps for 170 um (about 185 um on the measured die, see
+"The b0 reservation"). In ``shift`` every partition port takes
+40% of 10 ns, as at the top.
+
+At the first placement the AXI4 outputs fit the 85 ps only once the port
+buffers were taken off ``axi_*`` and the port registers were placed at their
+pins (run record "First placement of every level"). After the clock tree the R
+inputs cannot meet setup and hold together at SS, because the flop's setup and
+hold times, both uncertainties and the derate on the clock insertion take the
+whole window, and ``rst_n`` misses its 70% input budget by up to 26 ps (run
+record "Clock tree and routing of the partitions"). Both are open. The b0 port
+paths were to be timed in ``func_b0`` at the trial placement before a0 is
+frozen. That has not been done yet.
 
 Critical paths
 ~~~~~~~~~~~~~~
@@ -667,39 +805,56 @@ ordering rules fix the first and third, so pipelining cannot remove them.
 - The 128-bit fill broadcast to four slices. The top keeps one register copy
   beside each slice, so each copy drives only its own slice's pins.
 - The single-cycle coalescing loop (line compare, free-entry pick, write).
-  With 8 line entries it is an 8-way 33-bit compare and an 8-bit priority pick.
-- The invalidation range compare against every pending check, which may take
-  two cycles as stated above.
+  With 7 line entries it is a 7-way 33-bit compare and a 7-bit priority pick.
+- The invalidation range compare against every pending check. The slice does
+  it in one cycle, and the walker spreads its own compare over eight.
+
+With global-route parasitics at placement, the worst paths were elsewhere:
+the walker's slot phase to ``u_issue.address_base``, the slice's line entries
+to the install capture, and at the top the event counters in ``u_regs``, whose
+inputs come from all four check channels across the die. After the clock tree
+the slice's install capture clock gate missed its gating check by 38 ps at
+global route,
+because the tree builder puts the gate at the root of its own subtree. These
+come from the two run records above and are not final.
 
 Vt rule
 -------
 
 LVT is the main flavour, and SLVT is meant only for paths that need it. At
 most 28% of the cells may be SLVT, counted over placed standard cells at each
-level and over the whole block by our own script. The share reached is entered
-from the placement and routing runs.
+level and over the whole block by our own script. At the first placement the
+share was 1.7% in the slice, 2.9% in the walker, under 0.1% at the top and
+1.8% over the block. The share after routing is not measured yet.
 
 Sizing parameter
 ----------------
 
-``PENDING_ENTRIES`` sets the pending-check buffer of each slice (16 planned, 8
-to 24 allowed) and, through ``LINE_ENTRIES = PENDING_ENTRIES/2``, the miss
-queue, so miss overlap scales with it. It must be even. It lives in the
-project's package and is not overridden by any instance.
+``PENDING_ENTRIES`` sets the pending-check buffer of each slice (8 to 24
+allowed) and, through ``LINE_ENTRIES = PENDING_ENTRIES/2``, the miss queue, so
+miss overlap scales with it. It must be even. It lives in the project's package
+and is not overridden by any instance.
 
 The block's size is signoff's ``placed_cells`` (standard cells without fill,
 decap or tap), counted four times for the slice, plus the walker and the top,
-with the 14 SRAMs apart. The estimates give 4 x 21,000 + 20,000 + 12,000 =
-116,000 at 16 entries, but the flow adds tree, repair and hold buffers. One
-entry costs about 475 cells in a slice, so a step of one entry moves the total
-by 1,900 cells and the whole range by about 15,000.
+with the 14 SRAMs apart. The plan was 116,000, which the first estimates reach
+exactly at 16 entries. The parameter is set once, from the first synthesis of
+each level and the placed-to-synthesized ratio of the trial placement, to the
+even value that brings the total nearest 116,000. Nothing is padded or cut to
+reach it.
 
-The parameter is set once, from the first synthesis of each level and the
-placed-to-synthesized ratio of the trial placement, to the even value that
-brings the total nearest 116,000. If no value in the range reaches it, the
-planned size is corrected here, and nothing is padded or cut. The chosen value
-and the counts behind it come from the first synthesis and trial placement
-runs, and are entered here when those runs are recorded.
+The trial placement placed 0.99 cells for each synthesized cell, and the
+projected totals were 124,400 at 16 entries, 118,500 at 14 and 110,800 at 12.
+``PENDING_ENTRIES`` is therefore 14, with 7 line entries. Placed at 14, the
+block counts 118,762 cells. One entry costs about 750 placed cells in a slice,
+not the 475 first estimated, mostly for its 40-bit range compare and field
+select (run record "Sizing run: PENDING_ENTRIES").
+
+The count grows after placement. After the clock tree and repair at global
+route the slice has 26,545 cells and the walker 21,671, most of the growth
+being hold buffers on scan shift paths. With the top at its placed count, that
+makes about 133,600, an estimate until the top has its own tree and every level
+is routed. The final count is taken from the routed levels.
 
 Verification plan
 -----------------
@@ -713,7 +868,8 @@ The self-checking testbench works at the top level and tests the partitions
 where they stand. Every accepted check must get exactly one verdict with the
 expected result and ID within a bounded time. The AXI4 memory model has random
 back-pressure, random latency, interleaving between IDs, error injection by
-address, and discards every outstanding read at ``rst_n``.
+address, and discards every outstanding read at ``rst_n``. All ten runs pass on
+the RTL at commit 46a052f (``make bench``).
 
 .. list-table::
    :header-rows: 1
@@ -722,18 +878,20 @@ address, and discards every outstanding read at ``rst_n``.
      - Covers
    * - ``+test=workload``
      - Sustained hits on all four channels. Prints ``hit_checks_per_kcycle``
-       (at least 4,000) and ``hit_latency_cycles`` (at most 6), and gives the
-       activity for power.
+       (goal at least 4,000, measured 4,000) and ``hit_latency_cycles`` (goal
+       at most 6, measured 4), and gives the activity for power.
    * - ``+test=miss``
      - Misses and coalescing on one line, timed against each fill beat, in one
-       slice and across slices
+       slice and across slices. Replacement and range clearing in every set
+       of every slice and both ways of every walk-cache set.
    * - ``+test=backpressure``
      - Verdict back-pressure with full pending buffer and miss queue, misses
        inside a hit stream, walks per descriptor
    * - ``+test=inv``
      - Invalidation under traffic and under verdict back-pressure, with
-       installs queued and beats in flight, an out-of-range walk with a delayed
-       level-0 beat, and two invalidations with a stale walk answered late
+       installs queued and beats in flight, an out-of-range walk with a late
+       level-0 read, two invalidations with a stale walk answered late, and an
+       empty range
    * - ``+test=axi``
      - Level-0 and level-1 read errors, ``arready`` and ``rvalid``
        back-pressure, interleaved IDs, long latency
@@ -741,32 +899,34 @@ address, and discards every outstanding read at ``rst_n``.
      - Every register, an unmapped address, back-to-back requests, passing
        packets while a response is sent
    * - ``+test=reset_core``
-     - ``rst_n`` alone at its minimum length in mid-traffic and in each cycle
-       of a register transfer, and an access in the first cycle after
+     - ``rst_n`` alone at its minimum length, from random start states in
+       mid-traffic and in each cycle of a register transfer, and requests in
+       the first cycle after
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone, the same cases
    * - ``+test=reset_both``
-     - Both resets together from a random start state
+     - Both resets together, the same cases
    * - ``+test=random``
      - Mixed traffic from the reference model's case file, every verdict
        compared with the model
 
-Before the RTL, two Murphi models check the protocol (``make model``, outside
+Before the RTL, two Murphi models checked the protocol (``make model``, outside
 CI). One covers the messages between slices, top and walker, with the walk
 cache and two table versions. The other steps the slice pipeline cycle by cycle
-with all its tables. Their sizes, results and what they leave out are given in
-the protocol models document.
+with all its tables. Both finish without error. Their sizes, the rules they
+forced and what they leave out are given in the protocol models document. The
+rule that a pending entry never outlives its line entry has no assertion of its
+own in the RTL, and the testbench sees a breach only as a missing verdict.
 
 Our own scripts cover what the sign-off command does not: a scan shift
 simulation through every chain, a four-state simulation in which no control
 output is unknown after reset (``make xcheck``), flat timing and core skew
-across the hierarchy, the Vt mix, utilization, channel widths, the outline and
-the ECO's disturbance count. A CI script holds the placed design and the flow's
-settings to the floorplan and scan targets. Everything else, from the bench on
-RTL and netlists to DRC and LVS, is checked by ``signoff`` at each level.
-
-The results of each run are entered in the review table and in the run records
-as the runs are done.
+across the hierarchy, the slew on clock paths, the Vt mix, the cell total,
+utilization, channel widths and the outline. Each of them is shown to fail on a
+damaged input. A CI script holds the placed design and the flow's settings to
+the floorplan and scan targets. The ECO's disturbance count has no script yet.
+Everything else, from the bench on RTL and netlists to DRC and LVS, is checked
+by ``signoff`` at each level, and no level has a sign-off result yet.
 
 ECO plan for b0
 ---------------
@@ -776,18 +936,19 @@ its budgets rise to 55% and the check channels' to 50%. The a0 RTL and scripts
 stay as they are, so make rebuilds the a0 database, and the ECO is a script on
 that database for each level that changes.
 
-At the top the script moves the AXI4 pins to the reserved east end, moves their
-port buffers into the reserved corridor rows below them, and buffers the 170 um
-run to the walker's south edge, then routes the changed nets and repairs timing
-in ``func_b0``. The partitions already meet the b0 budgets, so they are expected
-to pass unchanged and are signed off again as they are.
+At the top the script moves the AXI4 pins to the reserved east end, buffers
+the run to the walker's south edge in the reserved corridor rows, then
+routes the changed nets and repairs timing in ``func_b0``. The partitions
+already meet the b0 budgets, so they are expected to pass unchanged and are
+signed off again as they are.
 
 The clock tree's cells and places, every flop's leaf and all logic stay frozen,
 and no flop is added. At most 5% of each level's standard-cell instances may be
-added, resized or moved. At the top's estimated 12,000 cells that is 600, and
-the 220 moved port buffers alone take 220 of them, which leaves about 380,
-fewer than two repeaters per AXI4 bit. The repeater count is therefore planned
-at the trial placement together with the ``func_b0`` timing.
+added, resized or moved. At the top's placed 5,740 cells that is 287, before
+its clock tree and hold buffers raise the count. The a0 top has no port
+buffers to move, so all of them are left for the run, about 1.3 for each AXI4
+bit. One repeater a bit is therefore the most the ECO can afford. Whether one
+is enough for the 185 um run within 311 ps has not been timed yet.
 
 Each level is proved equivalent to the frozen RTL and signed off again with its
 own configuration, which has the same limits, a ``[frozen]`` table and the b0
