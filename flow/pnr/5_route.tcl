@@ -34,16 +34,19 @@ if {[file exists $reports/5_route_drc.rpt]} {
   close $channel
 }
 
+write_db $level_dir/5_route.odb
+
+# Wire lengths come back as 64-bit numbers, which dbu_to_microns refuses
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set wire_length 0.0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set wire_length [expr {$wire_length + [ord::dbu_to_microns [$wire getLength]]}]
+      set wire_length [expr {$wire_length + double([$wire getLength]) / $dbu}]
     }
   }
 }
-write_db $level_dir/5_route.odb
 
 set out [open $reports/5_route_summary.rpt w]
 puts $out [format "%-26s %s" level $level]
