@@ -27,6 +27,8 @@ detailed_route \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
 
+write_db $level_dir/5_route.odb
+
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {
   set channel [open $reports/5_route_drc.rpt]
@@ -34,19 +36,17 @@ if {[file exists $reports/5_route_drc.rpt]} {
   close $channel
 }
 
-write_db $level_dir/5_route.odb
-
-# Wire lengths come back as 64-bit numbers, which dbu_to_microns refuses
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
 set wire_length 0.0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set wire_length [expr {$wire_length + double([$wire getLength]) / $dbu}]
+      set wire_length [expr {$wire_length + [$wire getLength]}]
     }
   }
 }
+set wire_length [expr {$wire_length / [$block getDbUnitsPerMicron]}]
 
 set out [open $reports/5_route_summary.rpt w]
 puts $out [format "%-26s %s" level $level]

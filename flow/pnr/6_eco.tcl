@@ -113,6 +113,13 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   puts "eco round $rounds: [dict size $touched] nets to reroute"
   global_route -end_incremental
 
+  # Repair that changes nothing would change nothing in the next round
+  if {[dict size $touched] == 0} {
+    filler_placement $fill_cells
+    global_connect
+    break
+  }
+
   detailed_route \
     -output_drc $reports/6_eco_drc.rpt \
     -or_seed 7 \
