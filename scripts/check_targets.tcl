@@ -27,7 +27,8 @@ proc open_block {level stage} {
     set variable DB_${level}_$stage
     set file [expr {[info exists ::env($variable)] ? $::env($variable) : "build/$level/$stage.odb"}]
     if {![file exists $file]} {
-        error "no database $file"
+        puts [format "%-5s %-26s %s" FAIL database "no database $file"]
+        exit 1
     }
     set db [odb::dbDatabase_create]
     odb::read_db $db $file
