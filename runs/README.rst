@@ -1,0 +1,107 @@
+Runs
+====
+
+One row per level and run that decided something. Slack is setup at SS with
+the functional constraints unless the row says otherwise, hold is the worst of
+SS and FF where both were timed. Every figure before routing is an estimate
+(placement or global-route parasitics, SRAMs on typical-only views). The
+records beside this table give the tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - First placement, 16 entries
+     - 8d0effb
+     - gpc_slice
+     - detailed placement
+     - -14
+     - -149
+     - -6 (ideal clock)
+     - 0
+     - not run
+     - 3,414
+   * - First placement, 16 entries
+     - 8d0effb
+     - gpc_walker
+     - detailed placement
+     - +12
+     - 0
+     - -10 (ideal clock)
+     - 0
+     - not run
+     - 2,839
+   * - First placement, 16 entries
+     - 8d0effb
+     - gpc_top
+     - detailed placement on abstracts
+     - +42
+     - 0
+     - -8 (ideal clock)
+     - 0
+     - not run
+     - 969
+   * - Sizing (PENDING_ENTRIES 14)
+     - 278c0f9
+     - gpc_slice
+     - detailed placement
+     - +3
+     - 0
+     - -6 (ideal clock)
+     - 0
+     - not run
+     - not recorded
+   * - Sizing (PENDING_ENTRIES 14)
+     - 278c0f9
+     - gpc_walker
+     - detailed placement
+     - +11
+     - 0
+     - -9 (ideal clock)
+     - 0
+     - not run
+     - not recorded
+   * - Routing, after global-route repair
+     - c8424b8
+     - gpc_slice
+     - global route
+     - -38
+     - -5,788
+     - +6
+     - 0
+     - not run
+     - not recorded
+   * - Routing, after global-route repair
+     - c8424b8
+     - gpc_walker
+     - global route
+     - -23
+     - -1,640
+     - -34
+     - 0
+     - not run
+     - not recorded
+   * - b0 trial, func_b0 port paths
+     - 85dbd2a
+     - gpc_top
+     - placement, AXI4 pins moved
+     - +64 (chk3 input, global route)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - unchanged
+
+Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
+*Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
+placement*. The layout pictures and report excerpts of each level are in the
+folder of its name.
