@@ -197,3 +197,62 @@ beyond these findings are listed there.
      - ``+test=ring`` (passing traffic while responses are sent, a request
        in the middle of passing traffic) and the reset runs (busy and reset
        responses in place). All pass.
+
+Later changes
+-------------
+
+Three changes to the architecture came after the second review, and they were
+reviewed in the same way. ``PENDING_ENTRIES`` is now 14 with 7 line entries.
+The walker compares the range against its walks two a cycle over eight cycles,
+holding its intake meanwhile, and sets its marks in the cycle in which the
+command enters the fill stream. The top acknowledges an empty range without a
+command and leaves the sequence bit as it was. None of the cases we worked
+through broke them, so the table above has no new row. The ten bench runs pass
+on the RTL at commit d309c70.
+
+Pending entries at 14. We worked the credits through with a steady hit stream
+and misses on long reads, with full line and pending queues, and with verdicts
+held. A new check needs more free line entries and more free pending entries
+than the lookups that may still allocate (S0 to S2 and the one at the port)
+plus itself, and that count is at most four, so every miss still finds both
+entries, and a join or a free pick can only return line entries 0 to 6. The
+cost is in overlap, not correctness. Hits keep their full rate only while at
+most three lines are outstanding (four at 16 entries). In a directed run with
+one miss in twelve checks on reads of 80 to 120 cycles, slice 0 took 0.47
+checks a cycle. This was established by reading the credit and allocation logic
+and by that run.
+
+Walker range compare. The cases were a walk whose last beat leaves during the
+eight compare cycles, both before and after its own pair is compared, a request
+that reaches the intake during them, a slot freed in the window and taken by
+the first walk after it, a level-0 entry installed during the compare cycles,
+and a line request held at the intake while a slice waits with a full miss
+queue. No walk is allocated or merged from the first compare cycle to the
+command cycle, and no beat leaves in the command cycle. The walks that are busy
+at the command are therefore exactly those whose lines were compared, a walk
+that ended in the window carries no mark and is not waited for, and all its
+beats precede the command. An entry installed during the compare cycles is
+removed by the valid-bit clear in the command cycle. The hold lasts 10 cycles
+and ends whatever the slices do, so a full miss queue only waits. This was
+established by reading the RTL and by a directed run over 26 release times of
+eight held lines around the command, new checks during the window and full miss
+queues in all four slices, with a monitor that compares every walk's stale and
+no-install marks after the command against its line and busy state. In six
+seeds of 39 commands each, 8 to 10 walks a seed ended during the hold (7 or 8
+of them after their own pair was compared), a slot freed there was taken by the
+first walk after the hold 6 or 7 times, no mark differed and every verdict
+matched the reference model. A level-0 install fell inside the window in only
+two of the seeds. With the hold cut to the first four compare cycles the
+monitor fails, while ``+test=inv``, ``+test=random`` and ``+test=backpressure``
+still pass, so the committed runs do not observe these marks directly. The
+directed run is not part of the repository.
+
+Empty range. The cases were an empty range as the first invalidation after
+reset, two and three empty ranges in a row, an empty range followed by a real
+one whose older checks are held behind verdict back-pressure, and a real range
+followed by an empty one. The empty range is acknowledged 2 cycles after it is
+accepted, and no command reaches the walker. The next real range toggles the
+sequence bit away from every done flag, so its acknowledgement waits for the
+held checks. The same directed run checks each case. It fails at once when the
+empty range also toggles the sequence bit, because the next real range is then
+acknowledged with older checks unretired.
