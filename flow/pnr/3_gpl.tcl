@@ -153,4 +153,6 @@ puts $out [format "setup wns ns          %.3f" [expr {[sta::worst_slack_cmd max]
 puts $out [format "setup tns ns          %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 close $out
 
+# Buffers added by repair and port buffering need their supplies
+global_connect
 write_db $level_dir/3_gpl.odb

@@ -19,6 +19,8 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Buffers added by repair and port buffering need their supplies
+global_connect
 write_db $level_dir/3_place.odb
 
 # Worst paths
