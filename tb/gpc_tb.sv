@@ -799,6 +799,8 @@ module gpc_tb;
     cache_sets();
     $display("walk-cache sets from cycle %0d", cycle);
     walk_cache_sets();
+    walk_cache_high_tables();
+    walk_cache_valid_and_lru();
   endtask
 
   // One pass over the list on every channel
@@ -1019,6 +1021,116 @@ module gpc_tb;
       end
       next_line++;
       drain();
+    end
+  endtask
+
+  // Level-1 tables with high address bits, used again from both walk-cache ways
+  task automatic walk_cache_high_tables();
+    bit [51:0] table_base [2] = '{52'h8_1040_0100_0000, 52'h8_C0C0_0200_0000};
+    int gigabyte [2] = '{100, 228};
+    longint unsigned reads;
+    bit [51:0] address;
+    for (int index = 0; index < 2; index++) begin
+      poke(GPT_BASE + 52'(gigabyte[index] * 8), table_entry(table_base[index]));
+      for (int descriptor = 0; descriptor < 128; descriptor++) begin
+        poke(table_base[index] + 52'(descriptor * 8), uniform_descriptor(descriptor % 3 == 0 ? 4'hF : 4'h8 + 4'(descriptor % 4)));
+      end
+    end
+    invalidate(40'h0, '1);
+
+    // First walks fill way 0 then way 1 of one set
+    for (int index = 0; index < 2; index++) begin
+      push_check(index, granule_address(gigabyte[index], 0, random_below(16)), 2'(random_below(4)));
+      drain();
+    end
+    reads = level0_reads;
+    for (int line = 1; line < 8; line++) begin
+      for (int index = 0; index < 2; index++) begin
+        address = granule_address(gigabyte[index], line * 8 + random_below(8), random_below(16));
+        push_check(2 * index + line % 2, address, world_with(address, 1'b1));
+        address = granule_address(gigabyte[index], line * 8 + random_below(8), random_below(16));
+        push_check(2 * index + line % 2, address, world_with(address, 1'b0));
+      end
+    end
+    drain();
+    if (level0_reads != reads) begin
+      fail($sformatf("walks through cached level-0 table entries read level 0 again (%0d reads)", level0_reads - reads));
+    end
+
+    // A range whose last granule is above its base only through bit 36
+    new_version();
+    poke(GPT_BASE + 52'(gigabyte[0] * 8), block_entry(4'h0));
+    poke(GPT_BASE + 52'(gigabyte[1] * 8), block_entry(4'hF));
+    invalidate({22'(gigabyte[0]), 18'h0}, 40'h10_0000_0000);
+    for (int line = 8; line < 12; line++) begin
+      for (int index = 0; index < 2; index++) begin
+        push_check(2 * index + line % 2, granule_address(gigabyte[index], line * 8, random_below(16)), 2'(random_below(4)));
+      end
+    end
+    drain();
+  endtask
+
+  // One walk per call, on a line not used before in that gigabyte
+  int fresh_line = 200;
+
+  task automatic walk_once(int gigabyte, int channel);
+    push_check(channel, granule_address(gigabyte, fresh_line * 8, random_below(16)), 2'(random_below(4)));
+    fresh_line++;
+    drain();
+  endtask
+
+  // Valid bits of a cleared set stay clear while other sets fill, and LRU
+  // order kept in two sets at once
+  task automatic walk_cache_valid_and_lru();
+    longint unsigned reads;
+    int gigabytes [9] = '{101, 102, 103, 92, 220, 93, 221, 348, 349};
+    foreach (gigabytes[index]) begin
+      poke(GPT_BASE + 52'(gigabytes[index] * 8), block_entry(4'hF));
+    end
+    invalidate(40'h0, '1);
+
+    // Sets filled, cleared, then others filled
+    walk_once(101, 0);
+    walk_once(102, 1);
+    new_version();
+    poke(GPT_BASE + 52'(101 * 8), block_entry(4'h0));
+    poke(GPT_BASE + 52'(102 * 8), block_entry(4'h0));
+    invalidate({22'(101), 18'h0}, {22'(102), 18'h3FFFF});
+    walk_once(103, 2);
+    walk_once(92, 3);
+    walk_once(220, 0);
+    reads = level0_reads;
+    walk_once(101, 1);
+    walk_once(102, 2);
+    if (level0_reads - reads != 2) begin
+      fail($sformatf("walks to cleared walk-cache sets made %0d level-0 reads, expected 2", level0_reads - reads));
+    end
+
+    // Set 92 holds 92 and 220, set 93 holds 93 and 221
+    walk_once(93, 3);
+    walk_once(221, 0);
+    reads = level0_reads;
+    walk_once(92, 1);
+    walk_once(221, 2);
+    walk_once(220, 3);
+    walk_once(93, 0);
+    if (level0_reads != reads) begin
+      fail($sformatf("walks to cached level-0 entries made %0d level-0 reads", level0_reads - reads));
+    end
+
+    // Third tags replace the least recently used way of each set
+    walk_once(348, 1);
+    walk_once(349, 2);
+    reads = level0_reads;
+    walk_once(220, 3);
+    walk_once(93, 0);
+    if (level0_reads != reads) begin
+      fail($sformatf("a third tag replaced the most recently used way (%0d level-0 reads)", level0_reads - reads));
+    end
+    walk_once(92, 1);
+    walk_once(221, 2);
+    if (level0_reads - reads != 2) begin
+      fail($sformatf("a third tag kept the least recently used way (%0d level-0 reads, expected 2)", level0_reads - reads));
     end
   endtask
 
@@ -1379,8 +1491,216 @@ module gpc_tb;
       drain();
     end
 
+    stale_walk_in_every_slot();
+    line_entries_in_range();
+    pending_entries_high_granule();
+
     // Empty range
     invalidate(40'h10, 40'h0F);
+  endtask
+
+  // Every line entry of one slice waiting on a held read at an invalidation
+  // over all of their lines
+  task automatic line_entries_in_range();
+    bit [51:0] addresses [$];
+    bit [51:0] line_address;
+    push_check(0, granule_address(28, 200, random_below(16)), 2'(random_below(4)));
+    drain();
+    for (int line = 0; line < 7; line++) begin
+      addresses.push_back(granule_address(28, (32 + line) * 8 + random_below(8), random_below(16)));
+      hold_reads[descriptor_word_address(addresses[line]) & ~52'h3F] = 1'b1;
+      push_check(0, addresses[line], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && line_reads(addresses[6]) == 0; wait_cycles++) begin
+      @(posedge clk);
+    end
+    new_version();
+    foreach (addresses[line]) begin
+      set_gpi(addresses[line], gpi_of(addresses[line]) ^ 4'h6);
+    end
+    push_invalidation(granule_address(28, 32 * 8, 0) >> 12, (granule_address(28, 39 * 8, 0) >> 12) - 40'h1);
+    cycles(30);
+    foreach (addresses[line]) begin
+      hold_reads.delete(descriptor_word_address(addresses[line]) & ~52'h3F);
+    end
+    wait_invalidations();
+    drain();
+    if ($test$plusargs("stale_walk_cases")) begin
+      foreach (addresses[line]) begin
+        push_check(line % 2, addresses[line], world_changed(addresses[line]));
+      end
+      drain();
+    end
+  endtask
+
+  // The eighth pending entry of a slice, behind seven checks on two held
+  // lines, holds a granule with PA[39] set, alone in the range, and its
+  // verdict is held back past the walk
+  task automatic pending_entries_high_granule();
+    bit [51:0] fillers [$];
+    bit [51:0] address;
+    bit [51:0] level0;
+    push_check(0, granule_address(29, 200, random_below(16)), 2'(random_below(4)));
+    poke(GPT_BASE + 52'(512 * 8), block_entry(4'hF));
+    drain();
+    for (int index = 0; index < 7; index++) begin
+      fillers.push_back(granule_address(29, (40 + index % 2) * 8 + index / 2, random_below(16)));
+      hold_reads[descriptor_word_address(fillers[index]) & ~52'h3F] = 1'b1;
+      push_check(0, fillers[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && line_reads(fillers[6]) == 0; wait_cycles++) begin
+      @(posedge clk);
+    end
+    address = granule_address(512, 0, random_below(16));
+    level0 = level0_address(address);
+    hold_reads[level0] = 1'b1;
+    verdict_hold[0] = 1'b1;
+    push_check(0, address, 2'(random_below(4)));
+    while (!read_accept_cycle.exists(level0)) begin
+      @(posedge clk);
+    end
+    push_invalidation(40'h800_0000, 40'hFFF_FFFF);
+    cycles(30);
+    hold_reads.delete(level0);
+    cycles(200);
+    foreach (fillers[index]) begin
+      hold_reads.delete(descriptor_word_address(fillers[index]) & ~52'h3F);
+    end
+    verdict_hold[0] = 1'b0;
+    wait_invalidations();
+    drain();
+  endtask
+
+  // Every walk slot busy with held reads and more lines queued behind them.
+  // A first invalidation covers the upper half of the line held on AXI ID 13,
+  // whose own check lies below the range, so only that stale walk holds the
+  // acknowledgement back. A check of the changed half and a second
+  // invalidation over it follow before the stale beats are let through.
+  task automatic stale_walk_in_every_slot();
+    bit [51:0] checks [$];
+    bit [51:0] lines [$];
+    bit [51:0] address;
+    bit [51:0] fresh;
+    bit [1:0] fresh_world;
+    bit [39:0] base;
+    bit [39:0] last;
+    int target;
+    int gigabyte;
+    int descriptor;
+    bit found;
+    longint unsigned accepted_before;
+    longint unsigned reads_before;
+    longint unsigned acked;
+    int stale_id;
+    memory_defaults();
+    for (int index = 0; index < 4; index++) begin
+      push_check(index, granule_address(24 + index, 8, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+    reads_before = level1_reads;
+    for (int index = 0; index < 22; index++) begin
+      address = granule_address(24 + index % 4, (40 + index) * 8 + 64, random_below(16));
+      checks.push_back(address);
+      lines.push_back(descriptor_word_address(address) & ~52'h3F);
+      hold_reads[lines[index]] = 1'b1;
+      push_check(index % 4, address, 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 3000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    cycles(50);
+    target = -1;
+    if (!$value$plusargs("stale_id=%d", stale_id)) begin
+      stale_id = 13;
+    end
+    if (u_mem.slot_busy[stale_id]) begin
+      for (int index = 0; index < 22; index++) begin
+        if (lines[index] == u_mem.slot_address[stale_id]) begin
+          target = index;
+        end
+      end
+    end
+    if (target < 0) begin
+      fail($sformatf("no held walk read on AXI ID %0d with 22 lines requested (%0d reads held)", stale_id, reads_in_flight));
+      foreach (lines[index]) begin
+        hold_reads.delete(lines[index]);
+      end
+      drain();
+      return;
+    end
+
+    // The stale-walk case after it runs only with +stale_walk_cases
+    if (!$test$plusargs("stale_walk_cases")) begin
+      foreach (lines[index]) begin
+        hold_reads.delete(lines[index]);
+      end
+      drain();
+      return;
+    end
+
+    // The other reads and the queued lines go through
+    foreach (lines[index]) begin
+      if (index != target) begin
+        hold_reads.delete(lines[index]);
+      end
+    end
+    for (int wait_cycles = 0; wait_cycles < 3000 && (reads_in_flight > 1 || level1_reads - reads_before < 22); wait_cycles++) begin
+      @(posedge clk);
+    end
+
+    // New contents for the upper half of the target line
+    gigabyte = int'(checks[target][51:30]);
+    descriptor = int'(checks[target][29:16]);
+    new_version();
+    for (int upper = 4; upper < 8; upper++) begin
+      address = granule_address(gigabyte, descriptor + upper, 0);
+      poke(descriptor_word_address(address), word_now(descriptor_word_address(address) >> 3) ^ 64'h7777_7777_7777_7777);
+    end
+    found = 1'b0;
+    for (int upper = 4; upper < 8 && !found; upper++) begin
+      for (int granule = 0; granule < 16 && !found; granule++) begin
+        for (int world = 0; world < 4 && !found; world++) begin
+          address = {granule_address(gigabyte, descriptor + upper, granule)[51:12], 12'h000};
+          if (verdict_at(address, 2'(world), version - 1) != verdict_now(address, 2'(world))) begin
+            fresh = address;
+            fresh_world = 2'(world);
+            found = 1'b1;
+          end
+        end
+      end
+    end
+    base = {granule_address(gigabyte, descriptor + 4, 0)[51:16], 4'h0};
+    last = {granule_address(gigabyte, descriptor + 7, 0)[51:16], 4'hF};
+    acked = invalidations_acked;
+    push_invalidation(base, last);
+    cycles(150);
+    if (invalidations_acked != acked) begin
+      $display("note: cycle %0d, acknowledged before the held walk ended", cycle);
+    end
+    push_check(target % 4, fresh, fresh_world);
+    push_check((target + 1) % 4, fresh, fresh_world);
+    for (int wait_cycles = 0; wait_cycles < 300 && line_reads(fresh) < 2; wait_cycles++) begin
+      @(posedge clk);
+    end
+    accepted_before = invalidations_accepted;
+    push_invalidation(base, last);
+    for (int wait_cycles = 0; wait_cycles < 200 && invalidations_accepted == accepted_before; wait_cycles++) begin
+      @(posedge clk);
+    end
+    cycles(20);
+
+    // The stale walk's beats first, then the fresh walk's
+    only_id = stale_id;
+    hold_reads.delete(lines[target]);
+    while (u_mem.slot_busy[stale_id]) begin
+      @(posedge clk);
+    end
+    only_id = -1;
+    wait_invalidations();
+    drain();
+    push_check(target % 4, fresh, fresh_world);
+    push_check((target + 2) % 4, fresh, fresh_world);
+    drain();
   endtask
 
   // AXI4 errors and back-pressure
@@ -1486,6 +1806,7 @@ module gpc_tb;
     int second;
     int third;
     bit [31:0] value;
+    bit [51:0] address;
     longint unsigned reads;
     bit [7:0] unmapped [6] = '{8'h07, 8'h0E, 8'h0F, 8'h10, 8'h5A, 8'hFF};
 
@@ -1568,6 +1889,29 @@ module gpc_tb;
       push_check(pps % 4, granule_address((1 << (pps - 31)) + 3, pps, 0), 2'(pps % 4));
       push_check((pps + 1) % 4, granule_address((1 << (pps - 30)) + 3, pps, 0), 2'(pps % 4));
       drain();
+    end
+    // Every size from 32 to 52
+    for (int pps = 32; pps <= 52; pps++) begin
+      poke(GPT_BASE + 52'(((longint'(1) << (pps - 30)) - 1) * 8), block_entry(4'hF));
+      ring_write(REG_PPS, pps);
+      invalidate(40'h0, '1);
+      // Last granule below the limit, then each address bit at or above it
+      address = (52'(1) << pps) - 52'h1000 + 52'(random_below(4096));
+      reads = level0_reads + level1_reads;
+      push_check(pps % 4, address, 2'(random_below(4)));
+      drain();
+      if (level0_reads + level1_reads == reads) begin
+        fail($sformatf("the last granule below protected size %0d was not read from the table", pps));
+      end
+      reads = level0_reads + level1_reads;
+      for (int bit_index = pps; bit_index < 52; bit_index++) begin
+        address = (52'(1) << bit_index) | 52'(random_below(1 << 30));
+        push_check(bit_index % 4, address, 2'(random_below(4)));
+      end
+      drain();
+      if (level0_reads + level1_reads != reads) begin
+        fail($sformatf("an address at or above protected size %0d was read from the table", pps));
+      end
     end
     configure(GPT_BASE, 33, 1'b1);
     for (int channel = 0; channel < 4; channel++) begin

@@ -83,7 +83,7 @@ module gpc_tb_axi_mem
   endfunction
 
   function automatic bit slot_ready(int id);
-    return slot_busy[id] && cycle >= slot_due[id] && !hold_reads.exists(slot_address[id]);
+    return slot_busy[id] && cycle >= slot_due[id] && !hold_reads.exists(slot_address[id]) && (only_id < 0 || id == only_id);
   endfunction
 
   function automatic int pick_slot();

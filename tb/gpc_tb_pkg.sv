@@ -559,6 +559,7 @@ package gpc_tb_pkg;
   int beat_gap = 0;
   bit interleave = 1'b1;
   bit hold_reads [bit [51:0]];
+  int only_id = -1;
   longint unsigned level0_reads = 0;
   longint unsigned level1_reads = 0;
   int reads_of_line [bit [45:0]];
