@@ -177,7 +177,14 @@ module gpc_walker_inval
   always_ff @(posedge clk) begin
     if (state == RANGE) begin
       not_empty <= (last >= base);
-      in_range[int'(group) * COMPARES +: COMPARES] <= overlap;
+      // Each group is written through a constant slice. A variable slice
+      // is written out by Yosys as a part-select at a negative index, and
+      // the netlist simulations read that wrongly.
+      for (int k = 0; k < GROUPS; k++) begin
+        if (group == GROUP_BITS'(k)) begin
+          in_range[k * COMPARES +: COMPARES] <= overlap;
+        end
+      end
       first_set <= base[24:18];
       last_set <= last[24:18];
       all_sets <= (index_span >= 22'd127);
