@@ -1525,12 +1525,11 @@ module gpc_tb;
     end
     wait_invalidations();
     drain();
-    if ($test$plusargs("stale_walk_cases")) begin
-      foreach (addresses[line]) begin
-        push_check(line % 2, addresses[line], world_changed(addresses[line]));
-      end
-      drain();
+    // Fresh checks of the same granules after the acknowledgement
+    foreach (addresses[line]) begin
+      push_check(line % 2, addresses[line], world_changed(addresses[line]));
     end
+    drain();
   endtask
 
   // The eighth pending entry of a slice, behind seven checks on two held
@@ -1622,15 +1621,6 @@ module gpc_tb;
     end
     if (target < 0) begin
       fail($sformatf("no held walk read on AXI ID %0d with 22 lines requested (%0d reads held)", stale_id, reads_in_flight));
-      foreach (lines[index]) begin
-        hold_reads.delete(lines[index]);
-      end
-      drain();
-      return;
-    end
-
-    // The stale-walk case after it runs only with +stale_walk_cases
-    if (!$test$plusargs("stale_walk_cases")) begin
       foreach (lines[index]) begin
         hold_reads.delete(lines[index]);
       end
