@@ -15,8 +15,8 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 ## Status
 
 Nothing here is signed off: no level has a SIGNOFF PASS from the `signoff`
-command yet. The figures below come from commit 2a55572 and the run records in
-`runs/`, and every layout figure is an estimate from placement or global-route
+command yet. The figures below come from the run records in `runs/` (the table of runs
+names the commit of each), and every layout figure is an estimate from placement or global-route
 parasitics.
 
 Closed so far:
@@ -27,7 +27,12 @@ Closed so far:
 - The RTL of all three levels at full size, with `PENDING_ENTRIES` set to 14
   from the first synthesis and trial placement (runs/sizing.rst).
 - The self-checking testbench: ten runs pass on the RTL, with coverage at the
-  top of 99.3% of lines and 99.2% of branches (`signoff run --only coverage`).
+  top of 99.3% of lines and 99.2% of branches (`signoff run --only coverage`),
+  and the mutant check passes at every level (walker 27 of 30 and 19 of 20,
+  slice 29 of 30 and 20 of 20). A walker fault seen only in Verilator runs of
+  Yosys's output was traced to Verilator's reading of partly out-of-range
+  part-selects and removed from the RTL (runs/walker_part_select.rst).
+- CI (`make ci`) passes: 22 minutes in a fresh clone on a loaded machine.
 - Every level placed on its designed floorplan, with setup met at placement at
   every level, and the b0 port paths timed at the trial placement (runs/b0_trial.rst).
 
@@ -36,8 +41,6 @@ Open:
 - Clock tree and routing: both partitions have a clock tree and a global
   route, and their detailed routes were still running at this commit. The top
   has no clock tree yet. No GDS, LVS, DRC, IR or power result exists.
-- The walker's mutant score is 24 of 30 (85% required). Better tests for its
-  survivors are being added.
 - At global route the slice misses setup by 38 ps and the walker by 23 ps, and
   the walker misses hold by 34 ps on its AXI4 read-data inputs, whose own
   budget (88% outside) leaves no room for hold repair. `rst_n` misses its
