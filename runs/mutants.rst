@@ -20,6 +20,10 @@ the late stale-walk cases in ``+test=inv``).
      - 29 of 30
      - 20 of 20
      - 27 of 30 and 20 of 20
+   * - gpc_top (whole block)
+     - 26 of 30 (87%)
+     - 18 of 20
+     - a pass, score not kept
 
 The tests added for the survivors of the first draw are in the ``miss``,
 ``inv`` and ``ring`` runs: every protected size from 32 to 52, level-1 tables
@@ -44,5 +48,10 @@ Survivors left, with the reason no test at the ports catches them:
   acknowledgement to wait for checks outside the range, so the ports cannot
   tell.
 
-The top's mutant run on the same commit is recorded in the README once it
-ends.
+At the top the survivors are the walker's invalidation state decode (two
+mutants of the same state bit, one in the intake hold and one in the accept
+branch), its command ready stuck high, the pending buffer's age order (the
+interface leaves verdict order free), the lowest protected-size bit in a
+compare against 37 (proved equivalent: 37 is odd) and the slice's miss-request
+index compare. The walker's invalidation mutants and the miss-request compare
+have not been analysed yet and stand as work for the next session.
