@@ -29,7 +29,7 @@ Closed so far:
 - The self-checking testbench: ten runs pass on the RTL, with coverage at the
   top of 99.3% of lines and 99.2% of branches (`signoff run --only coverage`),
   and the mutant check passes at every level (walker 27 of 30 and 19 of 20,
-  slice 29 of 30 and 20 of 20). A walker fault seen only in Verilator runs of
+  slice 29 of 30 and 20 of 20, whole block 26 of 30 and 18 of 20). A walker fault seen only in Verilator runs of
   Yosys's output was traced to Verilator's reading of partly out-of-range
   part-selects and removed from the RTL (runs/walker_part_select.rst).
 - CI (`make ci`) passes: 22 minutes in a fresh clone on a loaded machine.
