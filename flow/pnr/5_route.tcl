@@ -36,20 +36,7 @@ if {[file exists $reports/5_route_drc.rpt]} {
   close $channel
 }
 
-set block [ord::get_db_block]
-set wire_length 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set wire_length [expr {$wire_length + [$wire getLength]}]
-    }
-  }
-}
-set wire_length [expr {$wire_length / [$block getDbUnitsPerMicron]}]
-
 set out [open $reports/5_route_summary.rpt w]
 puts $out [format "%-26s %s" level $level]
 puts $out [format "%-26s %s" "router violations" $violations]
-puts $out [format "%-26s %.0f" "signal wire um" $wire_length]
 close $out
