@@ -159,3 +159,29 @@ from the same global route.
 
 Passes 0 to 2 took about 14, 20 and 18 minutes. The violations were mostly
 end-of-line keep-out on M2 and spacing on M3.
+
+Detailed route of the slice
+---------------------------
+
+The slice's detailed route ran again from the same global route on four
+threads and ended clean after 81 minutes::
+
+   [INFO DRT-0199]   Number of violations = 11976.   (first pass)
+   [INFO DRT-0199]   Number of violations = 2567.
+   [INFO DRT-0199]   Number of violations = 1952.
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:07:24, elapsed time = 01:20:40, memory = 8879.01 (MB), peak = 10594.22 (MB)
+
+The routed database was written, and the stage then stopped in its own
+wire-length sum on a value that odb returns as a string. The summary no
+longer sums wire length. The picture is ``gpc_slice/5_route.png``.
+
+The slice's routed database comes from placement before two later commits:
+the placement stages now tie the supplies of the cells they add (the clock
+tree stage already did, so the routed database is not affected), and the
+walker's range register was rewritten without changing its function. A
+rebuild from the committed files therefore reruns every stage from
+placement. No extracted timing, GDS or sign-off run exists for this
+database yet.
