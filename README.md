@@ -39,8 +39,10 @@ Closed so far:
 Open:
 
 - Clock tree and routing: both partitions have a clock tree and a global
-  route, and their detailed routes were still running at this commit. The top
-  has no clock tree yet. No GDS, LVS, DRC, IR or power result exists.
+  route. The slice's detailed route ends with no router violations
+  (runs/routing.rst); the walker's was still running at this commit. The top
+  has no clock tree yet. No extracted timing, GDS, LVS, DRC, IR or power
+  result exists.
 - At global route the slice misses setup by 38 ps and the walker by 23 ps, and
   the walker misses hold by 34 ps on its AXI4 read-data inputs, whose own
   budget (88% outside) leaves no room for hold repair. `rst_n` misses its
