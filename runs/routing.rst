@@ -185,3 +185,20 @@ walker's range register was rewritten without changing its function. A
 rebuild from the committed files therefore reruns every stage from
 placement. No extracted timing, GDS or sign-off run exists for this
 database yet.
+
+First repair on the routed slice
+--------------------------------
+
+The repair stage (``6_eco.tcl``) extracted the routed slice with the kit's
+rules and timed it at SS before its first round::
+
+   [INFO RSZ-0094] Found 642 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -41.257 |   -12668.4 |    -5136.7 |    642 | u_install.u_capture_gate.u_icg/ENA
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_22974_/Y' and net 'beat_line_q\[10\]' at grid (33915, 72105): found route to 1 pins, expected 2
+
+So the routed slice misses setup by 41 ps on extracted parasitics, with the
+install capture clock gate's enable still the worst endpoint, as at global
+route. Repair then stopped at its first buffering move, because the
+incremental global route of the routed database holds only part of one net's
+route. The stage is to be run with the routed nets' guides rebuilt, or with
+sizing and swaps alone, in the next session. No 6_final database exists yet.
