@@ -43,7 +43,10 @@ Open:
   (runs/routing.rst); the walker's was still running at this commit. The top
   has no clock tree yet. No extracted timing, GDS, LVS, DRC, IR or power
   result exists.
-- At global route the slice misses setup by 38 ps and the walker by 23 ps, and
+- Routed and extracted with the kit's rules, the slice misses setup by 41 ps
+  (642 endpoints, worst at a clock gate's enable), and the repair stage on the
+  routed database stopped on RSZ-0074. At global route the walker misses
+  setup by 23 ps, and
   the walker misses hold by 34 ps on its AXI4 read-data inputs, whose own
   budget (88% outside) leaves no room for hold repair. `rst_n` misses its
   partition budget by up to 26 ps.
