@@ -16,8 +16,9 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 
 Nothing here is signed off: no level has a SIGNOFF PASS from the `signoff`
 command yet. The figures below come from the run records in `runs/` (the table of runs
-names the commit of each), and every layout figure is an estimate from placement or global-route
-parasitics.
+names the commit of each). Every layout figure is an estimate from placement
+or global-route parasitics, except the routed slice's, which comes from the
+flow's own extraction.
 
 Closed so far:
 
@@ -29,8 +30,8 @@ Closed so far:
 - The self-checking testbench: ten runs pass on the RTL, with coverage at the
   top of 99.3% of lines and 99.2% of branches (`signoff run --only coverage`),
   and the mutant check passes at every level (walker 27 of 30 and 19 of 20,
-  slice 29 of 30 and 20 of 20, whole block 26 of 30 and 18 of 20). A walker fault seen only in Verilator runs of
-  Yosys's output was traced to Verilator's reading of partly out-of-range
+  slice 29 of 30 and 20 of 20, whole block 26 of 30 and 18 of 20). A walker
+  fault seen only in Verilator runs of Yosys's output was traced to Verilator's reading of partly out-of-range
   part-selects and removed from the RTL (runs/walker_part_select.rst).
 - CI (`make ci`) passes: 22 minutes in a fresh clone on a loaded machine.
 - Every level placed on its designed floorplan, with setup met at placement at
@@ -42,12 +43,11 @@ Open:
   route. The slice's detailed route ends with no router violations
   (runs/routing.rst); the walker's was still running at this commit. The top
   has no clock tree yet. No extracted timing, GDS, LVS, DRC, IR or power
-  result exists.
+  result from sign-off exists.
 - Routed and extracted with the kit's rules, the slice misses setup by 41 ps
   (642 endpoints, worst at a clock gate's enable), and the repair stage on the
   routed database stopped on RSZ-0074. At global route the walker misses
-  setup by 23 ps, and
-  the walker misses hold by 34 ps on its AXI4 read-data inputs, whose own
+  setup by 23 ps and hold by 34 ps on its AXI4 read-data inputs, whose own
   budget (88% outside) leaves no room for hold repair. `rst_n` misses its
   partition budget by up to 26 ps.
 - Hold repair adds about 3,000 buffers in the partitions, which moves the
@@ -60,7 +60,7 @@ Open items stand with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | setup WNS at placement: slice +3, walker +11, top +42 ps; at global route: slice -38, walker -23 ps | runs/placement.rst, runs/routing.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | setup WNS at placement: slice +3, walker +11, top +42 ps; at global route: slice -38, walker -23 ps; routed slice -41 ps | runs/placement.rst, runs/routing.rst |
 | Hold | met at FF | walker -34 ps at global route (AXI4 R inputs) | runs/routing.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
