@@ -202,3 +202,19 @@ route. Repair then stopped at its first buffering move, because the
 incremental global route of the routed database holds only part of one net's
 route. The stage is to be run with the routed nets' guides rebuilt, or with
 sizing and swaps alone, in the next session. No 6_final database exists yet.
+
+Detailed route of the walker
+----------------------------
+
+The walker's detailed route came down to 14 violations and stayed there::
+
+   [INFO DRT-0199]   Number of violations = 9741.   (first pass)
+   ... 2407, 1868, 199, 58, 14
+   [INFO DRT-0199]   Number of violations = 14.
+
+The stubborn-tile passes took about 16 minutes each without a change, so the
+run was stopped after about 110 minutes and wrote no database. The violations
+were not read out, because the router writes its report only at the end. The
+next run should write the report of the pass that reaches 14 (a lower
+``ROUTE_ITERATIONS`` does that) and look at where they sit, most likely at the
+stacked SRAMs' pin edge or the AXI4 pins on the south edge.
