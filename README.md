@@ -41,7 +41,7 @@ Open:
 
 - Clock tree and routing: both partitions have a clock tree and a global
   route. The slice's detailed route ends with no router violations
-  (runs/routing.rst); the walker's was still running at this commit. The top
+  (runs/routing.rst); the walker's stalled at 14 violations and was stopped. The top
   has no clock tree yet. No extracted timing, GDS, LVS, DRC, IR or power
   result from sign-off exists.
 - Routed and extracted with the kit's rules, the slice misses setup by 41 ps
