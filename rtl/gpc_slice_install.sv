@@ -49,12 +49,15 @@ module gpc_slice_install #(
   logic [63:0] first_data;
   logic [63:0] second_data;
 
-  // Capture the beat and the descriptors it resolved
+  // Capture the beat and the descriptors it resolved. The capture registers
+  // are read only in the cycle after capture_load, so their clock gate opens
+  // on every beat: its enable then comes from three flops, where the
+  // descriptor match took the whole cycle and missed the gate's early clock.
   assign capture_load = beat_valid && (beat_descriptors != 8'h00) && !flush;
 
   gpc_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(capture_load),
+    .enable(beat_valid),
     .scan_en(scan_en),
     .gated_clk(capture_clk)
   );
