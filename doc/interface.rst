@@ -580,7 +580,10 @@ an output. The clock, reset and scan ports are common:
      - in
      - 1
      - Core reset, already synchronised and pipelined by the top, active low,
-       sampled synchronously
+       sampled synchronously. It comes straight from a copy of the top's last
+       reset stage kept for this partition alone. It is the one input that
+       fans out to logic before its registers, so it takes 70% of the period
+       inside and the top's copy and wire 30%.
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      -
      -

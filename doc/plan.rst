@@ -774,23 +774,31 @@ The slices' check ports use the same 70%. In b0 this covers the 472 ps outside
 and leaves 660 - 472 = 188 ps for the wire through the corridor, because each
 slice sits right above its pins.
 
-The walker's AXI4 ports take only the flop's setup or clock-to-output inside,
-with at most a buffer, about 10%. Their outside delay is 88% (830 ps), which
-leaves 943 - 830 - 28 = 85 ps inside. In b0 the top then has
-943 - 519 - 28 - 85 = 311 ps for the corridor run, which the architecture
-estimates at about 125 ps for 170 um (about 185 um on the measured die, see
-"The b0 reservation"). In ``shift`` every partition port takes
-40% of 10 ns, as at the top.
+The walker's AXI4 ports take the flop's setup or clock-to-output inside, with
+a buffer and the hold delay that a flop at the pin needs, 20% in all. Their
+outside delay is 80% (755 ps), which leaves 943 - 755 - 28 = 160 ps inside. In
+b0 the top then has 943 - 519 - 28 - 160 = 236 ps for the corridor run, which
+the architecture estimates at about 125 ps for 170 um (about 185 um on the
+measured die, see "The b0 reservation"). In ``shift`` every partition port
+takes 40% of 10 ns, as at the top.
 
-At the first placement the AXI4 outputs fit the 85 ps only once the port
-buffers were taken off ``axi_*`` and the port registers were placed at their
-pins (run record "First placement of every level"). After the clock tree the R
-inputs cannot meet setup and hold together at SS, because the flop's setup and
-hold times, both uncertainties and the derate on the clock insertion take the
-whole window, and ``rst_n`` misses its 70% input budget by up to 26 ps (run
-record "Clock tree and routing of the partitions"). Both are open. The b0 port
-paths were to be timed in ``func_b0`` at the trial placement before a0 is
-frozen. That has not been done yet.
+``rst_n`` of each partition comes from the copy of the top's last reset stage
+that the top keeps for that partition alone (interface, "Clocks and resets").
+The top's side of that path is the copy's clock-to-output and its wire to the
+pin, so the partition input takes only 30% (283 ps) outside, and the
+partition's fanout to all of its registers takes the other 70%. The top's
+flat timing checks the copies' wires.
+
+At the first placement the AXI4 outputs met the 88% then set (85 ps inside)
+only once the port buffers were taken off ``axi_*`` and the port registers
+were placed at their pins (run record "First placement of every level"). After
+the clock tree the R inputs could not meet setup and hold together at SS,
+because the flop's setup and hold times, both uncertainties and the derate on
+the clock insertion took the whole window, and ``rst_n`` missed the 70% input
+budget then set by up to 26 ps (run record "Clock tree and routing of the
+partitions"). Both budgets were changed to the figures above, which the b0
+arithmetic allows. The b0 port paths were timed in ``func_b0`` at the trial
+placement (run record "b0 AXI4 pin move on the a0 placement").
 
 Critical paths
 ~~~~~~~~~~~~~~

@@ -23,7 +23,17 @@ sdc = ["flow/sdc/gpc_slice_shift.sdc"]
 # Port budgets, set for the next stepping from the start. A port takes at
 # most 30% of the period inside the slice. The check channel's 70% outside
 # covers the b0 budget of 50% and the top's run from the pins, since the
-# slice sits right above its pins.
+# slice sits right above its pins. The reset comes from a copy of the top's
+# last reset stage kept for each slice, so the top's side is a flop and its
+# wire (30%), and the slice's fanout to every register takes the other 70%.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -21,15 +21,27 @@ name = "shift"
 sdc = ["flow/sdc/gpc_walker_shift.sdc"]
 
 # Port budgets, set for the next stepping from the start. The AXI4 ports
-# take only a buffer and the flop inside (about 10%), because in b0 the
-# corridor run to the moved bus takes about 125 ps of the 396 ps that the
-# 55% budget and the uncertainty leave. Every other port takes at most 30%
-# of the period inside the walker.
+# take a buffer, hold delay and the flop inside (20%, 189 ps), because in b0
+# the corridor run to the moved bus takes about 125 ps of the 396 ps that
+# the 55% budget and the uncertainty leave: 125 + 189 = 314 ps. The 12%
+# first set here left no room for the hold delay that the pins' flops need.
+# The reset comes from a copy of the top's last reset stage kept for the
+# walker alone, so the top's side is a flop and its wire (30%), and the
+# walker's fanout to every register takes the other 70%. Every other port
+# takes at most 30% of the period inside the walker.
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_pct = [0, 88]
-output_pct = [0, 88]
+input_pct = [0, 80]
+output_pct = [0, 80]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

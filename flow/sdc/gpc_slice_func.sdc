@@ -23,8 +23,10 @@ port_budget clk 70 {chk_req_* chk_vrd_*}
 # Miss requests, broadcast and invalidation, north edge
 port_budget clk 70 {miss_* bcast_* inv_done cfg_enable}
 
-# Reset from the top's pipeline, synchronous here
-port_budget clk 70 rst_n
+# Reset from the copy of the top's last reset stage kept for this slice,
+# synchronous here. The top's side is a flop and its wire, so the slice's
+# fanout to every register takes 70% of the period.
+port_budget clk 30 rst_n
 
 # Scan
 port_budget clk 70 {scan_en scan_in* scan_out*}

@@ -18,15 +18,18 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
 # AXI4 read port, south edge. Its flops sit at the pins, because in the next
 # stepping the corridor run to the moved bus takes most of what the 55%
-# budget leaves.
-port_budget clk 88 axi_*
+# budget leaves. The 20% inside holds a buffer, the hold delay that the
+# flops at the pins need, and the flop.
+port_budget clk 80 axi_*
 
 # Line requests, fills, invalidation and configuration, north edge. The
 # walker keeps 30% of the period inside.
 port_budget clk 70 {walk_req_* fill_* inv_cmd_* inv_done cfg_*}
 
-# Reset from the top's pipeline, synchronous here
-port_budget clk 70 rst_n
+# Reset from the copy of the top's last reset stage kept for the walker,
+# synchronous here. The top's side is a flop and its wire, so the walker's
+# fanout to every register takes 70% of the period.
+port_budget clk 30 rst_n
 
 # Scan
 port_budget clk 70 {scan_en scan_in* scan_out*}
