@@ -19,12 +19,14 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Detailed route
+# Detailed route. A report after every pass, so that a run that stalls can
+# be stopped and its last violations read.
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
   -output_maze $level_dir/logs/5_route_maze.log \
   -or_seed 7 \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 write_db $level_dir/5_route.odb
