@@ -1,7 +1,9 @@
 # Sign-off of every level from a clean checkout to GDS, then the sign-off
 # command at every level and the project's own checks. It takes hours.
 
-SIGNOFF_OUT := build/signoff_full
+# The full runs keep the command's own folder, where the top's levels check
+# finds the partitions' verdicts
+SIGNOFF_OUT := build/signoff
 REVISION ?= a0
 HANDOFF_DIR := build/handoff/$(REVISION)
 

@@ -11,17 +11,25 @@ stage = "6_final"
 [files]
 synth = "build/gpc_top/1_synth.v"
 odb = "build/gpc_top/$stage.odb"
+gds = "build/gpc_top/$stage.gds"
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/gpc_top_shift.sdc"]
 
-# Hardened partitions
+# Hardened partitions: their routed GDS, and the abstract and timing models
+# written from the routed database, one corner a session
 [[macro]]
 name = "gpc_slice"
+lef = "build/gpc_slice/views/gpc_slice.lef"
+gds = "build/gpc_slice/6_final.gds"
+lib = { SS = "build/gpc_slice/views/gpc_slice_ss.lib", TT = "build/gpc_slice/views/gpc_slice_tt.lib", FF = "build/gpc_slice/views/gpc_slice_ff.lib" }
 
 [[macro]]
 name = "gpc_walker"
+lef = "build/gpc_walker/views/gpc_walker.lef"
+gds = "build/gpc_walker/6_final.gds"
+lib = { SS = "build/gpc_walker/views/gpc_walker_ss.lib", TT = "build/gpc_walker/views/gpc_walker_tt.lib", FF = "build/gpc_walker/views/gpc_walker_ff.lib" }
 
 # SRAMs inside the partitions
 [[macro]]
