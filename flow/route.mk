@@ -49,7 +49,7 @@ cts_inputs = $(BUILD_DIR)/$(1)/3_place.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/4
   $(if $(filter gpc_top,$(1)),$(partition_views))
 grt_inputs = $(BUILD_DIR)/$(1)/4_cts.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/5_grt.tcl
 route_inputs = $(BUILD_DIR)/$(1)/5_grt.odb $(PNR_DIR)/5_route.tcl
-final_inputs = $(BUILD_DIR)/$(1)/5_route.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/6_eco.tcl
+final_inputs = $(BUILD_DIR)/$(1)/5_route.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/6_eco.tcl $(PNR_DIR)/extract.tcl
 gds_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(PNR_DIR)/6_gds.py \
   $(if $(filter gpc_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/6_final.gds))
 final_views_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/views_final.tcl

@@ -10,12 +10,17 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
 set block [ord::get_db_block]
 
-# One extraction serves both corners, since the kit has one set of rules
-define_process_corner -ext_model_index 0 X
+# One extraction serves both corners, since the kit has one set of rules.
+# extract_parasitics drops the router's patches from the database in memory,
+# so it runs in a session of its own on a copy written here.
 proc extract {spef} {
-  global corners platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  global corners level_dir script_dir
+  set copy $level_dir/6_eco_extract.odb
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit $script_dir/extract.tcl \
+    > $level_dir/logs/6_eco_extract.log 2>@1
+  file delete $copy
   foreach corner $corners {
     read_spef -corner $corner $spef
   }

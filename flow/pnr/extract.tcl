@@ -1,0 +1,7 @@
+# Parasitics of a routed database, in a session that writes no database
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
