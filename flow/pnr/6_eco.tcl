@@ -84,11 +84,11 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  # Sizing, Vt and pin swaps only: rebuffering reads the global route's tree
-  # of each net, which a routed database no longer matches (RSZ-0074 on the
-  # first routed slice)
+  # Sizing, Vt and pin swaps only: rebuffering and buffer removal read the
+  # global route's tree of each net, which a routed database no longer
+  # matches (RSZ-0074 on the first routed slice)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   check_placement
