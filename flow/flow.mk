@@ -30,11 +30,11 @@ PNR_SETTINGS = UTILISATION DIE_ASPECT EDGE_MARGIN MACRO_HALO MIN_COLUMN_WIDTH CH
 # A stage runs only when the content of its inputs has changed, since
 # build/ outlives the dates of a checkout. The stamp holds the hash of the
 # input files, the stage's scripts and the settings.
-# $(call pnr_stage,LEVEL,STAGE,INPUT FILES,OUTPUT FILE)
+# $(call pnr_stage,LEVEL,STAGE,INPUT FILES,OUTPUT FILE[,SCRIPT])
 define pnr_stage
 	@mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
 	@stamp=$(BUILD_DIR)/$(1)/$(2).sha256; \
-	files=$$(sha256sum $(3) $(PNR_DIR)/setup.tcl $(PNR_DIR)/$(2).tcl) || exit 1; \
+	files=$$(sha256sum $(3) $(PNR_DIR)/setup.tcl $(PNR_DIR)/$(or $(5),$(2)).tcl) || exit 1; \
 	hash=$$( { echo "$$files"; for name in $(PNR_SETTINGS); do echo "$$name=$${!name}"; done; } \
 	  | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(4) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
@@ -43,7 +43,7 @@ define pnr_stage
 	  rm -f $$stamp; \
 	  echo "$(1) $(2)"; \
 	  LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) SDC_FUNC=$(SDC_DIR)/$(1)_func.sdc \
-	    $(OPENROAD) -no_init -no_splash -exit $(PNR_DIR)/$(2).tcl \
+	    $(OPENROAD) -no_init -no_splash -exit $(PNR_DIR)/$(or $(5),$(2)).tcl \
 	    > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo $$hash > $$stamp; \
 	fi
@@ -71,8 +71,10 @@ floorplan-gpc_top: views-gpc_slice views-gpc_walker
 $(addprefix floorplan-,$(PNR_LEVELS)): floorplan-%: $(PNR_SYNTH_PREREQ)
 	$(call pnr_stage,$*,2_floorplan,$(call floorplan_inputs,$*),$(BUILD_DIR)/$*/2_floorplan.odb)
 
+# The top's grid has a script of its own, so that changing it leaves the
+# partitions' stamps alone
 $(addprefix pdn-,$(PNR_LEVELS)): pdn-%: floorplan-%
-	$(call pnr_stage,$*,2_pdn,$(call pdn_inputs,$*),$(BUILD_DIR)/$*/2_pdn.odb)
+	$(call pnr_stage,$*,2_pdn,$(call pdn_inputs,$*),$(BUILD_DIR)/$*/2_pdn.odb,$(if $(filter gpc_top,$*),2_pdn_top))
 
 $(addprefix place-gpl-,$(PNR_LEVELS)): place-gpl-%: pdn-%
 	$(call pnr_stage,$*,3_gpl,$(call gpl_inputs,$*),$(BUILD_DIR)/$*/3_gpl.odb)
