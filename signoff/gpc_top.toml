@@ -1,6 +1,7 @@
 # Top level. The revision file adds the functional mode: func in a0, func_b0
-# with the next stepping's port budgets in b0.
-include = ["signoff/gpc_top.limits.toml", "signoff/gpc_top.$revision.toml"]
+# with the next stepping's port budgets in b0. The bump file gives the
+# supplies' feed points.
+include = ["signoff/gpc_top.limits.toml", "signoff/gpc_top.$revision.toml", "signoff/gpc_top.bumps.toml"]
 design = "designs/gpc_top.json"
 
 # stage names the layout judged
