@@ -708,6 +708,50 @@ analysed from its pins and the top from its M9 feed to those pins, so the
 cell's total drop is the sum. At 0.7 V this is 14 mV for the top and 7 mV for
 each partition.
 
+The top's grid has M7 straps of 0.544 um at 8.64 um and M8 and M9 straps of
+1.6 um, a VSS and a VDD strap 2 um apart in each pair, with a pair every
+21.6 um. M9 runs north. pdngen's own V6 arrays put the cuts 34 nm apart, and
+the kit's deck asks for 45 nm, so the M6 to M7 arrays (in the partitions'
+macro grid too) are drawn at a cut pitch of 78 nm. That leaves 46 nm between
+cuts and 28 cuts at each crossing. The V7 arrays keep pdngen's own pitch, and
+V8 is drawn at 114 nm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 to M7 cut pitch
+     - Cuts a crossing
+     - V6.S.1-2-3 markers on the top's grid
+   * - pdngen's own (66 nm)
+     - 32
+     - 189,122
+   * - 78 nm
+     - 28
+     - 0
+   * - 340 x 80 nm
+     - 6
+     - 0
+
+Power reaches the die through bumps on the M9 mesh. The bumps form a
+checkerboard of VDD and VSS with 16 um pads, 43.2 um apart east to west (two
+strap pairs) and 27 um apart north to south, so the nearest bumps of one
+supply are 51 um apart on the diagonal. Each pad is centred on a strap pair
+and feeds its own supply's strap. The die has 9 columns and 6 rows, which is
+27 bumps for each supply. Sign-off feeds each supply at points 2 um apart
+along its strap under every pad, rather than at one point a bump, because M9
+is thin (0.4 ohm a square) and a single point overstates the drop near the
+bump. The points are computed from the die and the M9 straps by the bump
+plan script, which writes them to the top's bump file.
+
+A grid of this kind, with bumps of one supply 50 um apart and feed points
+under 16 um pads, showed a drop of 1.3% at 1.6 W/mm\ :sup:`2`. Our bumps serve
+2,330 um\ :sup:`2` each against 2,500 um\ :sup:`2` there, so we expect about
+0.75% for each W/mm\ :sup:`2`. The top's limit of 2.0% then holds up to about
+2.6 W/mm\ :sup:`2`, or 180 mW on the die of 0.0705 mm\ :sup:`2`. The SRAMs
+alone give 0.57 W/mm\ :sup:`2`. The power of the cells is not known yet, so
+this estimate is rough and must be confirmed by the drop analysis. If the drop
+is too large, the rows can be set closer first.
+
 For the analysis each 256x64 SRAM counts 3 mW and each 128x64 SRAM 2 mW, which
 is 9 mW in each slice, 4 mW in the walker and 40 mW for the block. The standard
 cells' power comes from the ``+test=workload`` activity on the final netlists.
