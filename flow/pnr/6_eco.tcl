@@ -83,14 +83,37 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
   # Sizing, Vt and pin swaps only: rebuffering and buffer removal read the
   # global route's tree of each net, which a routed database no longer
-  # matches (RSZ-0074 on the first routed slice)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  # matches (RSZ-0074 on the first routed slice). A round whose repair
+  # still stops on it is routed with what it changed, and is the last.
+  set stopped 0
+  if {[catch {
+    if {$rounds == 1} {
+      repair_design
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  } message]} {
+    puts "eco round $rounds: repair stopped: $message"
+    set stopped 1
+  }
+
+  # Only new and resized cells move, so that few wires are drawn again
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] end] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   # Wires of every net whose pins changed or whose cells moved or were
@@ -138,6 +161,9 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   global_connect
   check_placement
   extract $level_dir/6_eco_$rounds.spef
+  if {$stopped} {
+    break
+  }
 }
 
 set violations 0
