@@ -45,7 +45,10 @@ openroad_step = $(OPENROAD) -no_init -no_splash -exit $(PNR_DIR)/$(1)
 # The top is built on the routed partitions' views
 partition_views = $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD_DIR)/$(p)/views/$(p)_$(c).lib) \
   $(BUILD_DIR)/$(p)/views/$(p).lef)
-cts_inputs = $(BUILD_DIR)/$(1)/3_place.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/4_cts.tcl \
+# The top's tree has a script of its own, which clocks the partitions early
+# by their insertion delay
+cts_script = $(if $(filter gpc_top,$(1)),4_cts_top.tcl,4_cts.tcl)
+cts_inputs = $(BUILD_DIR)/$(1)/3_place.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/$(call cts_script,$(1)) \
   $(if $(filter gpc_top,$(1)),$(partition_views))
 grt_inputs = $(BUILD_DIR)/$(1)/4_cts.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/5_grt.tcl
 route_inputs = $(BUILD_DIR)/$(1)/5_grt.odb $(PNR_DIR)/5_route.tcl
@@ -60,7 +63,7 @@ final_views_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(SDC_DIR)/$(1)_func.sdc $(PN
 cts-gpc_top: $(addprefix final-views-,$(PARTITIONS))
 
 $(addprefix cts-,$(PNR_LEVELS)): cts-%: place-%
-	$(call route_step,$*,4_cts,$(call cts_inputs,$*),$(BUILD_DIR)/$*/4_cts.odb,$(call openroad_step,4_cts.tcl))
+	$(call route_step,$*,4_cts,$(call cts_inputs,$*),$(BUILD_DIR)/$*/4_cts.odb,$(call openroad_step,$(call cts_script,$*)))
 
 # Global route is judged on its own, before hours of detailed routing
 $(addprefix grt-,$(PNR_LEVELS)): grt-%: cts-%
