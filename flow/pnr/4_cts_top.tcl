@@ -98,123 +98,269 @@ set origin [list [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax
 lassign [top_registers_ps] mean early late count
 puts [format "register tree: %d registers, SS mean %.1f ps, %.1f to %.1f ps" $count $mean $early $late]
 
-# Branches
-# Each partition gets a branch of its own from the port, with a repeater
-# about every 60 um, up the channel beside it and then along the north
-# strip. An unrepeated 300 um clock wire on M5 has over 100 ps of wire delay
-# at SS.
-set repeater_spacing 60.0
-proc build_branch {name} {
-  global block port_net clock_buffer origin repeater_spacing
-  set pin_name $name/clk
-  set iterm [[$block findInst $name] findITerm clk]
-  $iterm connect $port_net
-  estimate_parasitics -placement
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set pin_x [ord::dbu_to_microns $pin_x]
-  set pin_y [ord::dbu_to_microns $pin_y]
-  lassign $origin x y
-  # The run along the strip stays clear of the partition's edge
-  set level_y [expr {$pin_y + 1.5}]
-  set length [expr {abs($pin_x - $x) + abs($level_y - $y)}]
-  set stages [expr {max(1, int(ceil($length / $repeater_spacing)))}]
-  set step [expr {$length / $stages}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set distance [expr {$stage * $step}]
-    set rise [expr {min($distance, $level_y - $y)}]
-    set across [expr {$distance - $rise}]
-    set location [list [expr {$x + ($pin_x > $x ? $across : -$across)}] [expr {$y + $rise}]]
-    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $clock_buffer -location $location \
-      -buffer_name clkbuf_${name}_$stage -net_name clknet_${name}_$stage
-  }
-  # The buffer nearest the port is the driver seen on the port net side
-  set first [[[$iterm getNet] getFirstOutput] getInst]
-  while 1 {
-    set input [[$first findITerm A] getNet]
-    if {$input eq $port_net} {
-      break
-    }
-    set first [[$input getFirstOutput] getInst]
-  }
-  estimate_parasitics -placement
-  puts [format "%s: branch of %.1f um with %d buffers, pin at %.1f ps" $name $length $stages \
-    [arrival_ps $pin_name]]
-  return [$first getName]
+# A clock buffer placed by hand, driving a net of its own
+proc new_buffer {name x y input} {
+  global block clock_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
 }
 
-set branches {}
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# A run of repeaters about every 60 um from a point to a load pin along one
+# row of the die. An unrepeated 300 um clock wire on M5 has over 100 ps of
+# wire delay at SS.
+set repeater_spacing 60.0
+proc build_run {name input x y iterm} {
+  global repeater_spacing
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set length [expr {abs($pin_x - $x)}]
+  set stages [expr {max(1, int(ceil($length / $repeater_spacing)))}]
+  set step [expr {($pin_x - $x) / $stages}]
+  set net $input
+  set first ""
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set inst [new_buffer clkbuf_${name}_$stage [expr {$x + $stage * $step}] $y $net]
+    if {$first eq ""} {
+      set first $inst
+    }
+    set net [output_net $inst]
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  puts [format "%s: run of %.1f um with %d buffers" $name $length $stages]
+  return $first
+}
+
+# Partitions
+# The channels hold no cells, so one trunk runs up from the port to the
+# north strip, where each partition's clock pin sits, and a run of its own
+# goes from there to each pin.
+set north_y 0.0
 foreach entry $partition_pins {
-  set inst [lindex $entry 0]
+  set box [[lindex $entry 0] getBBox]
+  set north_y [expr {max($north_y, [ord::dbu_to_microns [$box yMax]] + 1.5)}]
+}
+lassign $origin origin_x origin_y
+set trunk_low [new_buffer clkbuf_trunk_0 $origin_x $origin_y $port_net]
+set trunk_high [new_buffer clkbuf_trunk_1 $origin_x $north_y [output_net $trunk_low]]
+set partition_runs {}
+foreach entry $partition_pins {
+  lassign $entry inst iterm
   set name [$inst getName]
   set insertion [model_insertion_ps [[$inst getMaster] getName] SS]
-  lappend branches [list $name [build_branch $name] $insertion]
+  set first [build_run $name [output_net $trunk_high] $origin_x $north_y $iterm]
+  lappend partition_runs [list $name $first $insertion]
   puts [format "%s: model insertion at SS %.1f ps" $name $insertion]
 }
 detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Arrival at a partition's registers
-proc branch_ps {branch} {
-  lassign $branch name first insertion
+# Late leaves
+# The tree feeds some register clusters on the south edge from its northern
+# branches, through a wire back across a partition, and some in the north
+# strip through long wires. Port registers must sit near the mean, so each
+# leaf later than that gets a run of its own, along the south strip from the
+# port or along the north strip from the partitions' trunk.
+proc leaf_registers {leaf} {
+  set found {}
+  foreach iterm [[output_net $leaf] getITerms] {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $found
+}
+
+proc mean_ps {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival_ps $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+lassign [top_registers_ps] mean
+set leaf_runs {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+    continue
+  }
+  set registers [leaf_registers $inst]
+  if {$registers eq {}} {
+    continue
+  }
+  set late_by [expr {[mean_ps $registers] - $mean}]
+  if {$late_by < 25.0} {
+    continue
+  }
+  # South leaves run from the port, north ones from the partitions' trunk
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  set south [expr {[ord::dbu_to_microns $y] < 0.5 * $north_y}]
+  set name [$inst getName]
+  set own [expr {[mean_ps $registers] - [arrival_ps $name/A]}]
+  if {$south} {
+    set first [build_run $name $port_net $origin_x $origin_y [$inst findITerm A]]
+  } else {
+    set first [build_run $name [output_net $trunk_high] $origin_x $north_y [$inst findITerm A]]
+  }
+  lappend leaf_runs [list $name $first $own $south]
+  puts [format "%s: %d registers %.1f ps late, own delay %.1f ps" $name [llength $registers] $late_by $own]
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Arrival at a partition's registers, and at a leaf's
+proc partition_ps {run} {
+  lassign $run name first insertion
   return [expr {[arrival_ps $name/clk] + $insertion}]
 }
 
+proc leaf_ps_from_mean {run} {
+  global mean
+  return [expr {[leaf_ps $run] - $mean}]
+}
+
+proc leaf_ps {run} {
+  lassign $run name first own
+  return [expr {[arrival_ps $name/A] + $own}]
+}
+
+proc latest_offset_ps {mean} {
+  global partition_runs leaf_runs
+  set latest -1e9
+  foreach run $partition_runs {
+    set latest [expr {max($latest, [partition_ps $run] - $mean)}]
+  }
+  foreach run $leaf_runs {
+    set latest [expr {max($latest, [leaf_ps $run] - $mean)}]
+  }
+  return $latest
+}
+
 # Delay chain
-# While a partition is late with its branch on the port net, one more
-# buffer goes between the port and the register tree. Half a buffer of
-# lateness is left, since the choice of node takes it up.
+# While a partition or leaf is late with its run on the port net, one more
+# buffer goes between the port and the register tree.
 set chain [list $port_net]
-set chain_limit 12
+set chain_limit 16
 while 1 {
   lassign [top_registers_ps] mean
-  set latest -1e9
-  foreach branch $branches {
-    set latest [expr {max($latest, [branch_ps $branch] - $mean)}]
-  }
+  set latest [latest_offset_ps $mean]
   set count [expr {[llength $chain] - 1}]
-  puts [format "delay chain of %d: SS mean %.1f ps, latest partition %+.1f ps" $count $mean $latest]
+  puts [format "delay chain of %d: SS mean %.1f ps, latest run %+.1f ps" $count $mean $latest]
   if {$latest <= 12.0} {
     break
   }
   if {$count >= $chain_limit} {
     error "the delay chain would exceed $chain_limit buffers"
   }
-  set index [expr {$count + 1}]
-  insert_buffer -net [[lindex $chain end] getName] -load_pins [get_pins $tree_pins] \
-    -buffer_cell $clock_buffer -location $origin \
-    -buffer_name clkbuf_delay_$index -net_name clknet_delay_$index
-  # The new buffer drives the register tree; insert_buffer may rename it
-  set tree_net [[sta::sta_to_db_pin [get_pins [lindex $tree_pins 0]]] getNet]
-  lappend chain $tree_net
+  set driver [new_buffer clkbuf_delay_[expr {$count + 1}] $origin_x $origin_y [lindex $chain end]]
+  foreach pin $tree_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    $iterm disconnect
+    $iterm connect [output_net $driver]
+  }
+  lappend chain [output_net $driver]
   detailed_placement
   estimate_parasitics -placement
 }
 
-# Each branch onto the chain node that brings its registers nearest the
-# mean. A second pass takes up the shift of the mean from the first.
+# Each run's first buffer onto the chain node that brings it nearest the
+# mean, the partitions' trunk by its latest partition. Then the partitions
+# that come early get buffers ahead of their run. A second pass takes up
+# the shift of the mean from the first.
+proc best_node {input measure} {
+  global chain
+  set best ""
+  set best_error 1e9
+  foreach node $chain {
+    $input disconnect
+    $input connect $node
+    estimate_parasitics -placement
+    set error [eval $measure]
+    if {abs($error) < abs($best_error)} {
+      set best $node
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  return [list $best $best_error]
+}
+
+proc partitions_latest_ps {} {
+  global partition_runs mean
+  set latest -1e9
+  foreach run $partition_runs {
+    set latest [expr {max($latest, [partition_ps $run] - $mean)}]
+  }
+  return $latest
+}
+
+# Buffers ahead of a run that comes early, about 24 ps each, counted in
+# bulk and then one at a time
+# The head of a run is its first buffer, or the first buffer ahead of it.
+set pads 0
+set head {}
+foreach run [concat $partition_runs $leaf_runs] {
+  dict set head [lindex $run 0] [lindex $run 1]
+}
+proc pad_run {name measure} {
+  global pads head
+  set count 0
+  while {[set error [eval $measure]] < -12.0} {
+    set needed [expr {max(1, int(-$error / 24.0 - 0.5))}]
+    for {set index 0} {$index < $needed} {incr index} {
+      set input [[dict get $head $name] findITerm A]
+      lassign [$input getAvgXY] found x y
+      incr pads
+      set pad [new_buffer clkbuf_pad_$pads [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$input getNet]]
+      $input disconnect
+      $input connect [output_net $pad]
+      dict set head $name $pad
+      incr count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return [list $count $error]
+}
+
+proc partition_ps_from_mean {run} {
+  global mean
+  return [expr {[partition_ps $run] - $mean}]
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   lassign [top_registers_ps] mean
-  foreach branch $branches {
-    lassign $branch name first
-    set input [[$block findInst $first] findITerm A]
-    set best ""
-    set best_error 1e9
-    foreach node $chain {
-      $input disconnect
-      $input connect $node
-      estimate_parasitics -placement
-      set error [expr {[branch_ps $branch] - $mean}]
-      if {abs($error) < abs($best_error)} {
-        set best $node
-        set best_error $error
-      }
+  lassign [best_node [$trunk_low findITerm A] partitions_latest_ps] node error
+  puts [format "pass %d: partitions' trunk on %s, latest %+.1f ps from the SS mean %.1f ps" \
+    $pass [$node getName] $error $mean]
+  foreach run $leaf_runs {
+    set name [lindex $run 0]
+    if {[lindex $run 3]} {
+      best_node [[dict get $head $name] findITerm A] [list leaf_ps_from_mean $run]
     }
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-    puts [format "pass %d: %s on %s, %+.1f ps from the SS mean %.1f ps" \
-      $pass $name [$best getName] $best_error $mean]
+    lassign [pad_run $name [list leaf_ps_from_mean $run]] count error
+    puts [format "pass %d: %s %+.1f ps from the SS mean with %d more buffers" $pass [lindex $run 0] $error $count]
+  }
+  foreach run $partition_runs {
+    lassign [pad_run [lindex $run 0] [list partition_ps_from_mean $run]] count error
+    puts [format "pass %d: %s %+.1f ps from the SS mean with %d more buffers" $pass [lindex $run 0] $error $count]
   }
 }
 global_connect
@@ -222,11 +368,12 @@ global_connect
 # Balance at SS, as the figures of the summary
 lassign [top_registers_ps] mean early late count
 set balance [list "top register mean ps, SS" [format %.1f $mean] \
-  "top register spread ps, SS" [format %.1f [expr {$late - $early}]]]
-foreach branch $branches {
-  set name [lindex $branch 0]
-  set offset [expr {[branch_ps $branch] - $mean}]
-  lappend balance "$name offset ps, SS" [format %+.1f $offset]
+  "top register spread ps, SS" [format %.1f [expr {$late - $early}]] \
+  "delay chain buffers" [expr {[llength $chain] - 1}] \
+  "late leaves given a run" [llength $leaf_runs] \
+  "buffers ahead of runs" $pads]
+foreach run $partition_runs {
+  lappend balance "[lindex $run 0] offset ps, SS" [format %+.1f [expr {[partition_ps $run] - $mean}]]
 }
 foreach {key value} $balance {
   puts "$key: $value"
