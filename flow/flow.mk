@@ -66,7 +66,10 @@ PNR_SYNTH_PREREQ ?= $(addprefix synth-,$(PNR_LEVELS))
 .PHONY: $(foreach stage,floorplan pdn place-gpl place image runs,$(addprefix $(stage)-,$(PNR_LEVELS)))
 .PHONY: $(addprefix views-,$(PARTITIONS))
 
-floorplan-gpc_top: views-gpc_slice views-gpc_walker
+# The top is floorplanned on the routed partitions' views. The placed
+# partitions' views (views-LEVEL) write the same files and served only the
+# trial placements before routing.
+floorplan-gpc_top: final-views-gpc_slice final-views-gpc_walker
 
 $(addprefix floorplan-,$(PNR_LEVELS)): floorplan-%: $(PNR_SYNTH_PREREQ)
 	$(call pnr_stage,$*,2_floorplan,$(call floorplan_inputs,$*),$(BUILD_DIR)/$*/2_floorplan.odb)
