@@ -61,6 +61,13 @@ name = "fakeram_256x64"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# Checks resolve whole 4 KB granules, so the offset bits of the address are
+# not read (interface, "Check channels")
+[[allow]]
+what = "unread_input"
+names = ["chk_req_addr[0]", "chk_req_addr[1]", "chk_req_addr[2]", "chk_req_addr[3]", "chk_req_addr[4]", "chk_req_addr[5]", "chk_req_addr[6]", "chk_req_addr[7]", "chk_req_addr[8]", "chk_req_addr[9]", "chk_req_addr[10]", "chk_req_addr[11]"]
+reason = "granule offset: a check reads only address bits 51 to 12"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

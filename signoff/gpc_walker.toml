@@ -61,6 +61,21 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# Fixed AR fields (interface, "AXI4 read port"): burst INCR, no lock,
+# cache and protection fixed, no QoS, reads aligned to 8 or 64 bytes, and a
+# length of one or four beats
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "the walker issues only aligned INCR reads of one or four beats with fixed attributes"
+
+# The walker counts beats itself, and only the high bit of RRESP tells an
+# error (SLVERR or DECERR) from success (OKAY or EXOKAY)
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "RLAST is taken as given and RRESP bit 0 tells OKAY from EXOKAY, both successes"
+
 # The kit ships only an empty stub for this macro.
 [[macro]]
 name = "fakeram7_128x64"
