@@ -14,45 +14,37 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 
 ## Status
 
-Nothing here is signed off: no level has a SIGNOFF PASS from the `signoff`
-command yet. The figures below come from the run records in `runs/` (the table of runs
-names the commit of each). Every layout figure is an estimate from placement
-or global-route parasitics, except the routed slice's, which comes from the
-flow's own extraction.
+Figures here come from commit 073cf83 and the run record
+runs/full_pass.rst, unless a row names another record.
+
+Signed off:
+
+- `gpc_slice`: SIGNOFF PASS from `signoff run signoff/gpc_slice.toml`
+  (27 checks passed), routed to GDS with setup +2.8 ps and hold +5.6 ps.
 
 Closed so far:
 
-- The specification (doc/plan.rst with doc/interface.rst), the design review
-  table, the reference model and two Murphi models of the fill and
-  invalidation protocol (`make model`, both pass).
-- The RTL of all three levels at full size, with `PENDING_ENTRIES` set to 14
-  from the first synthesis and trial placement (runs/sizing.rst).
-- The self-checking testbench: ten runs pass on the RTL, with coverage at the
-  top of 99.3% of lines and 99.2% of branches (`signoff run --only coverage`),
-  and the mutant check passes at every level (walker 27 of 30 and 19 of 20,
-  slice 29 of 30 and 20 of 20, whole block 26 of 30 and 18 of 20). A walker
-  fault seen only in Verilator runs of Yosys's output was traced to Verilator's reading of partly out-of-range
-  part-selects and removed from the RTL (runs/walker_part_select.rst).
-- CI (`make ci`) passes: 22 minutes in a fresh clone on a loaded machine.
-- Every level placed on its designed floorplan, with setup met at placement at
-  every level, and the b0 port paths timed at the trial placement (runs/b0_trial.rst).
+- The specification, the design review table, the reference model and two
+  Murphi models (`make model`, both pass).
+- The RTL of all three levels at full size, and the ten testbench runs.
+- Both partitions routed to GDS with no router violations, and the top
+  routed to GDS on the partitions' routed views, with its own clock tree
+  stage that clocks the partitions early by their insertion delay.
+- The own scan shift simulation passes on both routed partitions.
 
 Open:
 
-- Clock tree and routing: both partitions have a clock tree and a global
-  route. The slice's detailed route ends with no router violations
-  (runs/routing.rst); the walker's stalled at 14 violations and was stopped. The top
-  has no clock tree yet. No extracted timing, GDS, LVS, DRC, IR or power
-  result from sign-off exists.
-- Routed and extracted with the kit's rules, the slice misses setup by 41 ps
-  (642 endpoints, worst at a clock gate's enable), and the repair stage on the
-  routed database stopped on RSZ-0074. At global route the walker misses
-  setup by 23 ps and hold by 34 ps on its AXI4 read-data inputs, whose own
-  budget (88% outside) leaves no room for hold repair. `rst_n` misses its
-  partition budget by up to 26 ps.
-- Hold repair adds about 3,000 buffers in the partitions, which moves the
-  projected cell total from 118,800 at placement to about 133,600.
-- The ECO for the next stepping (b0) has not been written.
+- `gpc_walker`: SIGNOFF OPEN. Every check passes but `gatesim`: from the
+  all-ones start, the slice RTL's assertions fire at time 0, because the
+  top's reset pipeline starts high. The fix (assertions wait for the first
+  reset) changes the slice's netlist, so it needs the slice laid out again.
+- `gpc_top`: routed, extracted setup -37 ps on 2 endpoints, hold met; no
+  full sign-off run yet. Its gate-level runs will meet the same assertion.
+- Flat timing, skew across the hierarchy, the top's scan simulation and the
+  remaining own target checks have not been run on the routed levels.
+- RTL freeze is not declared, since the assertion fix above is still due.
+- The b0 ECO has not been written.
+- Routed cell total 132,194 against about 116,000.
 
 Open items stand with their figures in `signoff/pending`.
 
@@ -60,11 +52,11 @@ Open items stand with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | setup WNS at placement: slice +3, walker +11, top +42 ps; at global route: slice -38, walker -23 ps; routed slice -41 ps | runs/placement.rst, runs/routing.rst |
-| Hold | met at FF | walker -34 ps at global route (AXI4 R inputs) | runs/routing.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | routed and extracted: slice +2.8, walker +6.7 ps (sign-off); top -37 ps (flow's own extraction) | runs/full_pass.rst |
+| Hold | met at FF | slice +5.6, walker +5.3 ps (sign-off); top +6 ps | runs/full_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 | 118,762 at placement | runs/sizing.rst |
+| Placed cells | about 116,000 | 132,194 routed | runs/full_pass.rst |
 | Outline | about 2.5:1, long edge south | 422.5 x 166.9 um, 2.53:1 | runs/placement.rst |
 | Utilisation at start | 54% | slice 53.7%, walker 54.5% | runs/placement.rst |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
