@@ -101,7 +101,38 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - not run
      - unchanged
 
+   * - First full pass, routed and ECO'd
+     - 073cf83
+     - gpc_slice
+     - GDS, SIGNOFF PASS
+     - +2.8
+     - 0
+     - +5.6
+     - 0
+     - passed (sign-off)
+     - 3,481
+   * - First full pass, routed and ECO'd
+     - 073cf83
+     - gpc_walker
+     - GDS, SIGNOFF OPEN (gatesim)
+     - +6.7
+     - 0
+     - +5.3
+     - 0
+     - passed (sign-off)
+     - 3,116
+   * - First full pass, routed and ECO'd
+     - 073cf83
+     - gpc_top
+     - GDS, not judged
+     - -37 (flow's extraction)
+     - -73
+     - +6
+     - 0
+     - not run
+     - not recorded
+
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*. The layout pictures and report excerpts of each level are in the
 folder of its name.
