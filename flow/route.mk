@@ -72,6 +72,11 @@ $(addprefix grt-,$(PNR_LEVELS)): grt-%: cts-%
 $(addprefix route-,$(PNR_LEVELS)): route-%: grt-%
 	$(call route_step,$*,5_route,$(call route_inputs,$*),$(BUILD_DIR)/$*/5_route.odb,$(call openroad_step,5_route.tcl))
 
+# The top's input ports feed registers across the die, so a round's new
+# wires can still miss (-37 ps after the second round of the first pass).
+# It gets two more rounds. private keeps the partitions' stamps as they are.
+final-gpc_top: private ECO_ROUNDS = 4
+
 $(addprefix final-,$(PNR_LEVELS)): final-%: route-%
 	$(call route_step,$*,6_final,$(call final_inputs,$*),$(BUILD_DIR)/$*/6_final.odb,$(call openroad_step,6_eco.tcl))
 

@@ -129,6 +129,13 @@ module gpc_top (
   logic [39:0]       inv_cmd_last;
   logic              inv_cmd_seq;
   logic              walker_inv_done;
+  logic [51:0]       walker_araddr;
+  logic [7:0]        walker_arlen;
+  logic [1:0]        walker_arburst;
+  logic              walker_arlock;
+  logic [3:0]        walker_arcache;
+  logic [2:0]        walker_arprot;
+  logic [3:0]        walker_arqos;
 
   // Check slice 0
   gpc_slice u_slice0 (
@@ -280,15 +287,15 @@ module gpc_top (
     .inv_done(walker_inv_done),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
-    .axi_araddr(axi_araddr),
+    .axi_araddr(walker_araddr),
     .axi_arid(axi_arid),
-    .axi_arlen(axi_arlen),
+    .axi_arlen(walker_arlen),
     .axi_arsize(axi_arsize),
-    .axi_arburst(axi_arburst),
-    .axi_arlock(axi_arlock),
-    .axi_arcache(axi_arcache),
-    .axi_arprot(axi_arprot),
-    .axi_arqos(axi_arqos),
+    .axi_arburst(walker_arburst),
+    .axi_arlock(walker_arlock),
+    .axi_arcache(walker_arcache),
+    .axi_arprot(walker_arprot),
+    .axi_arqos(walker_arqos),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
@@ -298,6 +305,18 @@ module gpc_top (
     .cfg_gpt_base(cfg_gpt_base),
     .cfg_pps(cfg_pps)
   );
+
+  // Fixed AR fields. The walker drives each constant value from one tie
+  // cell, so its pins of one value are joined inside it, and taking them to
+  // the top's pins would short those pins together. The top drives them
+  // itself and leaves the walker's copies open.
+  assign axi_araddr = {walker_araddr[51:3], 3'b000};
+  assign axi_arlen = {6'b000000, walker_arlen[1:0]};
+  assign axi_arburst = 2'b01;
+  assign axi_arlock = 1'b0;
+  assign axi_arcache = 4'b0010;
+  assign axi_arprot = 3'b001;
+  assign axi_arqos = 4'b0000;
 
   // Miss arbitration
   gpc_miss_arbiter u_miss_arbiter (

@@ -88,3 +88,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, while the RTL ties scan_out low"
+
+# The same fixed AR fields at the top's pins
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "the walker issues only aligned INCR reads of one or four beats with fixed attributes"

@@ -63,6 +63,51 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
+# The tree builder left a leaf buffer of the ring clock 110 um from its
+# registers, with its dummy load beside it (139 ps of slew at TT against
+# 60). Each ring clock leaf buffer and dummy load go to the middle of the
+# registers they serve.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_*ring_clk* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set dummies {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    } else {
+      set xs {}
+      break
+    }
+  }
+  if {$driver eq "" || $xs eq {}} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) < [ord::microns_to_dbu 20]} {
+    continue
+  }
+  foreach inst [list $driver {*}$dummies] {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  incr moved_leaves
+}
+puts "ring clock leaf buffers moved to their registers: $moved_leaves"
+detailed_placement
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FUNC)
@@ -387,33 +432,11 @@ read_sdc $::env(SDC_FUNC)
 # setup is never timed at this period. Only its hold and slew matter here.
 set_false_path -setup -from [get_ports scan_en]
 
-# An input that reaches a register or a partition with no cell between
-# gets one buffer, since hold repair adds delay only behind a cell
-set input_buffers 0
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[$port getIoType] ne "INPUT" || $name in {clk ring_clk scan_en}} {
-    continue
-  }
-  set net [$port getNet]
-  set direct 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(SDF|DFF)} [$master getName]] || [$master getName] in $partitions} {
-      set direct 1
-    }
-  }
-  if {!$direct} {
-    continue
-  }
-  set box [$port getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location $location \
-    -buffer_name port_hold_$input_buffers -net_name port_hold_net_$input_buffers
-  incr input_buffers
-}
-puts "input ports given a buffer: $input_buffers"
+# Every port but the clocks gets a buffer of its own beside its pin, so
+# that no port meets logic or a partition pin directly and hold repair
+# has a cell to add delay behind. The SDC is read, so the clock ports are
+# left alone.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 global_connect
 
 repair_design

@@ -40,9 +40,11 @@ foreach inst $row {
 }
 
 # Rows in the channels and beside the row are cut, so the top's cells sit
-# only in the corridor and the strip and the channels carry wires alone
+# only in the corridor and the strip and the channels carry wires alone.
+# One row is cut above and below the row too: a rail on a row's edge would
+# otherwise lie half inside a partition's M2 obstruction.
 set halo_x $channel
-set halo_y 0
+set halo_y 0.27
 
 # The corridor's sites east of the walker stay free for the repeaters of
 # the next stepping's AXI4 bus, which moves to the east end of the edge
@@ -50,10 +52,18 @@ set walker_box [$walker getBBox]
 set b0_x0 [um [$walker_box xMax]]
 create_blockage -soft -region [list $b0_x0 $core_inset_y [expr {$die_width - $core_inset_x}] $partition_y]
 
-# Pin x of a top port: that of the partition pin on its net
+# Pin x of a top port: that of the partition pin on its net. The fixed AR
+# fields are tied at the top, and go under the walker's open pins of the
+# same name.
 proc partition_pin_x {port} {
+  global walker
   set net [$port getNet]
-  foreach iterm [$net getITerms] {
+  set iterms [$net getITerms]
+  set open_pin [$walker findITerm [$port getName]]
+  if {$open_pin ne "NULL"} {
+    lappend iterms $open_pin
+  }
+  foreach iterm $iterms {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set box [$iterm getBBox]
       return [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
