@@ -622,12 +622,12 @@ module gpc_slice
 
   assign chk_req_ready = ready_q;
 
-  // Pipeline checks: one tag read-modify-write in flight, always on the set it read. They start at the first reset, since a slice started from all ones runs unreset until the top's reset pipeline fills.
-  `ifndef SYNTHESIS logic checks_on = 1'b0; `endif
-  `ifndef SYNTHESIS always @(posedge clk) checks_on <= checks_on || !rst_n; `endif
+  // Pipeline checks
   always @(posedge clk) begin
-    if (rst_n `ifndef SYNTHESIS && checks_on `endif) begin
-      install_follows_read: assert (!(s0_valid_q && (s0_op_q == OP_INSTALL_WRITE)) || (s1_valid_q && (s1_op_q == OP_TAG_READ) && (s1_granule_q[11:4] == s0_granule_q[11:4])));
+    if (rst_n) begin
+      // Only one tag read-modify-write in flight, and always on the set it read
+      install_follows_read: assert (!(s0_valid_q && (s0_op_q == OP_INSTALL_WRITE))
+        || (s1_valid_q && (s1_op_q == OP_TAG_READ) && (s1_granule_q[11:4] == s0_granule_q[11:4])));
       pending_room: assert (!s2_miss || (pending_free != '0));
     end
   end
