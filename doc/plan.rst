@@ -270,6 +270,12 @@ slices' and the walker's ``inv_done`` all equal the sequence bit. It then raises
 it was. The range register takes ``inv_req_base`` and ``inv_req_last`` through
 a load enable rather than a clock gate, because it is a port register.
 
+The fixed AR fields (burst, lock, cache, protection, QoS, the three low address
+bits and the six high length bits) leave the top from its own tie cells. The
+walker drives each constant value from one tie cell, so its pins of one value
+are a single net inside it, and wiring them to the top's pins would join those
+pins. The walker's copies of these fields are left open at the top.
+
 Register ring and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -35,9 +35,10 @@ define signoff_levels
 	exit $$failed
 endef
 
-# Mutants join from the first landing whose bench passes; four cores a level
+# Mutants join from the first landing whose bench passes, and coverage from
+# RTL freeze; four cores a level
 ci-bench:
-	$(call signoff_levels,bench,--only lock$(comma)design$(comma)bench$(comma)mutants -j 4)
+	$(call signoff_levels,bench,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j 4)
 
 # The slice is judged on its placement, the other levels on their netlists
 ci-flow: place-gpc_slice

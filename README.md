@@ -91,7 +91,7 @@ platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by CI: `signoff run --only lock,design,bench` at every level, `signoff run --early` at every level, the slice through global placement with its constraint and supply checks, and the floorplan and scan check |
+| `make ci` | The test command, run by CI: `signoff run --only lock,design,bench,mutants,coverage` at every level, `signoff run --early` at every level, the slice through global placement with its constraint and supply checks, and the floorplan and scan check |
 | `make bench` | Every testbench run on the RTL |
 | `make model` | Both Murphi models (outside CI) |
 | `make place-LEVEL` | Synthesis to detailed placement of one level |
