@@ -26,7 +26,8 @@ set channel [open $reports/parasitics.rpt w]
 puts $channel $annotation
 close $channel
 
-# A driver whose net has no load needs no parasitics
+# A driver whose net has no load needs no parasitics, and neither does a tie
+# cell, whose net never switches
 set unannotated {}
 set partial {}
 set section ""
@@ -36,6 +37,9 @@ foreach line [split $annotation \n] {
     } elseif {[regexp {^Found \d+ partially} $line]} {
         set section partial
     } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+        if {[string match TIE* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+            continue
+        }
         set net [get_nets -of_objects [get_pins $name]]
         if {[llength [get_pins -of_objects $net -filter direction==input]] || [llength [get_ports -of_objects $net]]} {
             lappend $section $name

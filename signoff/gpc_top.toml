@@ -75,14 +75,6 @@ scheme = "qualified"
 from = ["response_status", "response_data"]
 reason = "response status and data, held from before the response toggle changes until the next request"
 
-# Fixed AR fields that the walker ties (burst, lock, cache, prot, qos, the
-# high bits of len and size and the low address bits). The walker's timing
-# view gives them no clock.
-[[crossing]]
-scheme = "static"
-from = ["u_walker.axi_ar*"]
-reason = "constant outputs of the walker, passed straight to the top's AR pins"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

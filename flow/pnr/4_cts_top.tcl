@@ -268,6 +268,50 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+
+# Early leaves
+# The tree builder's own balance left some leaves well ahead of the rest
+# (the invalidation port registers 75 ps ahead of the mean at SS in one
+# run), and port registers must sit within 5% of their mean. Each leaf
+# more than 12 ps ahead of the mean of the top's
+# registers gets one more clock buffer ahead of it, pass by pass, since a
+# buffer's delay there depends on the wire that it takes over.
+set early_buffers 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  lassign [top_registers_ps] mean
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_leaf_*_clk_regs $name] || [lsearch -index 0 $leaf_runs $name] >= 0} {
+      continue
+    }
+    set registers [leaf_registers $inst]
+    if {$registers eq {}} {
+      continue
+    }
+    set early_by [expr {$mean - [mean_ps $registers]}]
+    if {$early_by < 12.0} {
+      continue
+    }
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    $iterm disconnect
+    set buffer [new_buffer clkbuf_early_$early_buffers [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
+    $iterm connect [output_net $buffer]
+    incr early_buffers
+    incr added
+    puts [format "pass %d: %s, %d registers %.1f ps early, one more buffer" $pass $name [llength $registers] $early_by]
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+puts "register tree: $early_buffers buffers ahead of early leaves"
+
 # Arrival at a partition's registers, and at a leaf's
 proc partition_ps {run} {
   lassign $run name first insertion
@@ -439,9 +483,142 @@ set_false_path -setup -from [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 global_connect
 
+# Tie cells
+# Synthesis gives the top one tie cell of each value. Placement put the
+# low one in the far north-west corner, 200 um from the fixed AR pins that
+# it holds, and repair leaves a tie cell's net alone (1 ns of slew). Each
+# load gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 repair_design
 detailed_placement
 global_connect
+estimate_parasitics -placement
+
+# Long nets
+# A net between the corridor and the strip crosses the partition row
+# through a channel without rows, where it can't be repeated. From a small
+# driver such nets reached 440 ps of extracted slew against 320, where the
+# estimate had them within it. Each net that spans more than 60 um north
+# to south gets a strong buffer at its driver.
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength $ys] < 2 || [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > 60.0} {
+    lassign [$driver getAvgXY] found x y
+    lappend long_nets [list [$net getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+set index 0
+foreach item $long_nets {
+  lassign $item name x y
+  insert_buffer -net $name -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name long_drive_$index -net_name long_drive_net_$index
+  incr index
+}
+puts "nets across the partition row given a strong driver: [llength $long_nets]"
+global_connect
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Scan chain ends
+# The stitch keeps a chain from ending on a synchroniser's first stage. The
+# ring node's response synchroniser has three stages, and a chain that ends
+# on the middle one gives it the scan port as a second load. Such an end
+# swaps places with the flop ahead of it in the chain.
+proc net_driver_inst {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+# A synchroniser's stages keep the names stage[0], stage[1] and so on,
+# but the last one is named after the synchroniser's output. A flop named
+# stage[k] with k of 1 or more is therefore a middle stage, whose only load
+# must be the next stage. The stitch already keeps chains off stage[0].
+proc inner_sync_stage {inst} {
+  return [regexp {sync\.stage\\\[[1-9][0-9]*\\\]} [$inst getName]]
+}
+proc is_flop {inst} {
+  return [expr {$inst ne "" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
+}
+proc any_sync_stage {inst} {
+  return [regexp {sync\.stage\\\[[0-9]+\\\]} [$inst getName]]
+}
+proc scan_driver {inst} {
+  set driver [net_driver_inst [[$inst findITerm SI] getNet]]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [net_driver_inst [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+set swapped_ends 0
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
+  }
+  # Back from the port through its buffers to the chain's last flop
+  set tail_input ""
+  set last [net_driver_inst [$port getNet]]
+  while {$last ne "" && [string match BUF* [[$last getMaster] getName]]} {
+    set tail_input [$last findITerm A]
+    set last [net_driver_inst [$tail_input getNet]]
+  }
+  if {![is_flop $last] || $tail_input eq "" || ![inner_sync_stage $last]} {
+    continue
+  }
+  # The nearest flop ahead that is no synchroniser stage moves to the end
+  set next $last
+  set moved [scan_driver $last]
+  while {[is_flop $moved] && [any_sync_stage $moved]} {
+    set next $moved
+    set moved [scan_driver $moved]
+  }
+  if {![is_flop $moved]} {
+    error "scan chain of [$port getName]: no flop ahead of [$last getName] can end it"
+  }
+  set moved_scan [$moved findITerm SI]
+  set next_scan [$next findITerm SI]
+  set moved_output [$next_scan getNet]
+  set before [$moved_scan getNet]
+  set last_output [$tail_input getNet]
+  $next_scan disconnect
+  $moved_scan disconnect
+  $tail_input disconnect
+  $next_scan connect $before
+  $moved_scan connect $last_output
+  $tail_input connect $moved_output
+  puts "[$port getName]: [$moved getName] moved from ahead of [$next getName] to the chain's end"
+  incr swapped_ends
+}
+puts "scan chain ends moved off a synchroniser stage: $swapped_ends"
 estimate_parasitics -placement
 write_summary 4_cts_tree $balance
 

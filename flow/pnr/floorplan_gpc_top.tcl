@@ -52,6 +52,26 @@ set walker_box [$walker getBBox]
 set b0_x0 [um [$walker_box xMax]]
 create_blockage -soft -region [list $b0_x0 $core_inset_y [expr {$die_width - $core_inset_x}] $partition_y]
 
+# Partition outputs that the top leaves unread (the walker's copies of the
+# fixed AR fields) come off their nets. The walker joins its pins of one
+# value inside, so open stubs of their own would read as shorts between
+# separate nets.
+set unread_outputs 0
+foreach inst $row {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+      incr unread_outputs
+    }
+  }
+}
+puts "partition outputs left open: $unread_outputs"
+
 # Pin x of a top port: that of the partition pin on its net. The fixed AR
 # fields are tied at the top, and go under the walker's open pins of the
 # same name.
