@@ -622,9 +622,13 @@ module gpc_slice
 
   assign chk_req_ready = ready_q;
 
-  // Pipeline checks
+  // Pipeline checks. They start at the first reset, because a slice started
+  // from all ones runs unreset until the top's reset pipeline fills.
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    checks_on <= checks_on || !rst_n;
+    if (rst_n && checks_on) begin
       // Only one tag read-modify-write in flight, and always on the set it read
       install_follows_read: assert (!(s0_valid_q && (s0_op_q == OP_INSTALL_WRITE))
         || (s1_valid_q && (s1_op_q == OP_TAG_READ) && (s1_granule_q[11:4] == s0_granule_q[11:4])));
