@@ -1002,11 +1002,13 @@ signed off again as they are.
 
 The clock tree's cells and places, every flop's leaf and all logic stay frozen,
 and no flop is added. At most 5% of each level's standard-cell instances may be
-added, resized or moved. At the top's placed 5,740 cells that is 287, before
-its clock tree and hold buffers raise the count. The a0 top has no port
-buffers to move, so all of them are left for the run, about 1.3 for each AXI4
-bit. One repeater a bit is therefore the most the ECO can afford. Whether one
-is enough for the 185 um run within 311 ps has not been timed yet.
+added, resized or moved. The routed a0 top has about 8,100 cells, so that is
+about 400. The a0 top buffers every port beside its pin. Moving the 199
+buffered AXI4 pins' buffers with them would use half of that before any
+repeater, so the buffers stay beside the walker and each moved pin gets one
+new repeater beside it, which leaves about 200 changes for timing repair.
+Whether one repeater is enough for the 185 um run within 311 ps has not been
+timed on the routed top yet.
 
 Each level is proved equivalent to the frozen RTL and signed off again with its
 own configuration, which has the same limits, a ``[frozen]`` table and the b0

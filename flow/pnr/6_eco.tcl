@@ -37,6 +37,30 @@ read_sdc $::env(SDC_FUNC)
 set_false_path -setup -from [get_ports scan_en]
 write_summary 6_eco_before
 
+# Clock leaves. Sign-off holds the clock slew at register pins to 60 ps at
+# TT, where the slew came out 0.9 of that at SS (75 against 84 ps on a
+# slice's pending-buffer leaf, a BUFx8 on 75 um of wire). A leaf buffer whose
+# registers see more than 66 ps at SS takes the next size up.
+set clock_leaf_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc slow_clock_leaves {} {
+  global clock_leaf_sizes
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 66.0} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set size [lsearch $clock_leaf_sizes [[$inst getMaster] getName]]
+      if {[$iterm isOutputSignal] && $size >= 0 && $size < [llength $clock_leaf_sizes] - 1 && $inst ni $leaves} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
 proc failing {} {
   global corners
   foreach corner $corners {
@@ -46,7 +70,7 @@ proc failing {} {
       }
     }
   }
-  return 0
+  return [expr {[llength [slow_clock_leaves]] > 0}]
 }
 
 # Pins of each signal net, and place and master of each cell
@@ -98,6 +122,12 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   } message]} {
     puts "eco round $rounds: repair stopped: $message"
     set stopped 1
+  }
+  foreach inst [slow_clock_leaves] {
+    set size [lsearch $clock_leaf_sizes [[$inst getMaster] getName]]
+    set larger [lindex $clock_leaf_sizes [expr {$size + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts "eco round $rounds: clock leaf [$inst getName] up to $larger"
   }
 
   # Only new and resized cells move, so that few wires are drawn again
