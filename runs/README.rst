@@ -131,8 +131,48 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - not run
      - not recorded
+   * - Second pass, first top sign-off run (all but drc)
+     - 49318d5
+     - gpc_top
+     - GDS, judged
+     - -37
+     - -75
+     - +6
+     - 0
+     - not run
+     - not recorded
+   * - Second pass, top with the first fixes
+     - 12ef43f
+     - gpc_top
+     - GDS, full sign-off (FAIL)
+     - +13.6
+     - 0
+     - +2.0
+     - 0
+     - passed (sign-off)
+     - 1,222
+   * - Second pass, slice laid out again
+     - b6bbf48
+     - gpc_slice
+     - GDS, sign-off FAIL (clocks)
+     - +13 (flow's extraction)
+     - 0
+     - +5 (flow's extraction)
+     - 0
+     - passed (sign-off)
+     - 3,425
+   * - Second pass, walker judged again
+     - b6bbf48
+     - gpc_walker
+     - GDS, SIGNOFF PASS
+     - +6.7
+     - 0
+     - +5.3
+     - 0
+     - passed (sign-off)
+     - 3,116
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*. The layout pictures and report excerpts of each level are in the
 folder of its name.

@@ -1,0 +1,101 @@
+Second pass: the top's first sign-off runs, the slice laid out again
+===================================================================
+
+Every run used four pinned threads (``NUM_THREADS=4``) for the flow and
+``signoff run -j 4`` for a partition or ``-j 8`` for the top. Slack is in ps,
+setup at SS and hold at FF unless a line says otherwise. The commits named
+below hold the inputs.
+
+Top, first sign-off runs
+------------------------
+
+The top routed at the end of the first pass was judged by ``signoff run
+--only`` with every check but drc (7.5 minutes on 8 cores). Each miss and its
+fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and figure
+     - Cause read in the reports
+     - Change (commit)
+   * - lvs: 2 shorts, ``axi_araddr[0]`` to ``[1]``, ``[2]`` and
+       ``axi_arburst[1]``, and ``axi_arburst[0]`` to ``axi_arcache[1]`` and
+       ``axi_arprot[0]``
+     - The walker drives each constant value from one tie cell, so its pins
+       of one value are a single net inside it
+     - The top ties the fixed AR fields itself (12ef43f), and its floorplan
+       takes the walker's unread outputs off their nets (837bb87)
+   * - routing: 10 shorts, VDD and VSS rails to each partition's M2
+       obstruction at the partition row's south and north edges
+     - The rows next to the partitions were not cut, and a rail on a row's
+       edge lies half inside the partition
+     - One row cut above and below the partition row (12ef43f)
+   * - electrical: 192 ports meet logic or a partition pin with no buffer
+     - The top buffered only inputs that fed a register or partition directly
+     - Every port but the clocks is buffered at the tree stage (12ef43f)
+   * - clocks: 139 ps of clock slew at TT on 7 ring clock registers (limit 60)
+     - The tree builder left their leaf buffer and its dummy load 110 um away
+     - Ring clock leaf buffers far from their registers move to them (12ef43f)
+   * - constrained: 23 unconstrained endpoints
+     - The fixed AR pins have no clock
+     - Listed as constant outputs, as at the walker (12ef43f)
+   * - slack: -37 ps, ``inv_req_valid`` to ``inv_cmd_base[35]``
+     - A BUFx2 wire buffer from the first ECO round drove 44 fF; the second
+       round's sizing read the net without a route (EST-0026) and judged it
+       met
+     - Four ECO rounds at the top, two at the partitions (12ef43f)
+
+The top laid out again with those changes (72 minutes to GDS) met setup by
++13.6 ps and hold by +2.0 ps at sign-off, with 8,070 cells, and drc passed
+(1,794 s of the 30-minute run). Still open were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and figure
+     - Cause
+     - Change (837bb87)
+   * - clocks, port skew: 83 ps at SS (limit 47), 80 of 95 port registers,
+       the invalidation registers earliest
+     - The tree builder's own leaves spread from 271 to 370 ps before the
+       partitions' runs were balanced
+     - Each leaf more than 12 ps ahead of the mean gets one more buffer a
+       pass; on that placement the spread went from 96 to 48 ps
+   * - electrical: 61 slew misses, worst 511 ps (limit 320)
+     - 20 on one tie cell placed 200 um from the fixed AR pins, the rest on
+       nets that cross the partition row through a channel without rows
+       (440 ps extracted, within the limit by estimate)
+     - One tie cell a load (``repair_tie_fanout``), and a BUFx12f at the
+       driver of each of the 114 nets spanning more than 60 um
+   * - crossings: chain 11 ended on the middle stage of the three-stage
+       response synchroniser
+     - The stitch keeps chains off first stages only
+     - The nearest flop ahead that is no synchroniser stage moves to the end
+   * - lvs: the same two shorts, now between ``walker_araddr[0]`` and the rest
+     - The walker's open outputs were still one-pin nets
+     - Unread partition outputs come off their nets at the floorplan
+   * - Flat timing: skew 133 ps (limit 100), setup -4.3 ps
+     - The early leaves above
+     - As above
+   * - gatesim: the slice's ``install_follows_read`` fires at time 0 from all
+       ones
+     - The slice runs unreset until the top's reset pipeline fills
+     - Below
+
+Slice assertions and the slice laid out again
+---------------------------------------------
+
+The slice's pipeline checks now start at the first reset. Five ways of
+writing the first-reset flag were synthesised and compared with the laid-out
+netlist: only the one behind ``ifndef SYNTHESIS`` left Yosys's netlist byte
+for byte the same, and sign-off's design check rejects that
+(``rtl/tool_switches``). The slice was therefore laid out again with a plain
+flag (b6bbf48), in a separate build folder, in 113 minutes to its views:
+setup +13 ps, hold +5 ps, 25,038 cells (25,701 before). The walker's
+gate-level runs pass with it, and the walker signed off (SIGNOFF PASS, 27
+checks).
+
+The slice's own sign-off then failed only clocks: 74.9 ps of clock slew at TT
+on 24 register pins (limit 60), behind three pending-buffer leaf buffers
+(BUFx8 on 75 um of wire). The ECO stage now sizes such a leaf up (8941731).
