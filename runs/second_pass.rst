@@ -99,3 +99,40 @@ checks).
 The slice's own sign-off then failed only clocks: 74.9 ps of clock slew at TT
 on 24 register pins (limit 60), behind three pending-buffer leaf buffers
 (BUFx8 on 75 um of wire). The ECO stage now sizes such a leaf up (8941731).
+The ECO stage went two rounds (BUFx8 to BUFx12, then BUFx16f) and the
+slice's sign-off came out at setup +13.4 ps, hold +4.7 ps, 25,051 cells and
+23.1 mW, with clocks still open: 72 ps at TT on 10 of 3,280 register pins.
+The leaf's registers span 31 x 44 um with the buffer at the south edge, so
+the wire, not the driver, sets the slew. The next fix is to move such leaf
+buffers to the middle of their registers in the clock tree stage, as the
+top's stage does for the ring clock; it needs the slice routed again and
+was not started. The walker's ECO stage, rerun with the new script, wrote a
+database byte for byte the same as before, so its sign-off stands.
+
+Top laid out on the final partitions
+------------------------------------
+
+The top was laid out again with 837bb87's changes on the final slice and
+walker views. At the tree stage: 36 buffers ahead of early leaves and a
+register spread of 57 ps at SS, partitions within -1 to -6 ps of the mean,
+one tie cell for each of the 23 constant loads, 114 long nets with a strong
+driver, and chain 11 ending on the response synchroniser's last stage. At
+global route: setup +25 ps, hold +6 ps, no overflow, 13 slew misses by
+estimate (scan enable into seven register pins, 417 ps). On the routed
+database before the ECO: setup -31 ps (TNS -797 ps), hold -1 ps at FF.
+
+The ECO stage's new clock leaf sizing also took three of the top's runs
+into partition clock pins (``clkbuf_u_slice2_1``, ``clkbuf_u_slice3_3``,
+``clkbuf_u_walker_0``) up to BUFx16f, since sign-off's register clock pins
+include the partitions' clock pins there. That moves those partitions'
+arrival against the balance that the tree stage set; it is listed as a
+weakness of the stage.
+
+Not done in this pass
+---------------------
+
+- The top of the final layout has not been judged by sign-off, and flat
+  timing, the skew across the hierarchy, the top's scan simulation and the
+  target checks have not been run on it.
+- The global route stage still repairs timing before its incremental route.
+- The b0 ECO is not written.

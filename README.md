@@ -14,37 +14,48 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 
 ## Status
 
-Figures here come from commit 073cf83 and the run record
-runs/full_pass.rst, unless a row names another record.
+Figures here come from the runs of runs/second_pass.rst (the top at
+12ef43f, the walker judged at b6bbf48, the slice at 8941731), unless a row
+names another record. RTL freeze: the RTL of all three levels is frozen at commit b6bbf48.
+Later changes are flow and constraint changes, or an ECO.
 
 Signed off:
 
-- `gpc_slice`: SIGNOFF PASS from `signoff run signoff/gpc_slice.toml`
-  (27 checks passed), routed to GDS with setup +2.8 ps and hold +5.6 ps.
+- `gpc_walker`: SIGNOFF PASS from `signoff run signoff/gpc_walker.toml`
+  (27 checks passed), routed to GDS with setup +6.7 ps and hold +5.3 ps.
+
+Open:
+
+- `gpc_slice`: SIGNOFF OPEN on `clocks` alone. Laid out again for the
+  assertion fix (the checks wait for the first reset), it meets setup and
+  hold, but 10 register pins see 72 ps of clock slew at TT (limit 60). The
+  ECO stage's sizing of their leaf buffers did not cure it, since the wire
+  sets it. The first layout of the slice, before the assertion fix, had
+  signed off (SIGNOFF PASS, runs/full_pass.rst).
+- `gpc_top`: SIGNOFF FAIL in its last full run (the layout of 12ef43f, on the
+  first slice layout): setup +13.6 ps and hold +2.0 ps at sign-off, drc,
+  routing, IR drop (1.6% VDD, 1.8% VSS against 2%) and 20 other checks
+  passed; clocks (port skew 83 ps against 47), electrical (61 slew misses),
+  crossings, lvs (two shorts through the walker's tied pins), gatesim (the
+  slice assertion now fixed) and levels did not. The fixes for each are in
+  837bb87 and the top has been laid out again on the final partitions, but
+  that layout has not been judged by sign-off yet.
+- Flat timing ran once, on the 12ef43f top: setup -4.3 ps and 133 ps of
+  skew across the hierarchy (limit 100), from the early leaves fixed since.
+- The b0 ECO has not been written.
+- Routed cell total 129,686 (4 x 25,038 + 21,464 + 8,070 on the second pass) against about 116,000.
 
 Closed so far:
 
 - The specification, the design review table, the reference model and two
   Murphi models (`make model`, both pass).
-- The RTL of all three levels at full size, and the ten testbench runs.
-- Both partitions routed to GDS with no router violations, and the top
-  routed to GDS on the partitions' routed views, with its own clock tree
-  stage that clocks the partitions early by their insertion delay.
-- The own scan shift simulation passes on both routed partitions.
-
-Open:
-
-- `gpc_walker`: SIGNOFF OPEN. Every check passes but `gatesim`: from the
-  all-ones start, the slice RTL's assertions fire at time 0, because the
-  top's reset pipeline starts high. The fix (assertions wait for the first
-  reset) changes the slice's netlist, so it needs the slice laid out again.
-- `gpc_top`: routed, extracted setup -37 ps on 2 endpoints, hold met; no
-  full sign-off run yet. Its gate-level runs will meet the same assertion.
-- Flat timing, skew across the hierarchy, the top's scan simulation and the
-  remaining own target checks have not been run on the routed levels.
-- RTL freeze is not declared, since the assertion fix above is still due.
-- The b0 ECO has not been written.
-- Routed cell total 132,194 against about 116,000.
+- The RTL of all three levels at full size, and the ten testbench runs,
+  which pass on RTL and in sign-off's gate-level runs of both partitions'
+  netlists, from all ones and from random starts.
+- All three levels routed to GDS with no router violations. The top is built
+  on the partitions' routed views, with its own clock tree stage.
+- The own scan shift simulation passes at every level (the partitions of
+  the first pass and the 12ef43f top).
 
 Open items stand with their figures in `signoff/pending`.
 
@@ -52,17 +63,17 @@ Open items stand with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | routed and extracted: slice +2.8, walker +6.7 ps (sign-off); top -37 ps (flow's own extraction) | runs/full_pass.rst |
-| Hold | met at FF | slice +5.6, walker +5.3 ps (sign-off); top +6 ps | runs/full_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | routed and extracted, at sign-off: slice +13.4, walker +6.7, top +13.6 ps | runs/second_pass.rst |
+| Hold | met at FF | slice +4.7, walker +5.3, top +2.0 ps (sign-off) | runs/second_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 | 132,194 routed | runs/full_pass.rst |
+| Placed cells | about 116,000 | 129,686 routed (+11.8%) | runs/second_pass.rst |
 | Outline | about 2.5:1, long edge south | 422.5 x 166.9 um, 2.53:1 | runs/placement.rst |
 | Utilisation at start | 54% | slice 53.7%, walker 54.5% | runs/placement.rst |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
 | SLVT share | 28% at most | 1.8% of the block at placement | scripts/check_targets.tcl |
-| Core skew across the hierarchy | 100 ps | not measured (no routed top) | |
-| Static IR drop | 2.0% top, 1.0% each partition | not measured | |
+| Core skew across the hierarchy | 100 ps | 133 ps flat on the 12ef43f top (missed) | runs/second_pass.rst |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.8%, walker 0.26% (sign-off, feed points of the bump plan at the top) | runs/second_pass.rst |
 | b0 port paths | 55% AXI4, 50% check channels | met at the trial placement, chk3 input +64 ps at global route, no ECO cell needed | runs/b0_trial.rst |
 
 ## Layout of the repository
