@@ -989,6 +989,10 @@ by ``signoff`` at each level, and no level has a sign-off result yet.
 ECO plan for b0
 ---------------
 
+The RTL of all three levels was frozen at commit b6bbf48, after the slice's
+pipeline checks were made to wait for the first reset. The b0 ECO starts
+from that RTL and the a0 databases that make builds from it.
+
 In b0 the AXI4 group moves to the east end of the south edge in the same order,
 its budgets rise to 55% and the check channels' to 50%. The a0 RTL and scripts
 stay as they are, so make rebuilds the a0 database, and the ECO is a script on
