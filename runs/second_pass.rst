@@ -136,3 +136,25 @@ Not done in this pass
   target checks have not been run on it.
 - The global route stage still repairs timing before its incremental route.
 - The b0 ECO is not written.
+
+Last run of the session
+-----------------------
+
+The top's ECO stage ended after two rounds at setup +19 ps and hold +6 ps on
+the flow's extraction, 8,198 cells, no router violations, and the GDS was
+written. ``signoff run --only slack,clocks,electrical,crossings`` (no
+sign-off) on it gave:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed   (only the pending row, now removed)
+   PASS  slack        30 of 30 items passed
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS: 25 pins over; worst _4655_/A 0.4505 ns (at most 0.32)
+   FAIL  clocks       16 of 17 items passed (only the pending row, now removed)
+   figures: setup_slack_ns=0.018932 hold_slack_ns=0.006115
+
+Port skew and clock slew now pass, and the chain end no longer sits on a
+synchroniser stage. The remaining slew misses are on nets across the
+partition row, where the strong driver did not reach the far end within
+320 ps. The rest of the checks were not run on this layout.

@@ -32,16 +32,17 @@ Open:
   ECO stage's sizing of their leaf buffers did not cure it, since the wire
   sets it. The first layout of the slice, before the assertion fix, had
   signed off (SIGNOFF PASS, runs/full_pass.rst).
-- `gpc_top`: SIGNOFF FAIL in its last full run (the layout of 12ef43f, on the
-  first slice layout): setup +13.6 ps and hold +2.0 ps at sign-off, drc,
-  routing, IR drop (1.6% VDD, 1.8% VSS against 2%) and 20 other checks
-  passed; clocks (port skew 83 ps against 47), electrical (61 slew misses),
-  crossings, lvs (two shorts through the walker's tied pins), gatesim (the
-  slice assertion now fixed) and levels did not. The fixes for each are in
-  837bb87 and the top has been laid out again on the final partitions, but
-  that layout has not been judged by sign-off yet.
+- `gpc_top`: not signed off. Its last full run (the layout of 12ef43f, on
+  the first slice layout) met setup +13.6 ps, hold +2.0 ps, drc, routing and
+  IR drop (1.8% against 2%) and failed clocks, electrical, crossings, lvs,
+  gatesim and levels. With the fixes of 837bb87 the top was laid out again on
+  the final partitions (8,198 cells, no router violations). A `signoff run
+  --only slack,clocks,electrical,crossings` of it passes slack (setup
+  +18.9 ps, hold +6.1 ps), clocks and crossings; electrical still has 25
+  slew misses (worst 450 ps against 320) on nets across the partition row.
+  Its full run, flat timing and own checks were not run.
 - Flat timing ran once, on the 12ef43f top: setup -4.3 ps and 133 ps of
-  skew across the hierarchy (limit 100), from the early leaves fixed since.
+  skew across the hierarchy (limit 100).
 - The b0 ECO has not been written.
 - Routed cell total 129,686 (4 x 25,038 + 21,464 + 8,070 on the second pass) against about 116,000.
 
