@@ -37,6 +37,59 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
+# Leaf buffers far from their registers
+# The tree builder leaves each leaf buffer on a branch point of its H-tree,
+# which put some leaf buffers of the pending entries' gated clocks 30 to
+# 40 um from their registers. The leaf wire alone then broke the clock slew
+# limit. A leaf buffer more than 15 um from the middle of its registers is
+# moved there with its dummy loads, and legalised with the other cells below.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || $xs eq {}} {
+    continue
+  }
+  set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) <= [ord::microns_to_dbu 15]} {
+    continue
+  }
+  foreach cell [list $inst {*}$dummies] {
+    set master [$cell getMaster]
+    $cell setLocation [expr {$middle_x - [$master getWidth] / 2}] [expr {$middle_y - [$master getHeight] / 2}]
+  }
+  incr leaf_moves
+}
+puts "leaf buffers moved to their registers: $leaf_moves"
+
 # Nets of the tree below a net, through the buffers
 proc tree_nets {net} {
   set found {}

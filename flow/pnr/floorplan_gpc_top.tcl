@@ -46,6 +46,23 @@ foreach inst $row {
 set halo_x $channel
 set halo_y 0.27
 
+# Low layers closed in the channels
+# Nets across the row climbed the channels on M2 and M3, and 135 um of
+# those layers gave up to 450 ps of slew at the far end (limit 320). With
+# both closed there, the crossings take M5 and M7, of half the resistance or
+# less. The partitions have no pins on their sides, so the channels carry
+# nothing else. Both ends stay open for the turns into the corridor and strip.
+set channel_margin [ord::microns_to_dbu 3.0]
+for {set index 0} {$index < [llength $row] - 1} {incr index} {
+  set west [[lindex $row $index] getBBox]
+  set east [[lindex $row [expr {$index + 1}]] getBBox]
+  foreach layer {M2 M3} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$west xMax] [expr {[$west yMin] + $channel_margin}] \
+      [$east xMin] [expr {[$west yMax] - $channel_margin}]
+  }
+}
+
 # The corridor's sites east of the walker stay free for the repeaters of
 # the next stepping's AXI4 bus, which moves to the east end of the edge
 set walker_box [$walker getBBox]
