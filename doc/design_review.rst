@@ -150,8 +150,13 @@ beyond these findings are listed there.
      - high (wrong allow)
      - Every walk that is live at an invalidation gets the no-install mark,
        whatever its line.
-     - ``+test=inv`` (out-of-range walk in the same gigabyte with a late
-       level-0 read) and the message model (its case 3). Both pass.
+     - ``+test=inv``, in which a walk of another line in the same gigabyte
+       gets its level-0 beat after the command and the acknowledgement, and
+       two checks of the invalidated granule then must fault. It passes on
+       the frozen RTL. With the mark given only to walks in the range, the
+       same run fails, because the old all-access block entry is installed in
+       the walk cache and both checks are allowed. The message model's case 3
+       covers the same rule.
    * - S2
      - Walk W1 is marked stale by invalidation 1, and a fresh walk of the same
        line answers first. Invalidation 1 is acknowledged with W1 still out. A
@@ -160,8 +165,16 @@ beyond these findings are listed there.
      - high (old data after acknowledgement)
      - The walker reports done only when every walk it marked stale has put
        its last beat into the fill stream.
-     - ``+test=inv`` (two invalidations with a stale walk answered late)
-       and the message model (its case 4). Both pass.
+     - ``+test=inv``, in which every walk slot is busy and only the stale
+       walk holds the first acknowledgement back, and a check of the changed
+       granule and a second invalidation over it come before the stale beats
+       are let through. It passes on the frozen RTL. With the walker
+       reporting done without waiting for its stale walks, the same run
+       fails, because the old beats answer the newer checks and they are
+       allowed where they must fault. The shorter case with a stale walk
+       answered after a fresh one misses this, since the slice's own pending
+       check already holds that acknowledgement. The message model's case 4
+       covers the same rule.
    * - S3
      - A level-1 burst is outstanding when ``rst_n`` alone is asserted. After
        reset the walker reuses the same AXI ID, and the old beats arrive first
@@ -172,9 +185,15 @@ beyond these findings are listed there.
        returns no beat for it after release. The design cannot tell such
        beats apart, so this is an integration rule.
      - ``+test=reset_core`` and ``+test=reset_both``, whose memory model
-       discards every outstanding read at ``rst_n``. Both pass. They show the
-       block works when the rule is kept. Whether the fabric keeps it is not
-       tested here.
+       discards every outstanding read at ``rst_n``. In each, a level-1 burst
+       is now held across a core reset, and the first walk after it reads on
+       the same AXI ID. Both pass on the frozen RTL. A memory model that keeps
+       the burst and queues the new read behind it makes both runs fail,
+       because the old beat is taken as the level-0 entry and the check is
+       allowed where it must fault. Before this case was added, a memory
+       model that kept its reads passed both runs, because the old beats came
+       back before any walk and were dropped. Whether the fabric keeps the
+       rule is not tested here.
    * - S4
      - Beat 2 of a level-1 burst returns SLVERR. It faults its check, but the
        install rule then installs its data, and a later check hits it. The
@@ -183,9 +202,15 @@ beyond these findings are listed there.
      - high (wrong allow)
      - Error beats are never installed. A level-1 error faults only the checks
        of that beat, and a level-0 error faults the whole line.
-     - ``+test=axi`` (a level-0 error, a level-1 beat error with a later
-       check that must walk again, error beats while checks of several slices
-       wait on the line). Pass. The message model leaves level-1 errors out.
+     - ``+test=axi`` (a level-0 error, an error on beat 2 of a level-1
+       burst with later checks of that granule that must walk again, error
+       beats while checks of several slices wait on the line). It passes on
+       the frozen RTL. With error beats installed, the same run fails, because
+       the check after the error is removed hits the error beat, makes no new
+       read and is allowed where it must fault. With the error also set on the
+       later beats of the burst, checks of beat 3 fault where they must be
+       allowed. The reference model faults only the checks of a failed beat.
+       The message model leaves level-1 errors out.
    * - S5
      - The node starts a delayed response while the ring is idle, and a
        packet for another node arrives two cycles later. Having no ready and
@@ -195,8 +220,13 @@ beyond these findings are listed there.
        made in place. A delayed response starts only with the buffer empty
        and no packet partly forwarded.
      - ``+test=ring`` (passing traffic while responses are sent, a request
-       in the middle of passing traffic) and the reset runs (busy and reset
-       responses in place). All pass.
+       in the middle of passing traffic, and a response started on an idle
+       ring with a packet for another node arriving 1 to 5 cycles into it)
+       and the reset runs (busy and reset responses in place). All pass on
+       the frozen RTL. When a response may start with a packet partly
+       forwarded, ``+test=ring`` fails with cut and mixed packets. Without
+       the through-buffer during a send, it loses the passing packets, and
+       the idle-ring case alone fails as well.
 
 Later changes
 -------------

@@ -1978,6 +1978,15 @@ module gpc_tb;
     end
     u_ring.wait_done(first);
     u_ring.wait_quiet();
+
+    // A response started on an idle ring, with a packet for another node
+    // arriving in each of its flits
+    for (int gap = 0; gap < 16; gap++) begin
+      first = u_ring.request(1'b0, REG_ID, 0, ALLOW_OK);
+      u_ring.foreign_request(4'(random_range(1, 15)), random_below(2), 8'(random_word()), random_word(), gap);
+      u_ring.wait_done(first);
+      u_ring.wait_quiet();
+    end
     read_all_registers();
   endtask
 
@@ -2156,6 +2165,70 @@ module gpc_tb;
     end
     configure(GPT_BASE, 52, 1'b1);
     read_all_registers();
+    if (core) begin
+      burst_cut_by_reset(ring);
+    end
+  endtask
+
+  // A level-1 burst is held at the memory across a core reset, and the first
+  // walk after the reset gets the same AXI ID. The burst's first beat reads
+  // as an all-access block entry, so a memory that kept the burst and
+  // returned it after the release would have this walk allow a granule that
+  // must fault.
+  task automatic burst_cut_by_reset(bit ring);
+    bit [51:0] old_address;
+    bit [51:0] old_line;
+    bit [51:0] address;
+    bit [51:0] level0;
+    longint unsigned reads;
+    longint unsigned start_cycle;
+    int old_id;
+    memory_defaults();
+    drain();
+    cycles(20);
+
+    // Burst held across the reset
+    new_version();
+    old_address = granule_address(30, 64, 0);
+    old_line = descriptor_word_address(old_address) & ~52'h3F;
+    poke(old_line, 64'hFFFF_FFFF_FFFF_FFF1);
+    poke(old_line + 52'h8, 64'hFFFF_FFFF_FFFF_FFF1);
+    address = granule_address(32, 64, 5);
+    set_gpi(address, 4'h0);
+    hold_reads[old_line] = 1'b1;
+    reads = line_reads(old_address);
+    push_check(0, old_address, 2'd1);
+    for (int wait_cycles = 0; wait_cycles < 2000 && line_reads(old_address) == reads; wait_cycles++) begin
+      @(posedge clk);
+    end
+    old_id = -1;
+    for (int id = 0; id < 16; id++) begin
+      if (u_mem.slot_busy[id] && u_mem.slot_address[id] == old_line) begin
+        old_id = id;
+      end
+    end
+    if (old_id < 0) begin
+      fail("no level-1 burst held at the memory before the core reset");
+    end
+    off_edge();
+    pulse_reset(1'b1, ring);
+    cycles(200);
+    settle_after_reset(1'b1, ring);
+
+    // First walk after the reset
+    level0 = level0_address(address);
+    start_cycle = cycle;
+    push_check(1, address, 2'd1);
+    for (int wait_cycles = 0; wait_cycles < 2000 && (!read_accept_cycle.exists(level0) || read_accept_cycle[level0] < start_cycle); wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (!read_accept_cycle.exists(level0) || read_accept_cycle[level0] < start_cycle) begin
+      fail("no level-0 read for the first check after the reset");
+    end else if (read_accept_id[level0] != old_id) begin
+      fail($sformatf("the first walk after the reset read on AXI ID %0d, not on the cut burst's ID %0d", read_accept_id[level0], old_id));
+    end
+    hold_reads.delete(old_line);
+    drain();
   endtask
 
   // Checks from the model's generated case

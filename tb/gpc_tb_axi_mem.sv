@@ -159,6 +159,7 @@ module gpc_tb_axi_mem
           capture(arid, araddr, arlen + 1 > 4 ? 4 : arlen + 1);
         end
         read_accept_cycle[araddr] = cycle;
+        read_accept_id[araddr] = arid;
         reads_in_flight++;
         if (reads_in_flight > reads_in_flight_max) begin
           reads_in_flight_max = reads_in_flight;

@@ -564,6 +564,7 @@ package gpc_tb_pkg;
   longint unsigned level1_reads = 0;
   int reads_of_line [bit [45:0]];
   longint unsigned read_accept_cycle [bit [51:0]];
+  int read_accept_id [bit [51:0]];
   longint unsigned last_beat_cycle [bit [51:0]];
   int reads_in_flight = 0;
   int reads_in_flight_max = 0;
