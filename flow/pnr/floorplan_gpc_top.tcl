@@ -46,20 +46,28 @@ foreach inst $row {
 set halo_x $channel
 set halo_y 0.27
 
-# Low layers closed in the channels
-# Nets across the row climbed the channels on M2 and M3, and 135 um of
-# those layers gave up to 450 ps of slew at the far end (limit 320). With
-# both closed there, the crossings take M5 and M7, of half the resistance or
-# less. The partitions have no pins on their sides, so the channels carry
-# nothing else. Both ends stay open for the turns into the corridor and strip.
+# Low layers closed beside the partitions
+# Nets across the row climbed the channels on M3 or M5, and 140 um of
+# either gave 330 to 450 ps of slew at the far end (limit 320), where no
+# repeater can stand. M2 to M6 are closed in the channels and the two edge
+# columns, reaching 1 um into the partitions, whose own obstructions leave
+# their outer tracks free. The crossings then take M7, with a third less
+# resistance than M5. The partitions have no pins on their sides, and both
+# ends of the row stay open for the turns into the corridor and the strip.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set edge [ord::microns_to_dbu 1.0]
 set channel_margin [ord::microns_to_dbu 3.0]
-for {set index 0} {$index < [llength $row] - 1} {incr index} {
-  set west [[lindex $row $index] getBBox]
-  set east [[lindex $row [expr {$index + 1}]] getBBox]
-  foreach layer {M2 M3} {
-    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
-      [$west xMax] [expr {[$west yMin] + $channel_margin}] \
-      [$east xMin] [expr {[$west yMax] - $channel_margin}]
+set row_bottom [expr {[[[lindex $row 0] getBBox] yMin] + $channel_margin}]
+set row_top [expr {[[[lindex $row 0] getBBox] yMax] - $channel_margin}]
+set gaps [list [$core xMin]]
+foreach inst $row {
+  lappend gaps [expr {[[$inst getBBox] xMin] + $edge}] [expr {[[$inst getBBox] xMax] - $edge}]
+}
+lappend gaps [$core xMax]
+foreach {west east} $gaps {
+  foreach layer {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $west $row_bottom $east $row_top
   }
 }
 
