@@ -182,30 +182,11 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
     break
   }
 
-  # A pin left without an access point stops the router (DRT-1231 on the
-  # relaid-out slice), also on a net that the round did not touch. That
-  # net's wire is removed too, and the round is routed again.
-  set attempts 0
-  while {[catch {tee -variable route_log [list detailed_route \
+  detailed_route \
     -output_drc $reports/6_eco_drc.rpt \
     -or_seed 7 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1]} message]} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || $pins eq {} || [incr attempts] > 3} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco round $rounds: no access point on $pin, [$net getName] routed again"
-    }
-  }
+    -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement
