@@ -684,6 +684,14 @@ wires alone. The busiest is the channel between slice 1 and the walker, which
 takes ``clk``, ``rst_n`` and the 84 invalidation signals north to the strip.
 The top may also route over the partitions on M7, which they leave free.
 
+A wire that crosses the row is about 140 um long and can't be repeated on
+the way. On M3 such a net reached 450 ps of slew (limit 320) from a strong
+driver, and on M5 still 335 ps, so the top closes M2 to M6 in the channels
+and the edge columns, reaching 1 um into each partition, whose outer tracks
+its own obstructions leave free. Every crossing then runs on M7, with a third
+less resistance than M5. That leaves the channels 168 M7 tracks each, less
+the top's straps, and the M7 tracks over the partitions besides.
+
 The b0 reservation
 ~~~~~~~~~~~~~~~~~~
 

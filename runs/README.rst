@@ -171,8 +171,28 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - 3,116
+   * - Third pass, slice with moved clock leaves
+     - 3e35417
+     - gpc_slice
+     - detailed route, ECO stage stopped (DRT-1231)
+     - +10 (flow's extraction)
+     - 0
+     - -1 (flow's extraction)
+     - 0
+     - 0 at detailed route
+     - not recorded
+   * - Third pass, top with M2 to M6 closed beside the partitions
+     - 9596d88
+     - gpc_top
+     - GDS, full sign-off (OPEN)
+     - +10.2 (flat)
+     - 0
+     - +2.7 (flat)
+     - 0
+     - passed (sign-off)
+     - 1,247
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*. The layout pictures and report excerpts of each level are in the
 folder of its name.

@@ -14,49 +14,50 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 
 ## Status
 
-Figures here come from the runs of runs/second_pass.rst (the top at
-12ef43f, the walker judged at b6bbf48, the slice at 8941731), unless a row
-names another record. RTL freeze: the RTL of all three levels is frozen at commit b6bbf48.
-Later changes are flow and constraint changes, or an ECO.
+Figures here come from the runs of runs/third_pass.rst (the top laid out at
+9596d88 on the second-pass partitions), unless a row names another record.
+RTL freeze: the RTL of all three levels is frozen at commit b6bbf48. Later
+changes are flow, constraint and testbench changes, or an ECO.
 
 Signed off:
 
 - `gpc_walker`: SIGNOFF PASS from `signoff run signoff/gpc_walker.toml`
-  (27 checks passed), routed to GDS with setup +6.7 ps and hold +5.3 ps.
+  (28 checks passed with the current testbench), routed to GDS with setup
+  +6.7 ps and hold +5.3 ps.
 
 Open:
 
-- `gpc_slice`: SIGNOFF OPEN on `clocks` alone. Laid out again for the
-  assertion fix (the checks wait for the first reset), it meets setup and
-  hold, but 10 register pins see 72 ps of clock slew at TT (limit 60). The
-  ECO stage's sizing of their leaf buffers did not cure it, since the wire
-  sets it. The first layout of the slice, before the assertion fix, had
-  signed off (SIGNOFF PASS, runs/full_pass.rst).
-- `gpc_top`: not signed off. Its last full run (the layout of 12ef43f, on
-  the first slice layout) met setup +13.6 ps, hold +2.0 ps, drc, routing and
-  IR drop (1.8% against 2%) and failed clocks, electrical, crossings, lvs,
-  gatesim and levels. With the fixes of 837bb87 the top was laid out again on
-  the final partitions (8,198 cells, no router violations). A `signoff run
-  --only slack,clocks,electrical,crossings` of it passes slack (setup
-  +18.9 ps, hold +6.1 ps), clocks and crossings; electrical still has 25
-  slew misses (worst 450 ps against 320) on nets across the partition row.
-  Its full run, flat timing and own checks were not run.
-- Flat timing ran once, on the 12ef43f top: setup -4.3 ps and 133 ps of
-  skew across the hierarchy (limit 100).
+- `gpc_slice`: SIGNOFF OPEN on `clocks` alone, on its second-pass layout:
+  10 register pins see 72 ps of clock slew at TT (limit 60). The tree stage
+  now moves leaf buffers that were left far from their registers, which took
+  the estimated slew from 74 to 55 ps at SS, but the slice laid out with it
+  stopped in its ECO stage on a pin without an access point (DRT-1231), so
+  that layout has no result yet.
+- `gpc_top`: not signed off. Its full run ended SIGNOFF FAIL only because
+  the pending row of gatesim, which now passes, was still listed (the row is
+  removed), with 25 checks passed, drc, IR drop (1.81%) and mutants among
+  them. It was laid out on the second-pass partitions with M2 to
+  M6 closed beside them, so that nets across the partition row run on M7.
+  Setup +10.2 ps and hold +2.7 ps flat across the hierarchy, skew 63 ps.
+  Open: electrical (one INVx1 in the strip at 336 ps of slew against 320),
+  lvs (two shorts between the walker's tied AR pins, which the top leaves
+  open), levels (the slice) and the record.
 - The b0 ECO has not been written.
-- Routed cell total 129,686 (4 x 25,038 + 21,464 + 8,070 on the second pass) against about 116,000.
+- Routed cell total 129,780 (8,112 top + 4 x 25,051 + 21,464) against about 116,000 (+11.9%).
 
 Closed so far:
 
-- The specification, the design review table, the reference model and two
-  Murphi models (`make model`, both pass).
+- The specification, the design review table (the second review's five
+  cases each shown to fail their bench run with the fix removed), the
+  reference model and two Murphi models (`make model`, both pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
-  which pass on RTL and in sign-off's gate-level runs of both partitions'
-  netlists, from all ones and from random starts.
+  which pass on RTL and in sign-off's gate-level runs of every level.
 - All three levels routed to GDS with no router violations. The top is built
   on the partitions' routed views, with its own clock tree stage.
-- The own scan shift simulation passes at every level (the partitions of
-  the first pass and the 12ef43f top).
+- Flat timing across the hierarchy in func and shift at SS and FF, and the
+  skew across it (63 ps against 100), on the third-pass top.
+- The own scan shift simulation passes at every level, the top through
+  every partition copy.
 
 Open items stand with their figures in `signoff/pending`.
 
@@ -64,17 +65,17 @@ Open items stand with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | routed and extracted, at sign-off: slice +13.4, walker +6.7, top +13.6 ps | runs/second_pass.rst |
-| Hold | met at FF | slice +4.7, walker +5.3, top +2.0 ps (sign-off) | runs/second_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | routed and extracted, at sign-off: slice +13.4, walker +6.7 ps; flat across the hierarchy +10.2 ps | runs/second_pass.rst, runs/third_pass.rst |
+| Hold | met at FF | slice +4.7, walker +5.3 ps (sign-off), flat +2.7 ps | runs/second_pass.rst, runs/third_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 | 129,686 routed (+11.8%) | runs/second_pass.rst |
-| Outline | about 2.5:1, long edge south | 422.5 x 166.9 um, 2.53:1 | runs/placement.rst |
-| Utilisation at start | 54% | slice 53.7%, walker 54.5% | runs/placement.rst |
+| Placed cells | about 116,000 | 129,780 routed (+11.9%) | runs/third_pass.rst |
+| Outline | about 2.5:1, long edge south | 422.1 x 166.6 um core, 2.53:1 | runs/third_pass.rst |
+| Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.8% of the block at placement | scripts/check_targets.tcl |
-| Core skew across the hierarchy | 100 ps | 133 ps flat on the 12ef43f top (missed) | runs/second_pass.rst |
-| Static IR drop | 2.0% top, 1.0% each partition | top 1.8%, walker 0.26% (sign-off, feed points of the bump plan at the top) | runs/second_pass.rst |
+| SLVT share | 28% at most | 1.5% of the block, routed | scripts/check_targets.tcl |
+| Core skew across the hierarchy | 100 ps | 63 ps flat at SS and FF | runs/third_pass.rst |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.81% (third pass), walker 0.26% (sign-off, feed points of the bump plan at the top) | runs/third_pass.rst |
 | b0 port paths | 55% AXI4, 50% check channels | met at the trial placement, chk3 input +64 ps at global route, no ECO cell needed | runs/b0_trial.rst |
 
 ## Layout of the repository
