@@ -83,3 +83,9 @@ min = 4000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze: the partition row at the starting utilization, its channels, the port corridor and the north strip
+[[goal]]
+figure = "die_area_um2"
+min = 68500
+max = 72000

@@ -27,3 +27,9 @@ name = ["*"]
 modes = ["shift*"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 6850
+max = 7250
