@@ -55,7 +55,7 @@ floorplan_inputs = $(foreach l,$(PNR_LEVELS),$(BUILD_DIR)/$(l)/1_synth.v) \
   $(PNR_DIR)/floorplan_$(1).tcl $(SCAN_SWAP_TCL) \
   $(if $(filter gpc_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef $(BUILD_DIR)/$(p)/views/$(p)_ss.lib))
 pdn_inputs = $(BUILD_DIR)/$(1)/2_floorplan.odb
-gpl_inputs = $(BUILD_DIR)/$(1)/2_pdn.odb $(SDC_DIR)/$(1)_func.sdc $(SCAN_STITCH_TCL) \
+gpl_inputs = $(BUILD_DIR)/$(1)/2_pdn.odb $(SDC_DIR)/$(1)_func.sdc $(SCAN_STITCH_TCL) $(PNR_DIR)/ports.tcl \
   $(if $(filter gpc_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.lib))
 place_inputs = $(BUILD_DIR)/$(1)/3_gpl.odb $(SDC_DIR)/$(1)_func.sdc \
   $(if $(filter gpc_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.lib))

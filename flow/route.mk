@@ -52,7 +52,8 @@ cts_inputs = $(BUILD_DIR)/$(1)/3_place.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/$
   $(if $(filter gpc_top,$(1)),$(partition_views))
 grt_inputs = $(BUILD_DIR)/$(1)/4_cts.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/5_grt.tcl
 route_inputs = $(BUILD_DIR)/$(1)/5_grt.odb $(PNR_DIR)/5_route.tcl
-final_inputs = $(BUILD_DIR)/$(1)/5_route.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/6_eco.tcl $(PNR_DIR)/extract.tcl
+final_inputs = $(BUILD_DIR)/$(1)/5_route.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/6_eco.tcl $(PNR_DIR)/6_eco.sh \
+  $(PNR_DIR)/extract.tcl $(PNR_DIR)/ports.tcl
 gds_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(PNR_DIR)/6_gds.py \
   $(if $(filter gpc_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/6_final.gds))
 final_views_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/views_final.tcl
@@ -78,7 +79,7 @@ $(addprefix route-,$(PNR_LEVELS)): route-%: grt-%
 final-gpc_top: private ECO_ROUNDS = 4
 
 $(addprefix final-,$(PNR_LEVELS)): final-%: route-%
-	$(call route_step,$*,6_final,$(call final_inputs,$*),$(BUILD_DIR)/$*/6_final.odb,$(call openroad_step,6_eco.tcl))
+	$(call route_step,$*,6_final,$(call final_inputs,$*),$(BUILD_DIR)/$*/6_final.odb,OPENROAD=$(OPENROAD) $(PNR_DIR)/6_eco.sh)
 
 # Kit cells and LEFs for the stream, then the partitions' own
 gds_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

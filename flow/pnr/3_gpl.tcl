@@ -33,6 +33,11 @@ if {$level eq "gpc_walker"} {
     remove_buffers {*}$axi_buffers
   }
 }
+source $script_dir/ports.tcl
+if {$level ne "gpc_top"} {
+  split_tied_outputs
+  check_output_nets
+}
 
 # Port registers. Every partition port is a register, or drives one through
 # at most a buffer, so these cells go to their pins before global placement
@@ -155,4 +160,7 @@ close $out
 
 # Buffers added by repair and port buffering need their supplies
 global_connect
+if {$level ne "gpc_top"} {
+  check_output_nets
+}
 write_db $level_dir/3_gpl.odb

@@ -493,7 +493,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
 
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 global_connect
 estimate_parasitics -placement

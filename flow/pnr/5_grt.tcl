@@ -36,19 +36,35 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 write_summary 5_grt [route_figures $route_log]
 
-# Repair on global route parasitics
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement
-tee -variable route_log [list global_route -end_incremental -verbose \
-  -congestion_report_file $reports/5_grt_repaired_congestion.rpt]
-global_connect
-estimate_parasitics -global_routing
-write_summary 5_grt_repaired [route_figures $route_log]
+# Repair on global route parasitics. Legalising the repaired cells moves
+# wires again, so each round ends with an incremental route, and the next
+# round repairs on the routes that this one left. The stage stops after
+# the round that leaves setup and hold met, or after the third, and its
+# summary is read on the last routes.
+proc legalise_and_route {route_report} {
+  global route_log
+  global_route -start_incremental
+  detailed_placement
+  tee -variable route_log [list global_route -end_incremental -verbose \
+    -congestion_report_file $route_report]
+  global_connect
+  estimate_parasitics -global_routing
+}
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+legalise_and_route $reports/5_grt_repaired_congestion.rpt
+set grt_rounds 0
+while {$grt_rounds < 3} {
+  incr grt_rounds
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  legalise_and_route $reports/5_grt_repaired_congestion.rpt
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "global route repair round %d: setup %.1f ps, hold %.1f ps on the rerouted nets" \
+    $grt_rounds [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  if {$setup >= 0 && $hold >= 0} {
+    break
+  }
+}
+write_summary 5_grt_repaired [concat [route_figures $route_log] [list "repair rounds" $grt_rounds]]
 write_db $level_dir/5_grt.odb

@@ -3,6 +3,7 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/corners.tcl
 source $script_dir/summary.tcl
+source $script_dir/ports.tcl
 read_db $level_dir/5_route.odb
 set_flow_rc
 set_dont_use $dont_use_cells
@@ -40,7 +41,10 @@ write_summary 6_eco_before
 # Clock leaves. Sign-off holds the clock slew at register pins to 60 ps at
 # TT, where the slew came out 0.9 of that at SS (75 against 84 ps on a
 # slice's pending-buffer leaf, a BUFx8 on 75 um of wire). A leaf buffer whose
-# registers see more than 66 ps at SS takes the next size up.
+# registers see more than 66 ps at SS takes the next size up. A partition's
+# clock pin is no register of this level, and a net that reaches one is
+# left as the tree stage balanced it: its slew is part of the partition's
+# insertion delay, which the top's tree was built against.
 set clock_leaf_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc slow_clock_leaves {} {
   global clock_leaf_sizes
@@ -49,7 +53,20 @@ proc slow_clock_leaves {} {
     if {[get_property $pin slew_max] <= 66.0} {
       continue
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$db_pin getNet]
+    set reaches_block 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set reaches_block 1
+      }
+    }
+    if {$reaches_block} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set size [lsearch $clock_leaf_sizes [[$inst getMaster] getName]]
@@ -100,6 +117,41 @@ foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   }
 }
 
+# Clock cells as the tree stage left them: every cell that drives a net
+# of the clock network. The next stepping freezes the tree from this
+# stage's database on, so what the rounds change in it is written down.
+proc clock_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+set clock_cells_before [clock_cells]
+
+# Pins that the detailed router found without an access point in an
+# earlier run of this stage: their nets are routed again with the touched
+# ones of the same round (see the stage's driver, 6_eco.sh)
+set no_access {}
+if {[file exists $level_dir/6_eco_no_access.txt]} {
+  set channel [open $level_dir/6_eco_no_access.txt]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+      dict lappend no_access {*}$line
+    }
+  }
+  close $channel
+}
+set no_access_nets 0
+
 set rounds 0
 while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
@@ -114,7 +166,7 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   set stopped 0
   if {[catch {
     if {$rounds == 1} {
-      repair_design
+      repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -166,6 +218,15 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
       }
     }
   }
+  if {[dict exists $no_access $rounds]} {
+    foreach name [dict get $no_access $rounds] {
+      if {[$block findNet $name] ne "NULL" && ![dict exists $touched $name]} {
+        dict set touched $name 1
+        incr no_access_nets
+        puts "eco round $rounds: $name routed again, a pin of it had no access point"
+      }
+    }
+  }
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -182,11 +243,31 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
     break
   }
 
-  detailed_route \
+  # A pin left without an access point stops the router (DRT-1231), also
+  # on a net that the round did not touch. The stage then ends with exit
+  # code 3 and the failing pins' nets in 6_eco_no_access.txt; its driver
+  # runs it again from the routed database, and the round routes those
+  # nets again with the touched ones, in a clean session.
+  if {[catch {tee -variable route_log [list detailed_route \
     -output_drc $reports/6_eco_drc.rpt \
     -or_seed 7 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1
+    -verbose 1]} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* "$message $route_log"] || $pins eq {}} {
+      error $message
+    }
+    set channel [open $level_dir/6_eco_no_access.txt a]
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts $channel [list $rounds [$net getName]]
+      puts "eco round $rounds: no access point on $pin (net [$net getName])"
+    }
+    close $channel
+    exit 3
+  }
   filler_placement $fill_cells
   global_connect
   check_placement
@@ -207,6 +288,33 @@ if {$rounds > 0 && [file exists $reports/6_eco_drc.rpt]} {
   close $channel
 }
 
+# Clock cells that the rounds resized or moved
+set clock_cells_after [clock_cells]
+set clock_changes 0
+set out [open $reports/6_eco_clock_cells.rpt w]
+puts $out "Clock cells changed by the ECO stage of $level (name, tree stage, final)"
+dict for {name place} $clock_cells_after {
+  if {![dict exists $clock_cells_before $name]} {
+    puts $out "$name added: $place"
+    incr clock_changes
+  } elseif {[dict get $clock_cells_before $name] ne $place} {
+    puts $out "$name: [dict get $clock_cells_before $name] -> $place"
+    incr clock_changes
+  }
+}
+dict for {name place} $clock_cells_before {
+  if {![dict exists $clock_cells_after $name]} {
+    puts $out "$name removed: $place"
+    incr clock_changes
+  }
+}
+puts $out "clock cells changed: $clock_changes of [dict size $clock_cells_after]"
+close $out
+
+if {$level ne "gpc_top"} {
+  check_output_nets
+}
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
-write_summary 6_final [list "eco rounds" $rounds "router violations" $violations]
+write_summary 6_final [list "eco rounds" $rounds "router violations" $violations \
+  "clock cells changed" $clock_changes "nets rerouted for pin access" $no_access_nets]

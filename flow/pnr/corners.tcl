@@ -48,3 +48,9 @@ proc set_flow_rc {} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 set top_layer [expr {$level eq "gpc_top" ? "M7" : "M6"}]
+
+# Slew and capacitance margin of design repair, in percent. A strip net of
+# the third-pass top came out of extraction 5% over the slew limit that the
+# estimate had it within (336 against 320 ps), so the top repairs to 80%
+# of the limits. The partitions' nets are short and passed without one.
+set repair_margin [expr {$level eq "gpc_top" ? 20 : 0}]

@@ -78,9 +78,9 @@ set b0_x0 [um [$walker_box xMax]]
 create_blockage -soft -region [list $b0_x0 $core_inset_y [expr {$die_width - $core_inset_x}] $partition_y]
 
 # Partition outputs that the top leaves unread (the walker's copies of the
-# fixed AR fields) come off their nets. The walker joins its pins of one
-# value inside, so open stubs of their own would read as shorts between
-# separate nets.
+# fixed AR fields, which the top ties itself) come off their nets, so that
+# no net with a driver alone is left to the router. Each of those pins has
+# a net and a tie cell of its own inside the walker.
 set unread_outputs 0
 foreach inst $row {
   foreach iterm [$inst getITerms] {
