@@ -12,7 +12,17 @@ export CHECK_STAGE
 .PHONY: own-checks scan-sim flat-timing targets final-views
 .PHONY: $(addprefix scan-sim-,$(LEVELS)) scan-sim-damaged flat-timing-damaged targets-damaged
 
-own-checks: scan-sim flat-timing targets
+own-checks: scan-sim flat-timing targets xcheck cell-growth
+
+# Where the cells come from between placement and the final database
+.PHONY: cell-growth
+cell-growth:
+	@mkdir -p $(CHECKS_DIR)
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level FINAL=build/$$level/$(CHECK_STAGE).odb $(OPENROAD) -no_init -no_splash -exit scripts/cell_growth.tcl \
+	    > $(CHECKS_DIR)/cell-growth-$$level.log 2>&1 || { tail -5 $(CHECKS_DIR)/cell-growth-$$level.log; exit 1; }; \
+	  grep -A9 '^cell growth' $(CHECKS_DIR)/cell-growth-$$level.log; \
+	done
 
 # Scan shift through every chain
 scan-sim: $(addprefix scan-sim-,$(LEVELS))

@@ -12,7 +12,11 @@ set utilisation_tolerance 0.02
 set channel_limit 12.0
 set aspect_target 2.5
 set aspect_tolerance 0.25
-set planned_cells 116000
+# Planned size of the routed block (plan, section "Sizing parameter"), and
+# the requirements' first estimate, printed beside it
+set planned_cells 130000
+set estimated_cells 116000
+set planned_tolerance 0.05
 
 set failures 0
 proc result {name passed text} {
@@ -114,9 +118,10 @@ result slvt/block [expr {$share <= $slvt_limit}] \
 
 set difference [expr {$total - $planned_cells}]
 set off [expr {abs($difference) / double($planned_cells)}]
-set note [expr {$off > 0.05 ? ", more than 5% from the plan, which must state the figure" : ""}]
-result placed-cells [expr {$off <= 0.10}] \
-    [format "%d (%s), %+d (%+.1f%%) against the planned %d%s" $total $terms $difference [expr {100.0 * $difference / $planned_cells}] $planned_cells $note]
+result placed-cells [expr {$off <= $planned_tolerance}] \
+    [format "%d routed (%s), %+d (%+.1f%%) against the planned %d (limit %.0f%%); the requirements' estimate was %d (%+.1f%%)" \
+    $total $terms $difference [expr {100.0 * $difference / $planned_cells}] $planned_cells \
+    [expr {100 * $planned_tolerance}] $estimated_cells [expr {100.0 * ($total - $estimated_cells) / $estimated_cells}]]
 
 # Utilisation of each partition at the floorplan, cells and macros over the
 # core, before taps and placement repair
