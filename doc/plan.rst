@@ -916,11 +916,52 @@ block counts 118,762 cells. One entry costs about 750 placed cells in a slice,
 not the 475 first estimated, mostly for its 40-bit range compare and field
 select (run record "Sizing run: PENDING_ENTRIES").
 
-The count grows after placement. After the clock tree and repair at global
-route the slice has 26,545 cells and the walker 21,671, most of the growth
-being hold buffers on scan shift paths. With the top at its placed count, that
-makes about 133,600, an estimate until the top has its own tree and every level
-is routed. The final count is taken from the routed levels.
+The count grows after placement, by the clock trees and by hold repair, and
+the planned size is therefore the routed one. The third pass routed 129,780
+cells (8,112 in the top, 25,051 in each slice and 21,464 in the walker), so
+the plan is 130,000 routed cells, 12% over the requirements' estimate of
+116,000. The targets script holds the routed total to within 5% of 130,000
+and prints the estimate beside it. ``PENDING_ENTRIES`` stays at 14, since 12
+would miss the estimate by more at placement and the routed figure follows
+the placed one.
+
+From placement to the routed database, on the third-pass layouts
+(``scripts/cell_growth.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Routed
+     - Clock tree cells
+     - Hold buffers, functional
+     - Hold buffers, scan shift
+   * - gpc_slice
+     - 23,010
+     - 25,051
+     - 469
+     - 775
+     - 663
+   * - gpc_walker
+     - 18,417
+     - 21,464
+     - 580
+     - 1,285
+     - 891
+   * - gpc_top
+     - 6,032
+     - 8,112
+     - 447
+     - 532
+     - 298
+
+The scan shift buffers follow from skew between clock leaves. The chains are
+stitched by location, and about half of all scan links (1,739 of 3,278 in the
+slice) join flops on different leaves. Almost every scan link that needed a
+hold buffer is one of those (530 of 532 in the slice, 814 of 816 in the
+walker). Stitching each chain leaf by leaf could remove many of them, which
+we have not tried.
 
 Verification plan
 -----------------
