@@ -11,6 +11,21 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
 set block [ord::get_db_block]
 
+# Non-default rules off
+# The detailed router reads the tree's routed wires back without the
+# tapering that it drew at their pins, and then finds every rule-bearing
+# net's pin access too close to the rails: 235 spacing violations at the
+# slice's clock gates, none fixed in the ECO's route. The wires stay as
+# drawn; a net routed again here is routed with the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "nets taken off their non-default rule: $ndr_nets"
+
 # One extraction serves both corners, since the kit has one set of rules.
 # extract_parasitics drops the router's patches from the database in memory,
 # so it runs in a session of its own on a copy written here.
