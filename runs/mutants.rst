@@ -55,3 +55,178 @@ interface leaves verdict order free), the lowest protected-size bit in a
 compare against 37 (proved equivalent: 37 is odd) and the slice's miss-request
 index compare. The walker's invalidation mutants and the miss-request compare
 have not been analysed yet and stand as work for the next session.
+
+Survivors of the last full sign-off runs
+----------------------------------------
+
+The last full runs left eleven survivors: six at the top, one in the slice and
+four in the walker. We planted each one by hand in a scratch copy of the RTL,
+and also ran the bench against the sign-off's own mutated netlist of each level
+(``mutants/mutated.v``, one mutant chosen by ``+signoff_mutant=N``, bench
+runs as the sign-off starts them). The tables give the netlist results, where
+the number is the mutant's row in that level's ``mutants.csv``. With no
+mutant on (number 150 at the top) every run passes, and the ten runs pass on the
+frozen RTL with a plain Verilator build of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Why the bench missed it
+     - Test that kills it
+     - Frozen RTL
+     - Mutant
+   * - top 2
+     - Walker intake not held in the range-compare cycles
+     - No run started a walk during those eight cycles with the walk cache
+       still holding a level-0 entry that the invalidation replaces
+     - ``+test=inv``, walk around the range compare: a check's line request
+       swept over 21 offsets around an invalidation of its gigabyte, whose
+       level-0 entry moves from an all-access table to an empty one. Checks
+       after the acknowledgement must fault, and each offset must read the
+       line once.
+     - pass
+     - ``inv`` fails: the walk takes the old table from the walk cache, its
+       fresh beat is installed after the clear, and later checks are allowed
+   * - top 30
+     - Walker's done flag set in the idle state, so it is set as soon as the
+       command's sequence bit is taken
+     - The short stale-walk case held its acknowledgement by the slice's own
+       check, and the long case did not reach it before its own check failed
+     - ``+test=inv``, short stale-walk case changed so that the held check is
+       on another descriptor of the line than the range
+     - pass
+     - ``inv`` fails: "invalidation acknowledged before its stale walk
+       delivered its last beat"
+   * - top 104
+     - Walker's ``inv_cmd_ready`` stuck at 1
+     - Not killed. The engine holds its command for one cycle and never sends
+       a second one before the walker's done, so the walker only takes the
+       command 0 or 1 cycle earlier. The specification gives no
+       acknowledgement latency, and checks between acceptance and
+       acknowledgement may see either table.
+     - none
+     - pass
+     - pass (survives)
+   * - top 3
+     - Age pair of pending entries 6 and 7 in slice 0 forgets its value, so
+       entry 7 always counts as older than entry 6
+     - Entries were taken in index order, so a wrong pair only swapped two
+       verdicts, and verdict order is free
+     - ``+test=backpressure``, pending age order: entries taken out of index
+       order (i, then i+2, then i+1, for i from 0 to 9) and resolved by one
+       beat. A wrong pair then leaves no oldest entry.
+     - pass
+     - ``backpressure`` fails: verdicts for ID 0, which is not in flight
+   * - top 106
+     - Slice 3's line entry 3 not skipped while its request sits in the
+       request register, so the same line is requested twice
+     - The second request merges into the first walk, which is fresh and has
+       sent no beat, so nothing changes at the ports
+     - ``+test=inv``, one request per line entry: every walk slot held busy,
+       the check takes line entry 3 and the last slot, a check of slice 0
+       waits ahead of any second request, and an invalidation marks the walk
+       stale before slots are freed. The line must be read once.
+     - pass
+     - ``inv`` fails: "line of one check read 2 times"
+   * - top 19
+     - PPS bit 0 stuck at 0 in the outside-mask compare against 37
+       (line bit 18, PA[37])
+     - Equivalent. For odd 37, ``37 >= p`` equals ``37 >= (p with bit 0
+       cleared)`` for every p.
+     - none
+     - pass
+     - pass (equivalent)
+   * - slice 20
+     - Every check in S1 marked older at an invalidation
+     - The traffic in the invalidation runs had gaps, so the slice drained
+       and the acknowledgement came anyway
+     - ``+test=inv``, acknowledgement under a sustained hit stream: all four
+       channels hit every cycle, and an invalidation of an unchecked granule
+       must be acknowledged within 300 cycles while the stream runs
+     - pass
+     - ``inv`` fails: not acknowledged within 300 cycles
+   * - walker 0
+     - AR issue pick never sees slot 12 in the upper half of its round robin
+     - Not killed. Slot 12 is still picked whenever no other slot asks at or
+       above the pointer, so reads only come in another order or later. The
+       interface leaves the order of reads of different IDs free and gives no
+       bound on a walk's delay.
+     - none
+     - pass
+     - pass (survives)
+   * - walker 6
+     - Preference between level-1 beats and uniform fills inverted, so the
+       last winner keeps winning
+     - Fill order is free, and no run had a uniform fill wait beside a long
+       stream of level-1 beats
+     - ``+test=axi``, uniform fill beside level-1 beats: fifteen held bursts
+       let go together while a walk-cache hit on a block entry waits. The
+       plan's walker section says the two take turns.
+     - pass, 24 cycles against 25 alone
+     - ``axi`` fails: 69 cycles against 25 alone
+   * - walker 17
+     - Install-queue count with entry 0 always counted, so the intake is held
+       after every lookup
+     - Only the walker's rate changes, and no run measured it
+     - ``+test=axi``, walk rate: 64 walk-cache hits on new lines from the
+       four slices must finish within one cycle a line plus a lone check's
+       latency and 10 cycles
+     - pass, 88 cycles
+     - ``axi`` fails: 151 cycles
+   * - walker 91
+     - Intake entry 3 written every cycle
+     - Equivalent at the walker's ports. Entry 3 is written as the fourth
+       entry with ``walk_req_ready`` already low, and ready stays low while
+       entry 3 holds a request, so the port register it copies keeps that
+       request.
+     - none
+     - pass
+     - pass (equivalent)
+
+For the two equivalent mutants we also ran small proofs in a scratch folder
+(sby, not kept in the repository). A miter of ``gpc_walker_intake`` against its
+mutant, from a reset, proves with abc pdr that ``walk_req_ready``,
+``head_valid``, and ``head_line`` while ``head_valid`` is high are equal in
+every cycle. ``head_line`` can differ only while the queue is empty, where the
+walker loads it into the lookup register without a valid lookup. The same
+miter fails at once when entry 2 is written every cycle instead. The compare
+against 37 is proved for all 64 PPS values with smtbmc z3, and fails against
+36.
+
+The new sub-cases lengthen ``+test=inv`` from 7,497 to 14,063 cycles,
+``+test=backpressure`` from 6,441 to 7,691 and ``+test=axi`` from 3,450 to
+3,746. The ten runs took 36 s together, one after another, on a loaded
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivors before
+     - Killed by the new tests
+     - Equivalent
+     - Left
+   * - gpc_top
+     - 6
+     - 4 (2, 3, 30, 106)
+     - 1 (19)
+     - 1 (104)
+   * - gpc_slice
+     - 1
+     - 1 (20)
+     - 0
+     - 0
+   * - gpc_walker
+     - 4
+     - 2 (6, 17)
+     - 1 (91)
+     - 1 (0)
+
+No new full ``signoff run`` with mutants was made in this pass, so the new
+scores and a fresh draw are not known yet.
+
+Still open: walker 0 and top 104 change only order and delay that the
+specification leaves free. We wrote no test for them, and they stay as
+survivors that the bars allow for.

@@ -1255,6 +1255,8 @@ module gpc_tb;
       end
     end
 
+    pending_age_order();
+
     // Random verdict back-pressure
     for (int channel = 0; channel < 4; channel++) begin
       verdict_ready_percent[channel] = 30;
@@ -1265,6 +1267,53 @@ module gpc_tb;
     traffic_on = 1'b1;
     cycles(1500);
     traffic_on = 1'b0;
+    drain();
+  endtask
+
+  // Pending entries taken out of index order and resolved by one beat.
+  // Entries 0 to first-1 wait on line A, entry first on B and entry first+1
+  // on C. With B done, P and Q on line D take entries first and first+2.
+  // With C done, R joins D and takes entry first+1. One beat of D then
+  // resolves P, R and Q together, whose age order is P, Q, R.
+  task automatic pending_age_order();
+    bit [51:0] lines [4];
+    bit [51:0] address;
+    int base;
+    memory_defaults();
+    ports_defaults();
+    for (int first = 0; first < 10; first++) begin
+      base = 16 + first * 4;
+      for (int line = 0; line < 4; line++) begin
+        lines[line] = line_of(granule_address(41, (base + line) * 8, 0));
+        hold_reads[lines[line]] = 1'b1;
+      end
+      for (int index = 0; index < first; index++) begin
+        push_check(0, granule_address(41, base * 8, random_below(16)), 2'(random_below(4)));
+      end
+      push_check(0, granule_address(41, (base + 1) * 8, random_below(16)), 2'(random_below(4)));
+      push_check(0, granule_address(41, (base + 2) * 8, random_below(16)), 2'(random_below(4)));
+      for (int wait_cycles = 0; wait_cycles < 1000 && line_reads(granule_address(41, (base + 2) * 8, 0)) == 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+      hold_reads.delete(lines[1]);
+      wait_outstanding(0, first + 1, 500, "pending age order, line B");
+
+      address = granule_address(41, (base + 3) * 8, 0);
+      push_check(0, address | 52'(1 << 12), 2'(random_below(4)));
+      push_check(0, address | 52'(2 << 12), 2'(random_below(4)));
+      for (int wait_cycles = 0; wait_cycles < 1000 && line_reads(address) == 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+      hold_reads.delete(lines[2]);
+      wait_outstanding(0, first + 2, 500, "pending age order, line C");
+
+      push_check(0, address | 52'(3 << 12), 2'(random_below(4)));
+      cycles(20);
+      hold_reads.delete(lines[3]);
+      wait_outstanding(0, first, 500, "pending age order, line D");
+      hold_reads.delete(lines[0]);
+      wait_outstanding(0, 0, 500, "pending age order, line A");
+    end
     drain();
   endtask
 
@@ -1408,41 +1457,23 @@ module gpc_tb;
     end
     memory_defaults();
 
-    // Out-of-range walk in the same gigabyte with a late level-0 read
-    address = granule_address(20, 100, 4);
-    other = granule_address(20, 7, 9);
-    level0 = level0_address(address);
-    poke(level0, block_entry(4'hF));
-    invalidate(40'h0, '1);
-    hold_reads[level0] = 1'b1;
-    push_check(0, address, 2'd1);
-    while (!read_accept_cycle.exists(level0)) begin
-      @(posedge clk);
+    // Out-of-range walk in the same gigabyte with a late level-0 read, at
+    // several seeds so that the beat's timing does not rest on one
+    for (int trial = 0; trial < 4; trial++) begin
+      random_seed(seed * 16 + trial);
+      out_of_range_walk(20 + trial, 40 + trial);
     end
-    new_version();
-    poke(level0, table_entry(table_of(40)));
-    poke(table_of(40) + 52'(100 * 8), uniform_descriptor(4'hF));
-    poke(table_of(40) + 52'(7 * 8), 64'hFFFF_FFFF_FFFF_FFFF & ~(64'hF << (9 * 4)));
-    push_invalidation(other[51:12], other[51:12]);
-    for (int wait_cycles = 0; wait_cycles < 400 && (invalidation_busy || invalidation_presented > 0 || invalidation_queue.size() > 0); wait_cycles++) begin
-      @(posedge clk);
-    end
-    if (invalidation_busy) begin
-      $display("note: the acknowledgement waited for an out-of-range walk");
-    end
-    hold_reads.delete(level0);
-    drain();
-    push_check(1, other, 2'd1);
-    push_check(0, other, 2'd1);
-    push_check(0, address, 2'd1);
-    drain();
 
-    // Two invalidations with a stale walk answered late
-    address = granule_address(13, 40, 2);
-    line_address = descriptor_word_address(address) & ~52'h3F;
+    // Two invalidations with a stale walk answered late. The held check is
+    // on descriptor 40 and the range covers descriptor 41 of the same line,
+    // so only the walker's wait for its stale walk holds the first
+    // acknowledgement back.
+    other = granule_address(13, 40, 2);
+    address = granule_address(13, 41, 7);
+    line_address = descriptor_word_address(other) & ~52'h3F;
     hold_reads[line_address] = 1'b1;
-    push_check(2, address, world_with(address, 1'b1));
-    while (line_reads(address) == 0) begin
+    push_check(2, other, world_with(other, 1'b1));
+    while (line_reads(other) == 0) begin
       @(posedge clk);
     end
     new_version();
@@ -1454,7 +1485,7 @@ module gpc_tb;
     cycles(50);
     hold_reads.delete(line_address);
     wait_invalidations();
-    if (last_beat_cycle.exists(line_address) && last_beat_cycle[line_address] >= last_ack_cycle) begin
+    if (!last_beat_cycle.exists(line_address) || last_beat_cycle[line_address] >= last_ack_cycle) begin
       fail("invalidation acknowledged before its stale walk delivered its last beat");
     end
     new_version();
@@ -1462,6 +1493,7 @@ module gpc_tb;
     invalidate(address[51:12], address[51:12]);
     push_check(2, address, 2'(random_below(4)));
     push_check(3, address, 2'(random_below(4)));
+    push_check(1, other, 2'(random_below(4)));
     drain();
 
     // Installs around an invalidation that changes earlier descriptors
@@ -1494,9 +1526,261 @@ module gpc_tb;
     stale_walk_in_every_slot();
     line_entries_in_range();
     pending_entries_high_granule();
+    ack_under_hit_stream();
+    walk_around_compare();
+    one_request_per_line_entry();
 
     // Empty range
     invalidate(40'h10, 40'h0F);
+  endtask
+
+  // A walk of another line in the same gigabyte has sampled the old block
+  // entry, and its level-0 beat comes after the acknowledgement
+  task automatic out_of_range_walk(int gigabyte, int table_gigabyte);
+    bit [51:0] address;
+    bit [51:0] other;
+    bit [51:0] level0;
+    memory_defaults();
+    latency_min = 2 + int'(random_below(6));
+    latency_max_cycles = latency_min + int'(random_below(20));
+    address = granule_address(gigabyte, 100, 4);
+    other = granule_address(gigabyte, 7, 9);
+    level0 = level0_address(address);
+    poke(level0, block_entry(4'hF));
+    invalidate(40'h0, '1);
+    hold_reads[level0] = 1'b1;
+    push_check(0, address, 2'd1);
+    while (!read_accept_cycle.exists(level0)) begin
+      @(posedge clk);
+    end
+    new_version();
+    poke(level0, table_entry(table_of(table_gigabyte)));
+    poke(table_of(table_gigabyte) + 52'(100 * 8), uniform_descriptor(4'hF));
+    poke(table_of(table_gigabyte) + 52'(7 * 8), 64'hFFFF_FFFF_FFFF_FFFF & ~(64'hF << (9 * 4)));
+    push_invalidation(other[51:12], other[51:12]);
+    for (int wait_cycles = 0; wait_cycles < 400 && (invalidation_busy || invalidation_presented > 0 || invalidation_queue.size() > 0); wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (invalidation_busy) begin
+      $display("note: the acknowledgement waited for an out-of-range walk");
+    end
+    cycles(int'(random_below(40)));
+    hold_reads.delete(level0);
+    drain();
+    push_check(1, other, 2'd1);
+    push_check(0, other, 2'd1);
+    push_check(0, address, 2'd1);
+    drain();
+    memory_defaults();
+  endtask
+
+  // One line request for each line entry. Every walk slot is held busy and
+  // slice 3 keeps its line entries 0 to 2 waiting, so check X takes line
+  // entry 3 and the last free slot, and a check B of slice 0 waits at the
+  // walker's intake behind it. An invalidation then marks X's walk stale,
+  // and two slots are freed. Any second request for X's line would now start
+  // a walk of its own, so the line must still be read exactly once.
+  task automatic one_request_per_line_entry();
+    bit [51:0] held [$];
+    bit [51:0] address;
+    bit [51:0] blocked;
+    int line_count;
+    memory_defaults();
+    ports_defaults();
+    for (int gigabyte = 8; gigabyte < 12; gigabyte++) begin
+      push_check(0, granule_address(gigabyte, 16, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+    for (int index = 0; index < 15; index++) begin
+      held.push_back(granule_address(8 + index % 3, 1024 + index * 8, random_below(16)));
+      hold_reads[line_of(held[index])] = 1'b1;
+    end
+    for (int index = 0; index < 3; index++) begin
+      push_check(3, held[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 3; wait_cycles++) begin
+      @(posedge clk);
+    end
+    for (int index = 3; index < 14; index++) begin
+      push_check(index % 2, held[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 14; wait_cycles++) begin
+      @(posedge clk);
+    end
+    // The last held walk comes from slice 2, so the arbiter turns to slice 3
+    // next
+    push_check(2, held[14], 2'(random_below(4)));
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 15; wait_cycles++) begin
+      @(posedge clk);
+    end
+
+    address = granule_address(11, 512, random_below(16));
+    blocked = granule_address(8, 2048, random_below(16));
+    hold_reads[line_of(address)] = 1'b1;
+    hold_reads[line_of(blocked)] = 1'b1;
+    line_count = line_reads(address);
+    push_check(3, address, 2'(random_below(4)));
+    push_check(0, blocked, 2'(random_below(4)));
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    cycles(20);
+    new_version();
+    set_gpi(address, gpi_of(address) ^ 4'h6);
+    push_invalidation({address[51:16], 4'h0}, {address[51:16], 4'hF});
+    cycles(60);
+    hold_reads.delete(line_of(held[3]));
+    hold_reads.delete(line_of(held[4]));
+    cycles(100);
+    if (line_reads(address) - line_count != 1) begin
+      fail($sformatf("line of one check read %0d times", line_reads(address) - line_count));
+    end
+    foreach (held[index]) begin
+      hold_reads.delete(line_of(held[index]));
+    end
+    hold_reads.delete(line_of(address));
+    hold_reads.delete(line_of(blocked));
+    wait_invalidations();
+    drain();
+    push_check(3, address, 2'(random_below(4)));
+    drain();
+  endtask
+
+  // Waiting on one channel while other channels keep checks in flight
+  task automatic wait_retired(int channel, longint unsigned count, int limit, string what);
+    for (int wait_cycles = 0; wait_cycles < limit && retired[channel] < count; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (retired[channel] < count) begin
+      fail($sformatf("%s: channel %0d has retired %0d of %0d checks after %0d cycles", what, channel, retired[channel], count, limit));
+    end
+  endtask
+
+  task automatic wait_outstanding(int channel, int count, int limit, string what);
+    for (int wait_cycles = 0; wait_cycles < limit && outstanding[channel] > count; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (outstanding[channel] > count) begin
+      fail($sformatf("%s: channel %0d still has %0d checks in flight after %0d cycles", what, channel, outstanding[channel], limit));
+    end
+  endtask
+
+  function automatic bit [51:0] line_of(bit [51:0] address);
+    return descriptor_word_address(address) & ~52'h3F;
+  endfunction
+
+  // An invalidation far from a sustained hit stream on all four channels.
+  // Checks accepted after it are not among the older ones, so the
+  // acknowledgement must not wait for the stream to stop.
+  task automatic ack_under_hit_stream();
+    longint unsigned acked;
+    int saved_percent;
+    int saved_hot;
+    memory_defaults();
+    ports_defaults();
+    pick_hot_set(0, 1);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int index = 0; index < 16; index++) begin
+        push_check(channel, hot_address[channel][index], 2'(random_below(4)));
+      end
+    end
+    drain();
+    saved_percent = traffic_percent;
+    saved_hot = traffic_hot_percent;
+    traffic_percent = 100;
+    traffic_hot_percent = 100;
+    traffic_on = 1'b1;
+    cycles(100);
+    acked = invalidations_acked;
+    push_invalidation({22'd60, 14'd200, 4'h0}, {22'd60, 14'd200, 4'hF});
+    for (int wait_cycles = 0; wait_cycles < 300 && invalidations_acked == acked; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (invalidations_acked == acked) begin
+      fail("invalidation of an unchecked granule not acknowledged within 300 cycles of a sustained hit stream");
+    end
+    traffic_on = 1'b0;
+    traffic_percent = saved_percent;
+    traffic_hot_percent = saved_hot;
+    drain();
+  endtask
+
+  // A check whose line request reaches the walker in the cycles around an
+  // invalidation's range compare. Its gigabyte's level-0 entry moves from an
+  // all-access table to an empty one, and the walk cache holds the old entry
+  // until the command. The range is the whole gigabyte. Slice 3 keeps line
+  // entries 0 to 2 waiting on held reads, so the check takes entry 3. Every
+  // offset must make exactly one level-1 read, and checks accepted after the
+  // acknowledgement must fault.
+  task automatic walk_around_compare();
+    bit [51:0] held [3];
+    bit [51:0] address;
+    bit [51:0] old_table;
+    bit [51:0] new_table;
+    bit [39:0] base;
+    int gigabyte;
+    longint unsigned reads_before;
+    longint unsigned retired_before;
+    longint unsigned retired_target [4];
+    memory_defaults();
+    ports_defaults();
+    for (int index = 0; index < 3; index++) begin
+      held[index] = granule_address(33, index * 8, random_below(16));
+      hold_reads[line_of(held[index])] = 1'b1;
+      push_check(3, held[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && line_reads(held[2]) == 0; wait_cycles++) begin
+      @(posedge clk);
+    end
+
+    for (int offset = -10; offset <= 10; offset++) begin
+      gigabyte = 100 + offset;
+      old_table = TABLE_AREA + 52'h100_0000 + 52'(offset + 10) * 52'h4_0000;
+      new_table = old_table + 52'h2_0000;
+      poke(GPT_BASE + 52'(gigabyte * 8), table_entry(old_table));
+      for (int descriptor = 8; descriptor < 16; descriptor++) begin
+        poke(old_table + 52'(descriptor * 8), uniform_descriptor(4'hF));
+      end
+      push_check(0, granule_address(gigabyte, 64, random_below(16)), 2'(random_below(4)));
+      wait_retired(0, retired[0] + 1, 500, "walk-cache warm-up");
+      // A walk of another gigabyte leaves its line in the free slot, so a
+      // walk started there during the compare cycles is not in range by
+      // the slot's old line
+      push_check(0, granule_address(1, 2048 + (offset + 10) * 8, random_below(16)), 2'(random_below(4)));
+      wait_retired(0, retired[0] + 1, 500, "walk of another gigabyte");
+
+      new_version();
+      poke(GPT_BASE + 52'(gigabyte * 8), table_entry(new_table));
+      address = granule_address(gigabyte, 8, random_below(16));
+      base = {22'(gigabyte), 18'h0};
+      reads_before = level1_reads;
+      retired_before = retired[3];
+      if (offset < 0) begin
+        push_check(3, address, 2'(random_below(4)));
+        cycles(-offset);
+        push_invalidation(base, base | 40'h3FFFF);
+      end else begin
+        push_invalidation(base, base | 40'h3FFFF);
+        push_check(3, address, 2'(random_below(4)), offset);
+      end
+      wait_invalidations();
+      wait_retired(3, retired_before + 1, 500, "check around the range compare");
+      cycles(60);
+      if (level1_reads - reads_before != 1) begin
+        fail($sformatf("offset %0d: %0d level-1 reads for one check of a line", offset, level1_reads - reads_before));
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        retired_target[channel] = retired[channel] + 1;
+        push_check(channel, granule_address(gigabyte, 8, random_below(16)), 2'(random_below(4)));
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        wait_retired(channel, retired_target[channel], 500, "checks after the acknowledgement");
+      end
+    end
+    foreach (held[index]) begin
+      hold_reads.delete(line_of(held[index]));
+    end
+    drain();
   endtask
 
   // Every line entry of one slice waiting on a held read at an invalidation
@@ -1700,6 +1984,7 @@ module gpc_tb;
     bit [51:0] word_address;
     longint unsigned reads;
     int line_count;
+    int idle_latency;
     configure(GPT_BASE, 52, 1'b1);
 
     // Level-0 read error
@@ -1787,6 +2072,81 @@ module gpc_tb;
     traffic_on = 1'b0;
     drain();
     memory_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_ready_percent[channel] = 100;
+    end
+    uniform_fill_turns(idle_latency);
+    walk_rate(idle_latency);
+  endtask
+
+  // Level-1 beats and uniform fills take turns while both wait (plan,
+  // section "Walker"). Fifteen held level-1 bursts are let go together,
+  // and a walk-cache hit on a block entry then waits beside their beats.
+  // Its verdict may lose at most a few cycles to them, not the whole
+  // stream.
+  task automatic uniform_fill_turns(output int idle_latency);
+    bit [51:0] address;
+    int loaded_latency;
+    longint unsigned start_cycle;
+    memory_defaults();
+    ports_defaults();
+    for (int index = 0; index < 4; index++) begin
+      push_check(index, granule_address(index == 3 ? 2 : 8 + index, 4, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+
+    start_cycle = cycle;
+    push_check(3, granule_address(2, 400, random_below(16)), 2'(random_below(4)));
+    drain();
+    idle_latency = int'(cycle - start_cycle);
+
+    for (int index = 0; index < 15; index++) begin
+      address = granule_address(8 + index % 3, 512 + index * 8, random_below(16));
+      hold_reads[line_of(address)] = 1'b1;
+      push_check(index % 3, address, 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 15; wait_cycles++) begin
+      @(posedge clk);
+    end
+    for (int index = 0; index < 15; index++) begin
+      hold_reads.delete(line_of(granule_address(8 + index % 3, 512 + index * 8, 0)));
+    end
+    cycles(4);
+    start_cycle = cycle;
+    push_check(3, granule_address(2, 800, random_below(16)), 2'(random_below(4)));
+    wait_retired(3, retired[3] + 1, 500, "uniform fill beside level-1 beats");
+    loaded_latency = int'(cycle - start_cycle);
+    $display("uniform fill verdict after %0d cycles alone, %0d beside 60 level-1 beats", idle_latency, loaded_latency);
+    if (loaded_latency > idle_latency + 8) begin
+      fail($sformatf("uniform fill waited %0d cycles beside level-1 beats, %0d alone", loaded_latency, idle_latency));
+    end
+    drain();
+  endtask
+
+  // Walk-cache hits on block entries, a new line from each slice every
+  // cycle. The miss arbiter passes one line a cycle and the walk-cache
+  // lookup is pipelined (plan, section "Walker"), so the last verdict may
+  // come at most one cycle a line after a lone check's latency, with 10
+  // cycles to spare.
+  task automatic walk_rate(int idle_latency);
+    longint unsigned start_cycle;
+    int lines;
+    memory_defaults();
+    ports_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(2 + channel % 2, 8, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+    lines = 64;
+    start_cycle = cycle;
+    for (int index = 0; index < lines; index++) begin
+      push_check(index % 4, granule_address(2 + index % 2, 1024 + index * 8, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+    $display("%0d walk-cache hits on new lines in %0d cycles", lines, cycle - start_cycle);
+    if (cycle - start_cycle > longint'(lines + idle_latency + 10)) begin
+      fail($sformatf("%0d walk-cache hits on new lines took %0d cycles, a lone one %0d", lines, cycle - start_cycle, idle_latency));
+    end
   endtask
 
   // Register ring
