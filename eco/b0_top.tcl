@@ -1,0 +1,521 @@
+# Revision b0 of the top: the AXI4 read port moves to the east end of the south edge
+
+set pnr_dir [file normalize [file join [file dirname [info script]] .. flow pnr]]
+source $pnr_dir/corners.tcl
+source $pnr_dir/summary.tcl
+set start_db $::env(START_DB)
+file mkdir $level_dir/logs
+
+read_db $start_db
+set_flow_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
+set block [ord::get_db_block]
+
+# Parasitics in a session of their own on a copy, as the a0 ECO stage does,
+# because extract_parasitics drops the router's patches from the database
+proc extract {spef} {
+  global corners level_dir pnr_dir
+  set copy $level_dir/b0_extract.odb
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit $pnr_dir/extract.tcl \
+    > $level_dir/logs/b0_extract.log 2>@1
+  file delete $copy
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# b0 constraints after the parasitics, as sign-off reads them
+proc read_b0_constraints {} {
+  set ::scan_en_free 1
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_B0)
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+extract $level_dir/b0_start.spef
+read_b0_constraints
+
+# Port groups, and the share of each partition's port budget that the top
+# may take in b0: the partition's outside share less the b0 budget at the
+# top's pins
+set groups {}
+foreach {label pattern partition_pct top_pct} {
+  axi axi_* 80 55
+  chk0 chk0_* 70 50 chk1 chk1_* 70 50 chk2 chk2_* 70 50 chk3 chk3_* 70 50
+} {
+  foreach direction {input output} {
+    set ports [get_ports -filter "direction == $direction" $pattern]
+    if {[llength $ports]} {
+      lappend groups "$label [string range $direction 0 end-3]" $ports
+      set top_allowance($label) [expr {($partition_pct - $top_pct) * 9.43}]
+    }
+  }
+}
+
+proc worst_path {side ports} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max $side $ports -group_path_count 1] {
+    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+      set worst $path_end
+    }
+  }
+  return $worst
+}
+
+# Delay in ps between a port and the partition pin on its worst path
+proc top_share {path_end} {
+  set port_arrival ""
+  set partition_arrival ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin is_port]} {
+      set port_arrival $arrival
+    } elseif {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set partition_arrival $arrival
+    }
+  }
+  if {$port_arrival eq "" || $partition_arrival eq ""} {
+    return ""
+  }
+  return [expr {abs($port_arrival - $partition_arrival)}]
+}
+
+# Worst slack of each group, and the largest top share over its ports
+proc report_groups {stage} {
+  global groups group_slack group_share
+  foreach {label ports} $groups {
+    set side [expr {[string match *in $label] ? "-from" : "-to"}]
+    set path_end [worst_path $side $ports]
+    set group_slack($stage,$label) [expr {$path_end eq "" ? "none" : [format %.1f [get_property $path_end slack]]}]
+    set share 0.0
+    foreach port $ports {
+      set path_end [worst_path $side $port]
+      if {$path_end ne ""} {
+        set port_share [top_share $path_end]
+        if {$port_share ne "" && $port_share > $share} {
+          set share $port_share
+        }
+      }
+    }
+    set group_share($stage,$label) [format %.1f $share]
+  }
+}
+
+write_summary b0_start
+report_groups start
+set setup_start [slack_ns SS max]
+set hold_start [slack_ns FF min]
+
+# Place and master of every cell that sign-off counts, and the clock cells
+proc counted {master} {
+  return [expr {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
+}
+proc cell_state {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[counted [$inst getMaster]]} {
+      dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+  }
+  return $cells
+}
+proc clock_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+  }
+  return $cells
+}
+proc net_pins {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $nets
+}
+set cells_start [cell_state]
+set clock_cells_start [clock_cells]
+set cell_limit [expr {int($::env(B0_CELL_SHARE) * [dict size $cells_start])}]
+
+# The tree is frozen, so its cells and nets stay out of every repair
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+dict for {name place} $clock_cells_start {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {L SL} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+
+# Nets of pins that the router found without an access point in an
+# earlier run (see eco/b0_top.sh), routed again with the touched ones
+set no_access {}
+if {[file exists $level_dir/b0_no_access.txt]} {
+  set channel [open $level_dir/b0_no_access.txt]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+      dict lappend no_access {*}$line
+    }
+  }
+  close $channel
+}
+
+# Legalise new and resized cells around the others, remove the wires of
+# every net whose pins changed or whose cells changed, and route them again
+proc reroute {round cells_before nets_before extra_nets} {
+  global block cells_start cell_limit fill_cells no_access level_dir reports
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] end] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Stop before hours of routing when the round has gone past the limit
+  set touched_cells [count_changes $cells_start [cell_state]]
+  if {[tcl::mathop::+ {*}[lrange $touched_cells 0 2]] > $cell_limit} {
+    error "eco round $round: [join $touched_cells /] cells added/resized/moved/removed, above the limit of $cell_limit"
+  }
+
+  set touched $extra_nets
+  set nets_after [net_pins]
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name place} [cell_state] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  if {[dict exists $no_access $round]} {
+    foreach name [dict get $no_access $round] {
+      if {[$block findNet $name] ne "NULL" && ![dict exists $touched $name]} {
+        dict set touched $name 1
+        puts "eco round $round: $name routed again, a pin of it had no access point"
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [dict size $touched] nets to reroute"
+  global_route -end_incremental
+
+  # A pin without an access point stops the router (DRT-1231), also on a
+  # net that the round did not touch. The run then ends with exit code 3
+  # and the pins' nets in b0_no_access.txt, and its driver starts it again,
+  # because the router does not recover within the session.
+  if {[catch {tee -variable route_log [list detailed_route \
+    -output_drc $reports/b0_drc.rpt \
+    -or_seed 7 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1]} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* "$message $route_log"] || $pins eq {}} {
+      error $message
+    }
+    set channel [open $level_dir/b0_no_access.txt a]
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      if {$slash < 0} {
+        set net [[$block findBTerm $pin] getNet]
+      } else {
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      }
+      puts $channel [list $round [$net getName]]
+      puts "eco round $round: no access point on $pin (net [$net getName])"
+    }
+    close $channel
+    exit 3
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  extract $level_dir/b0_round_$round.spef
+  return [dict size $touched]
+}
+
+# Cells added, resized, moved and removed between two states
+proc count_changes {before after} {
+  set added 0
+  set resized 0
+  set moved 0
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $old end] ne [lindex $state end]} {
+      incr resized
+    } elseif {$old ne $state} {
+      incr moved
+    }
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  return [list $added $resized $moved $removed]
+}
+
+proc failing {} {
+  global corners
+  foreach corner $corners {
+    foreach side {max min} {
+      if {[slack_ns $corner $side] < 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Round 1: the pin move and the repair of the moved nets
+set rounds 1
+set cells_before [cell_state]
+set nets_before [net_pins]
+remove_fillers
+global_route -start_incremental
+
+# Free stretch east of the last other south pin, one pitch a pin, on M5
+# tracks
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+proc centre_x {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set die [$block getDieArea]
+set axi_bterms {}
+set south_other_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match axi_* [$bterm getName]]} {
+    lappend axi_bterms $bterm
+  } elseif {[[$bterm getBBox] yMin] == [$die yMin]} {
+    lappend south_other_x [[$bterm getBBox] xMax]
+  }
+}
+if {[llength $axi_bterms] != 220} {
+  error "expected 220 axi_* ports, found [llength $axi_bterms]"
+}
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
+set free_x0 [tcl::mathfunc::max {*}$south_other_x]
+set free_x1 [$die xMax]
+set pin_count [llength $axi_bterms]
+set pitch [expr {double($free_x1 - $free_x0) / $pin_count}]
+if {$pitch < 2 * $track_step} {
+  error "$pin_count axi_* pins do not fit in [um [expr {$free_x1 - $free_x0}]] um"
+}
+
+# Pins keep their layer, size and west-to-east order. Each is taken off its
+# net and put back, so that the incremental global route sees the net
+# change, and its old wire goes.
+set ordered [lsort -integer -index 0 [lmap bterm $axi_bterms {list [centre_x $bterm] $bterm}]]
+set span_start [format "%.1f-%.1f" [um [centre_x [lindex $ordered 0 1]]] [um [centre_x [lindex $ordered end 1]]]]
+set index 0
+set last_track -1
+set moved_nets {}
+foreach entry $ordered {
+  set bterm [lindex $entry 1]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set size [list [um [$box getDX]] [um [$box getDY]]]
+  set x [expr {$free_x0 + $pitch * ($index + 0.5)}]
+  set track [expr {round(($x - $track_origin) / double($track_step))}]
+  if {$track <= $last_track} {
+    error "[$bterm getName] falls on the track of the pin before"
+  }
+  set last_track $track
+  set x [expr {$track_origin + $track * $track_step}]
+  set net [$bterm getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $bterm disconnect
+  place_pin -pin_name [$bterm getName] -layer $layer -location [list [um $x] [um [$die yMin]]] \
+    -pin_size $size -force_to_die_boundary
+  $bterm connect $net
+  dict set moved_nets [$net getName] 1
+  incr index
+}
+set ordered_after [lsort -integer -index 0 [lmap bterm $axi_bterms {list [centre_x $bterm] $bterm}]]
+if {[lmap entry $ordered_after {lindex $entry 1}] ne [lmap entry $ordered {lindex $entry 1}]} {
+  error "axi_* pin order changed in the move"
+}
+set span_b0 [format "%.1f-%.1f" [um [centre_x [lindex $ordered 0 1]]] [um [centre_x [lindex $ordered end 1]]]]
+puts "axi pins um: $span_start in a0, $span_b0 in b0"
+
+# Repair of the moved nets alone, on placement estimates, since their
+# extracted parasitics are those of the old short wires. Every other net
+# and every cell off the moved nets is held.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $moved_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set moved_net_cells {}
+dict for {name unused} $moved_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set moved_net_cells [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && ![dict exists $moved_net_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+estimate_parasitics -placement
+if {$::env(B0_MAX_WIRE_LENGTH) eq ""} {
+  repair_design -slew_margin $repair_margin -cap_margin $repair_margin -verbose
+} else {
+  repair_design -slew_margin $repair_margin -cap_margin $repair_margin -verbose \
+    -max_wire_length $::env(B0_MAX_WIRE_LENGTH)
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set rerouted [reroute 1 $cells_before $nets_before $moved_nets]
+write_summary b0_round_1
+
+# Further rounds as in the a0 ECO stage: sizing and hold buffers on the
+# extracted parasitics, while func_b0 still fails
+while {[failing] && $rounds < $::env(B0_ROUNDS)} {
+  incr rounds
+  set cells_before [cell_state]
+  set nets_before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  if {[catch {
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  } message]} {
+    puts "eco round $rounds: repair stopped: $message"
+  }
+  set rerouted [reroute $rounds $cells_before $nets_before {}]
+  write_summary b0_round_$rounds
+  if {$rerouted == 0} {
+    break
+  }
+}
+report_groups b0
+
+# Clock cells that the ECO changed, which must be none
+set clock_cells_b0 [clock_cells]
+set clock_changes 0
+set out [open $reports/b0_clock_cells.rpt w]
+puts $out "Clock cells changed by the b0 ECO of $level (name, a0, b0)"
+dict for {name place} $clock_cells_b0 {
+  if {![dict exists $clock_cells_start $name]} {
+    puts $out "$name added: $place"
+    incr clock_changes
+  } elseif {[dict get $clock_cells_start $name] ne $place} {
+    puts $out "$name: [dict get $clock_cells_start $name] -> $place"
+    incr clock_changes
+  }
+}
+dict for {name place} $clock_cells_start {
+  if {![dict exists $clock_cells_b0 $name]} {
+    puts $out "$name removed: $place"
+    incr clock_changes
+  }
+}
+puts $out "clock cells changed: $clock_changes of [dict size $clock_cells_b0]"
+close $out
+
+set violations 0
+if {[file exists $reports/b0_drc.rpt]} {
+  set channel [open $reports/b0_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+
+# Summary
+lassign [count_changes $cells_start [cell_state]] added resized moved removed
+set start_cells [dict size $cells_start]
+set share [expr {100.0 * ($added + $resized + $moved) / $start_cells}]
+write_summary b0_final [list \
+  "start database" $start_db \
+  "axi pins um, a0" $span_start \
+  "axi pins um, b0" $span_b0 \
+  "eco rounds" $rounds \
+  "start cells" $start_cells \
+  "cells added" $added \
+  "cells resized" $resized \
+  "cells moved" $moved \
+  "cells removed" $removed \
+  "cells changed pct" [format %.2f $share] \
+  "cells changed limit" $cell_limit \
+  "clock cells changed" $clock_changes \
+  "router violations" $violations \
+  "setup wns ns, SS, a0" $setup_start \
+  "hold wns ns, FF, a0" $hold_start]
+
+set out [open $reports/b0_ports.rpt w]
+puts $out "Worst func_b0 setup slack of each port group in ps, a0 pins and b0 pins, and the"
+puts $out "largest delay between a port and its partition pin against what the partition's"
+puts $out "own budget leaves to the top"
+puts $out [format "%-10s %10s %10s %12s %12s %10s" group "slack a0" "slack b0" "top ps a0" "top ps b0" "allowed"]
+foreach {label ports} $groups {
+  puts $out [format "%-10s %10s %10s %12s %12s %10.1f" $label $group_slack(start,$label) $group_slack(b0,$label) \
+    $group_share(start,$label) $group_share(b0,$label) $top_allowance([lindex $label 0])]
+}
+close $out
+puts "cells added $added, resized $resized, moved $moved, removed $removed: [format %.2f $share]% of $start_cells"
