@@ -1,16 +1,11 @@
-# Check slice partition
-include = "signoff/gpc_slice.limits.toml"
+# Check slice partition. The revision file adds the layout judged.
+include = ["signoff/gpc_slice.limits.toml", "signoff/gpc_slice.$revision.toml"]
 design = "designs/gpc_slice.json"
 
 # stage names the layout judged; CI takes its global placement.
 [vars]
 revision = "a0"
 stage = "6_final"
-
-[files]
-synth = "build/gpc_slice/1_synth.v"
-odb = "build/gpc_slice/$stage.odb"
-gds = "build/gpc_slice/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -73,3 +68,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, while the RTL ties scan_out low"
+
+# Review case S4 (design review), planted again with its fix removed. It
+# costs a bench build, so only a release run plants it.
+[[fault]]
+name = "review_s4_error_beats_installed"
+patch = "tests/cases/review_s4_error_beats_installed.patch"
+fails = "bench:run/test=axi"
+release = true

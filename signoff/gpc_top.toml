@@ -1,6 +1,6 @@
-# Top level. The revision file adds the functional mode: func in a0, func_b0
-# with the next stepping's port budgets in b0. The bump file gives the
-# supplies' feed points.
+# Top level. The revision file adds the layout judged and the functional
+# mode: func on the a0 layout, func_b0 with the next stepping's port budgets
+# on the b0 ECO's layout. The bump file gives the supplies' feed points.
 include = ["signoff/gpc_top.limits.toml", "signoff/gpc_top.$revision.toml", "signoff/gpc_top.bumps.toml"]
 design = "designs/gpc_top.json"
 
@@ -8,11 +8,6 @@ design = "designs/gpc_top.json"
 [vars]
 revision = "a0"
 stage = "6_final"
-
-[files]
-synth = "build/gpc_top/1_synth.v"
-odb = "build/gpc_top/$stage.odb"
-gds = "build/gpc_top/$stage.gds"
 
 [[mode]]
 name = "shift"
@@ -86,3 +81,35 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 what = "constant_output"
 names = ["axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
 reason = "the walker issues only aligned INCR reads of one or four beats with fixed attributes"
+
+# Review cases S1 to S5 (design review), each planted again with its fix
+# removed. Every one costs a bench build, so only a release run plants them.
+[[fault]]
+name = "review_s1_no_install_in_range"
+patch = "tests/cases/review_s1_no_install_in_range.patch"
+fails = "bench:run/test=inv"
+release = true
+
+[[fault]]
+name = "review_s2_done_before_stale_walks"
+patch = "tests/cases/review_s2_done_before_stale_walks.patch"
+fails = "bench:run/test=inv"
+release = true
+
+[[fault]]
+name = "review_s3_memory_keeps_reads"
+patch = "tests/cases/review_s3_memory_keeps_reads.patch"
+fails = "bench:run/test=reset_core"
+release = true
+
+[[fault]]
+name = "review_s4_error_beats_installed"
+patch = "tests/cases/review_s4_error_beats_installed.patch"
+fails = "bench:run/test=axi"
+release = true
+
+[[fault]]
+name = "review_s5_response_mid_packet"
+patch = "tests/cases/review_s5_response_mid_packet.patch"
+fails = "bench:run/test=ring"
+release = true

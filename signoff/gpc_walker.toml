@@ -1,16 +1,11 @@
-# Walker partition
-include = "signoff/gpc_walker.limits.toml"
+# Walker partition. The revision file adds the layout judged.
+include = ["signoff/gpc_walker.limits.toml", "signoff/gpc_walker.$revision.toml"]
 design = "designs/gpc_walker.json"
 
 # stage names the layout judged; CI takes its global placement.
 [vars]
 revision = "a0"
 stage = "6_final"
-
-[files]
-synth = "build/gpc_walker/1_synth.v"
-odb = "build/gpc_walker/$stage.odb"
-gds = "build/gpc_walker/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -90,3 +85,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, while the RTL ties scan_out low"
+
+# Review cases S1 to S3 (design review), each planted again with its fix
+# removed. Every one costs a bench build, so only a release run plants them.
+[[fault]]
+name = "review_s1_no_install_in_range"
+patch = "tests/cases/review_s1_no_install_in_range.patch"
+fails = "bench:run/test=inv"
+release = true
+
+[[fault]]
+name = "review_s2_done_before_stale_walks"
+patch = "tests/cases/review_s2_done_before_stale_walks.patch"
+fails = "bench:run/test=inv"
+release = true
+
+[[fault]]
+name = "review_s3_memory_keeps_reads"
+patch = "tests/cases/review_s3_memory_keeps_reads.patch"
+fails = "bench:run/test=reset_core"
+release = true

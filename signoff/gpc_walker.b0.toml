@@ -1,0 +1,22 @@
+# Walker, revision b0. The walker takes no ECO: its AXI4 ports were given
+# 80% outside from the start, which covers the b0 budget of 55% and the
+# top's run from the moved pins, so its b0 layout is its a0 layout.
+# a0_layout names the folder of that layout.
+[vars]
+a0_layout = "build/gpc_walker"
+
+[files]
+synth = "$a0_layout/1_synth.v"
+odb = "$a0_layout/$stage.odb"
+gds = "$a0_layout/$stage.gds"
+
+[frozen]
+start = "$a0_layout/6_final.odb"
+keep = ["logic", "clock_tree", "outline"]
+
+# Cells added, resized or moved, as a share of the start's placed cells
+# (the specification's ECO limit)
+[[goal]]
+figure = "eco_cells_changed"
+value = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.05
