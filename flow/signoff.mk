@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 REVISION ?= a0
 HANDOFF_DIR := build/handoff/$(REVISION)
 
-.PHONY: signoff signoff-partitions signoff-top views
+.PHONY: signoff signoff-partitions signoff-top signoff-b0 views
 
 # Partitions first, side by side, because the top's levels check needs their runs
 signoff-partitions: gds-gpc_slice gds-gpc_walker
@@ -21,14 +21,29 @@ signoff-top: signoff-partitions gds-gpc_top
 	@signoff run signoff/gpc_top.toml -D revision=$(REVISION) -j 8 --out $(SIGNOFF_OUT)/gpc_top > $(SIGNOFF_OUT)/gpc_top.txt 2>&1; \
 	tail -1 $(SIGNOFF_OUT)/gpc_top.txt
 
-# Every level and every own check runs, whatever failed before it
+# Revision b0 after a0. The partitions' b0 layouts are their a0 layouts,
+# judged again under their b0 configurations; the top is judged on its ECO.
+SIGNOFF_B0_OUT := $(SIGNOFF_OUT)/b0
+
+signoff-b0: signoff-partitions gds-b0-gpc_top
+	@mkdir -p $(SIGNOFF_B0_OUT)
+	@signoff run signoff/gpc_slice.toml -D revision=b0 -j 4 --out $(SIGNOFF_B0_OUT)/gpc_slice > $(SIGNOFF_B0_OUT)/gpc_slice.txt 2>&1 & \
+	signoff run signoff/gpc_walker.toml -D revision=b0 -j 4 --out $(SIGNOFF_B0_OUT)/gpc_walker > $(SIGNOFF_B0_OUT)/gpc_walker.txt 2>&1 & \
+	wait; \
+	signoff run signoff/gpc_top.toml -D revision=b0 -j 8 --out $(SIGNOFF_B0_OUT)/gpc_top > $(SIGNOFF_B0_OUT)/gpc_top.txt 2>&1; \
+	for level in $(LEVELS); do tail -1 $(SIGNOFF_B0_OUT)/$$level.txt; done
+
+# Every level of both revisions and every own check runs, whatever failed
+# before it
 signoff:
 	@failed=0; \
-	for step in signoff-top own-checks; do \
+	for step in signoff-top signoff-b0 own-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
-	for level in $(LEVELS); do grep -h '^SIGNOFF' $(SIGNOFF_OUT)/$$level.txt || { echo "$$level: no verdict"; failed=1; }; done; \
-	for level in $(LEVELS); do grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.txt || failed=1; done; \
+	for out in $(SIGNOFF_OUT) $(SIGNOFF_B0_OUT); do \
+	  for level in $(LEVELS); do grep -h '^SIGNOFF' $$out/$$level.txt || { echo "$$out/$$level: no verdict"; failed=1; }; done; \
+	  for level in $(LEVELS); do grep -q '^SIGNOFF PASS' $$out/$$level.txt || failed=1; done; \
+	done; \
 	exit $$failed
 
 # Hand-off views of one revision: GDS, LEF, Liberty, netlist, SPEF and SDC
