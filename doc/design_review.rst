@@ -13,6 +13,16 @@ runs pass on the RTL at commit 46a052f. Both Murphi models finish without
 error, as the protocol models document records. Rules that the models forced
 beyond these findings are listed there.
 
+Rows S1 to S5 were each shown to fail their run with the fix removed. Each
+removal is kept as a patch in ``tests/cases/review_s*.patch`` and listed as a
+fault in the sign-off configurations (the top, and the walker for S1 to S3 or
+the slice for S4), so that ``signoff run --release`` plants it again and
+expects the named run to fail. Findings 1 to 10 have no such entry, because
+no run was shown to fail with their fix removed. A release run cannot be
+narrowed to one check, so we ran ``signoff run --only faults`` on scratch
+copies of the three configurations with ``release`` set to false. Every
+entry failed its named run, and the clean bench passed at each level.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 36 9 31 20
@@ -152,11 +162,13 @@ beyond these findings are listed there.
        whatever its line.
      - ``+test=inv``, in which a walk of another line in the same gigabyte
        gets its level-0 beat after the command and the acknowledgement, and
-       two checks of the invalidated granule then must fault. It passes on
-       the frozen RTL. With the mark given only to walks in the range, the
-       same run fails, because the old all-access block entry is installed in
-       the walk cache and both checks are allowed. The message model's case 3
-       covers the same rule.
+       two checks of the invalidated granule then must fault. The case runs
+       four times, each with its own seed, memory latency and release time
+       of the held level-0 beat. It passes on the frozen RTL. With the mark
+       given only to walks in the range (fault
+       ``review_s1_no_install_in_range``), the same run fails, because the
+       old all-access block entry is installed in the walk cache and the
+       checks are allowed. The message model's case 3 covers the same rule.
    * - S2
      - Walk W1 is marked stale by invalidation 1, and a fresh walk of the same
        line answers first. Invalidation 1 is acknowledged with W1 still out. A
@@ -165,16 +177,19 @@ beyond these findings are listed there.
      - high (old data after acknowledgement)
      - The walker reports done only when every walk it marked stale has put
        its last beat into the fill stream.
-     - ``+test=inv``, in which every walk slot is busy and only the stale
-       walk holds the first acknowledgement back, and a check of the changed
-       granule and a second invalidation over it come before the stale beats
-       are let through. It passes on the frozen RTL. With the walker
-       reporting done without waiting for its stale walks, the same run
-       fails, because the old beats answer the newer checks and they are
-       allowed where they must fault. The shorter case with a stale walk
-       answered after a fresh one misses this, since the slice's own pending
-       check already holds that acknowledgement. The message model's case 4
-       covers the same rule.
+     - ``+test=inv``, in two cases. In the long one every walk slot is busy
+       and only the stale walk holds the first acknowledgement back, and a
+       check of the changed granule and a second invalidation over it come
+       before the stale beats are let through. In the short one the held
+       check lies on another descriptor of the walk's line than the range, so
+       again only the walker's wait holds the acknowledgement back, and the
+       acknowledgement must come after the walk's last beat. The run passes
+       on the frozen RTL. With the walker reporting done without waiting for
+       its stale walks (fault ``review_s2_done_before_stale_walks``), both
+       cases fail: the long one because the old beats answer the newer checks
+       and they are allowed where they must fault, the short one because the
+       acknowledgement leaves before the stale walk's last beat. The message
+       model's case 4 covers the same rule.
    * - S3
      - A level-1 burst is outstanding when ``rst_n`` alone is asserted. After
        reset the walker reuses the same AXI ID, and the old beats arrive first
@@ -187,13 +202,15 @@ beyond these findings are listed there.
      - ``+test=reset_core`` and ``+test=reset_both``, whose memory model
        discards every outstanding read at ``rst_n``. In each, a level-1 burst
        is now held across a core reset, and the first walk after it reads on
-       the same AXI ID. Both pass on the frozen RTL. A memory model that keeps
-       the burst and queues the new read behind it makes both runs fail,
-       because the old beat is taken as the level-0 entry and the check is
-       allowed where it must fault. Before this case was added, a memory
-       model that kept its reads passed both runs, because the old beats came
-       back before any walk and were dropped. Whether the fabric keeps the
-       rule is not tested here.
+       the same AXI ID. Both pass on the frozen RTL. The bench memory can
+       instead keep every read outstanding at ``rst_n`` and queue a new read
+       on a busy ID behind it (parameter ``KEEP_AT_RESET`` of the memory
+       model, or ``+keep_reads_at_reset``). That memory makes both runs fail
+       (fault ``review_s3_memory_keeps_reads``), because the old beat is
+       taken as the level-0 entry and the check is allowed where it must
+       fault. Before this case was added, a memory model that kept its reads
+       passed both runs, because the old beats came back before any walk and
+       were dropped. Whether the fabric keeps the rule is not tested here.
    * - S4
      - Beat 2 of a level-1 burst returns SLVERR. It faults its check, but the
        install rule then installs its data, and a later check hits it. The
@@ -205,7 +222,8 @@ beyond these findings are listed there.
      - ``+test=axi`` (a level-0 error, an error on beat 2 of a level-1
        burst with later checks of that granule that must walk again, error
        beats while checks of several slices wait on the line). It passes on
-       the frozen RTL. With error beats installed, the same run fails, because
+       the frozen RTL. With error beats installed in the slice (fault
+       ``review_s4_error_beats_installed``), the same run fails, because
        the check after the error is removed hits the error beat, makes no new
        read and is allowed where it must fault. With the error also set on the
        later beats of the burst, checks of beat 3 fault where they must be
@@ -224,7 +242,8 @@ beyond these findings are listed there.
        ring with a packet for another node arriving 1 to 5 cycles into it)
        and the reset runs (busy and reset responses in place). All pass on
        the frozen RTL. When a response may start with a packet partly
-       forwarded, ``+test=ring`` fails with cut and mixed packets. Without
+       forwarded (fault ``review_s5_response_mid_packet``), ``+test=ring``
+       fails with cut and mixed packets. Without
        the through-buffer during a send, it loses the passing packets, and
        the idle-ring case alone fails as well.
 

@@ -2,7 +2,12 @@
 // AXI4 read slave holding the GPT image of the bench package
 module gpc_tb_axi_mem
   import gpc_tb_pkg::*;
-(
+#(
+  // 1: reads outstanding at rst_n are kept and returned after the release,
+  // and a read on a busy ID waits behind the old one. This breaks the
+  // integration rule on core reset and must make the reset runs fail.
+  parameter bit KEEP_AT_RESET = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         arvalid,
@@ -34,9 +39,17 @@ module gpc_tb_axi_mem
   bit [1:0] slot_resp [16][4];
   int current_id = -1;
   bit trace = 0;
+  bit keep_at_reset = KEEP_AT_RESET;
+
+  // Reads queued behind a busy ID, kept mode only
+  bit [51:0] queued_address [16][$];
+  int queued_beats [16][$];
 
   initial begin
     trace = $test$plusargs("trace_reads");
+    if ($test$plusargs("keep_reads_at_reset")) begin
+      keep_at_reset = 1'b1;
+    end
   end
 
   // AR stability
@@ -82,6 +95,15 @@ module gpc_tb_axi_mem
     end
   endfunction
 
+  function automatic void start_read(int id, bit [51:0] address, int beats);
+    if (slot_busy[id]) begin
+      queued_address[id].push_back(address);
+      queued_beats[id].push_back(beats);
+    end else begin
+      capture(id, address, beats);
+    end
+  endfunction
+
   function automatic bit slot_ready(int id);
     return slot_busy[id] && cycle >= slot_due[id] && !hold_reads.exists(slot_address[id]) && (only_id < 0 || id == only_id);
   endfunction
@@ -106,11 +128,13 @@ module gpc_tb_axi_mem
     int id;
     if (!rst_n) begin
       // Reads in flight are discarded at a core reset
-      for (id = 0; id < 16; id++) begin
-        slot_busy[id] = 1'b0;
+      if (!keep_at_reset) begin
+        for (id = 0; id < 16; id++) begin
+          slot_busy[id] = 1'b0;
+        end
+        reads_in_flight = 0;
       end
       current_id = -1;
-      reads_in_flight = 0;
       ar_waiting = 1'b0;
       arready <= 1'b0;
       rvalid <= 1'b0;
@@ -128,7 +152,7 @@ module gpc_tb_axi_mem
         if (trace) begin
           $display("cycle %0d: read %h id %0d length %0d", cycle, araddr, arid, arlen);
         end
-        if (slot_busy[arid]) begin
+        if (slot_busy[arid] && !keep_at_reset) begin
           fail($sformatf("AXI read with ID %0d while that ID has a read outstanding", arid));
         end
         if (arburst != 2'b01 || arlock != 1'b0 || arcache != 4'b0010 || arprot != 3'b001 || arqos != 4'h0) begin
@@ -142,7 +166,7 @@ module gpc_tb_axi_mem
             fail($sformatf("level-0 read at %h outside the level-0 table at %h", araddr, gpt_base()));
           end
           level0_reads++;
-          capture(arid, araddr, 1);
+          start_read(arid, araddr, 1);
         end else if (arlen == 8'd3) begin
           if (arsize != 3'd4 || araddr[5:0] != 6'h00) begin
             fail($sformatf("level-1 read at %h with size %0d", araddr, arsize));
@@ -153,10 +177,10 @@ module gpc_tb_axi_mem
           end else begin
             reads_of_line[araddr[51:6]] = 1;
           end
-          capture(arid, araddr, 4);
+          start_read(arid, araddr, 4);
         end else begin
           fail($sformatf("AXI read at %h with length %0d", araddr, arlen));
-          capture(arid, araddr, arlen + 1 > 4 ? 4 : arlen + 1);
+          start_read(arid, araddr, arlen + 1 > 4 ? 4 : arlen + 1);
         end
         read_accept_cycle[araddr] = cycle;
         read_accept_id[araddr] = arid;
@@ -175,6 +199,9 @@ module gpc_tb_axi_mem
           reads_in_flight--;
           last_beat_cycle[slot_address[rid]] = cycle;
           current_id = -1;
+          if (queued_address[rid].size() > 0) begin
+            capture(int'(rid), queued_address[rid].pop_front(), queued_beats[rid].pop_front());
+          end
         end
       end
       if (!rvalid || rready) begin
