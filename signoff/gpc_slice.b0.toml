@@ -1,7 +1,8 @@
 # Check slice, revision b0. The slice takes no ECO: its check channel was
 # given 70% outside from the start, which covers the b0 budget of 50% and
-# the top's run from the pins, so its b0 layout is its a0 layout.
-# a0_layout names the folder of that layout.
+# the top's run from the pins. Its b0 layout is its a0 layout. The frozen
+# start is that layout's DEF, because sign-off takes no start that is the
+# judged database itself. a0_layout names its folder.
 [vars]
 a0_layout = "build/gpc_slice"
 
@@ -11,7 +12,7 @@ odb = "$a0_layout/$stage.odb"
 gds = "$a0_layout/$stage.gds"
 
 [frozen]
-start = "$a0_layout/6_final.odb"
+start = "$a0_layout/6_final.def"
 keep = ["logic", "clock_tree", "outline"]
 
 # Cells added, resized or moved, as a share of the start's placed cells
