@@ -28,16 +28,15 @@ proc extract {spef} {
   }
 }
 
-# b0 constraints after the parasitics, as sign-off reads them
-proc read_b0_constraints {} {
-  set ::scan_en_free 1
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_B0)
-  set_false_path -setup -from [get_ports scan_en]
-}
-
 extract $level_dir/b0_start.spef
-read_b0_constraints
+
+# b0 constraints after the parasitics, as sign-off reads them. Scan enable
+# is left free so that shift paths keep their hold repair, and is timed for
+# setup in shift mode only.
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_B0)
+set_false_path -setup -from [get_ports scan_en]
 
 # Port groups, and the share of each partition's port budget that the top
 # may take in b0: the partition's outside share less the b0 budget at the
@@ -51,7 +50,7 @@ foreach {label pattern partition_pct top_pct} {
     set ports [get_ports -filter "direction == $direction" $pattern]
     if {[llength $ports]} {
       lappend groups "$label [string range $direction 0 end-3]" $ports
-      set top_allowance($label) [expr {($partition_pct - $top_pct) * 9.43}]
+      set top_allowance($label) [expr {($partition_pct - $top_pct) * 943 / 100.0}]
     }
   }
 }
@@ -426,6 +425,31 @@ if {$::env(B0_MAX_WIRE_LENGTH) eq ""} {
 }
 foreach object $held {
   $object setDoNotTouch 0
+}
+
+# Tie-fed port drivers
+# repair_design leaves nets that carry a constant alone, so the BUFx2 cells
+# that drive the fixed AR fields from tie cells kept up to 397 ps of slew
+# on the corridor run in the first trial (limit 320). They take the size of
+# the port buffers.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm $axi_bterms {
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || ![string match BUFx2_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster $port_buffer
+      puts "eco round 1: [$inst getName] on [$bterm getName] up to BUFx4"
+      break
+    }
+  }
 }
 set rerouted [reroute 1 $cells_before $nets_before $moved_nets]
 write_summary b0_round_1
