@@ -191,8 +191,28 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - 1,247
+   * - b0 ECO on the third-pass top, first trial
+     - e75460a
+     - gpc_top
+     - ECO routed, sign-off of logic, timing and routing (OPEN)
+     - +6.7 (func_b0)
+     - 0
+     - +0.2 (func_b0)
+     - not reported (incremental)
+     - passed (sign-off's routing check)
+     - 1,285
+   * - b0 ECO on the third-pass top, second trial (150 um repeaters)
+     - 61e7c79
+     - gpc_top
+     - ECO routed, stopped before writing its database
+     - -14 (flow's extraction)
+     - -16
+     - 0 (flow's extraction)
+     - not reported (incremental)
+     - 0 at detailed route
+     - not recorded
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*. The layout pictures and report excerpts of each level are in the
 folder of its name.
