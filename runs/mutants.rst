@@ -230,3 +230,103 @@ scores and a fresh draw are not known yet.
 Still open: walker 0 and top 104 change only order and delay that the
 specification leaves free. We wrote no test for them, and they stay as
 survivors that the bars allow for.
+
+The last two survivors
+----------------------
+
+This pass took up walker 0 and top 104 again. We read the interface (check
+channels, invalidation channel, AXI4 read port, where requests meet, partition
+ports) and the plan (walker, top, invalidation, resets, back-pressure and the
+verification plan) for any rule on AR issue order, fairness or waiting, and on
+the invalidation command handshake.
+
+Walker 0, AR issue pick
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No document gives an AR issue order or a bound on a walk's wait, but the
+interface says that every accepted check gets exactly one verdict, with no
+condition on other traffic. The earlier reading of this mutant as order and
+delay only was wrong. Slot 12 is picked only when no slot from 0 to 11, and
+none at or above the pointer, asks for the port. While the AR port is the
+bottleneck, slot 12 waits for as long as the others keep asking, so under an
+endless stream its check never gets a verdict. In a scratch run of the stream
+below at three lengths, the frozen RTL's longest verdict wait stayed at 299
+cycles, while the mutant's grew with the stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream length (cycles)
+     - Longest verdict wait, frozen RTL
+     - Longest verdict wait, mutant
+   * - 1,000
+     - 299
+     - 1,257
+   * - 3,000
+     - 299
+     - 3,250
+   * - 6,000
+     - 299
+     - 6,248
+
+The new sub-case of ``+test=axi`` checks that rule while traffic goes on.
+All four channels send misses on new level-1 lines in 16 gigabytes for 3,000
+cycles, with ``axi_arready`` high in 20% of cycles and a read latency of 2 to
+6 cycles, which keeps the walk slots queued at the AR port. At the end of the
+stream no check may have waited more than 1,500 cycles. That bound is the
+bench's own, since the specification gives none, and it sits five times above
+the frozen RTL's longest wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Frozen RTL, or mutant off
+     - Mutant
+   * - Hand-planted in a scratch RTL copy (upper bit 12 of the issue pick at 0)
+     - ``axi`` passes, longest wait 299 cycles
+     - ``axi`` fails: "1 checks still without a verdict after 1500 cycles of a
+       read stream, the oldest for 2996 cycles"
+   * - Sign-off's mutated walker netlist, ``+signoff_mutant=0`` against 150
+     - all ten runs pass, longest wait 342 cycles
+     - ``axi`` fails with the same message
+   * - Hand-planted, seeds 2 to 8
+     - ``axi`` passes, longest wait 246 to 321 cycles
+     - ``axi`` fails at every seed, the oldest check for 2,996 cycles
+
+The check needs a deep AR backlog. With ``axi_arready`` high in 30% of
+cycles the backlog sometimes empties, slot 12 gets through, and the mutant's
+longest wait was 1,105 cycles, under the bound. We have not run the sub-case
+against mutants that starve other slots.
+
+Top 104, walker command ready stuck at 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives no rule that tells this mutant apart, so it stays a
+listed survivor. The interface lists ``inv_cmd_valid`` and ``inv_cmd_ready``
+among the walker's partition ports with the common valid and ready rule only.
+The plan says that the engine handles one invalidation at a time, that
+``inv_cmd_ready`` back-pressures the engine through an output register, and
+that the walker puts the command into the fill stream 12 cycles after the
+transfer. The mutant keeps all of these, because the engine never sends a
+second command before every done flag has its sequence bit, and the 12 cycles
+count from the transfer, which the mutant only moves earlier. Both reset from
+copies of the same reset stage, so the engine's valid is low whenever the
+stuck ready could matter in reset.
+
+At the top ports the only change is the acknowledgement. In a scratch run of
+twelve invalidations on an idle unit, started one cycle apart, the bench
+counted 20 or 21 cycles from acceptance to the acknowledgement on the frozen
+RTL, by the parity of the walker's ready, and always 20 on the mutant. The frozen RTL gives the same 20 cycles
+for half of the starts, and the interface bounds neither value. To kill the
+mutant, the specification would have to say at the walker's partition port
+that ``inv_cmd_ready`` is low from a transfer until ``inv_done`` takes that
+command's sequence bit, and the bench would have to watch that internal port,
+which it does not. With the new bench, all ten runs pass on the hand-planted
+mutant and on the sign-off's mutated top netlist with ``+signoff_mutant=104``.
+
+The new sub-case lengthens ``+test=axi`` from 3,746 to 6,917 cycles. The ten
+runs of a plain Verilator build of the bench on the frozen RTL took 34.7 s one
+after another, on a loaded machine with two other sets running beside them.
+No full ``signoff run`` with mutants was made in this pass, and the plan's
+run table does not yet name the new sub-case.

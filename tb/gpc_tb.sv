@@ -2077,6 +2077,7 @@ module gpc_tb;
     end
     uniform_fill_turns(idle_latency);
     walk_rate(idle_latency);
+    verdicts_under_read_stream();
   endtask
 
   // Level-1 beats and uniform fills take turns while both wait (plan,
@@ -2147,6 +2148,60 @@ module gpc_tb;
     if (cycle - start_cycle > longint'(lines + idle_latency + 10)) begin
       fail($sformatf("%0d walk-cache hits on new lines took %0d cycles, a lone one %0d", lines, cycle - start_cycle, idle_latency));
     end
+  endtask
+
+  // Every accepted check gets a verdict (interface, section "Check
+  // channels"), also while other traffic goes on. Misses on new lines from
+  // all four channels, with axi_arready high in 20% of cycles, keep the walk
+  // slots queued at the AR port for 3,000 cycles. No check may still wait
+  // after half of the stream, because a walk that is passed over for as long
+  // as others ask would never finish under an endless stream.
+  task automatic verdicts_under_read_stream();
+    longint unsigned start_cycle;
+    longint unsigned oldest;
+    int stream;
+    int line;
+    int waiting;
+    memory_defaults();
+    ports_defaults();
+    ar_ready_percent = 20;
+    latency_min = 2;
+    latency_max_cycles = 6;
+    stream = 3000;
+    line = 0;
+    start_cycle = cycle;
+    window_start = cycle;
+    window_end = cycle + longint'(stream);
+    window_latency_max = 0;
+    while (cycle - start_cycle < longint'(stream)) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (check_queue[channel].size() < 2) begin
+          push_check(channel, granule_address(16 + line % 16, (line / 16) * 8 + int'(random_below(8)), random_below(16)), 2'(random_below(4)));
+          line++;
+        end
+      end
+      @(posedge clk);
+    end
+
+    // Checks still waiting at the end of the stream
+    waiting = 0;
+    oldest = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int id = 0; id < 1024; id++) begin
+        if (pending[channel][id] && cycle - pending_cycle[channel][id] > longint'(stream / 2)) begin
+          waiting++;
+          if (cycle - pending_cycle[channel][id] > oldest) begin
+            oldest = cycle - pending_cycle[channel][id];
+          end
+        end
+      end
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d checks still without a verdict after %0d cycles of a read stream, the oldest for %0d cycles", waiting, stream / 2, oldest));
+    end
+    memory_defaults();
+    drain();
+    $display("read stream: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
   endtask
 
   // Register ring
