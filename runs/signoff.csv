@@ -2,18 +2,18 @@ name,figure,value
 gpc_slice,bench_cycles,3416
 gpc_slice,bench_hit_checks_per_kcycle,4000
 gpc_slice,bench_hit_latency_cycles,4
-gpc_slice,cell_area_um2,3426.3
+gpc_slice,cell_area_um2,3418.06
 gpc_slice,core_area_um2,9986.48
 gpc_slice,die_area_um2,10608.5
 gpc_slice,excepted_endpoints,0
 gpc_slice,exceptions,2
-gpc_slice,hold_slack_ns,0.004749
+gpc_slice,hold_slack_ns,0.005991
 gpc_slice,period_ns,0.943
-gpc_slice,power_mw,23.0923
-gpc_slice,setup_slack_ns,0.013409
+gpc_slice,power_mw,23.0863
+gpc_slice,setup_slack_ns,0.010405
 gpc_slice,synth_cells,23588
 gpc_slice,timed_endpoints,13732
-gpc_slice,wire_length_um,202860
+gpc_slice,wire_length_um,202851
 gpc_walker,bench_cycles,3416
 gpc_walker,bench_hit_checks_per_kcycle,4000
 gpc_walker,bench_hit_latency_cycles,4
