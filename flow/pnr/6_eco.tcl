@@ -25,6 +25,9 @@ foreach net [$block getNets] {
   }
 }
 puts "nets taken off their non-default rule: $ndr_nets"
+if {$level ne "gpc_top"} {
+  name_port_nets
+}
 
 # One extraction serves both corners, since the kit has one set of rules.
 # extract_parasitics drops the router's patches from the database in memory,
@@ -167,8 +170,15 @@ if {[file exists $level_dir/6_eco_no_access.txt]} {
 }
 set no_access_nets 0
 
+# Slew and capacitance margin of the rounds' design repair. The walker's
+# fourth-pass layout had a BUFx10 net with 65 loads at 317 ps at SS and
+# 328 ps at FF in sign-off (limit 320), which the flow's own extraction put
+# within the limit. The first round repairs to 90% of the limits at least,
+# and runs even where timing is met.
+set eco_margin [expr {max($repair_margin, 10)}]
+
 set rounds 0
-while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
+while {($rounds == 0 || [failing]) && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   lassign [snapshot] nets_before cells_before
 
@@ -181,7 +191,7 @@ while {[failing] && $rounds < $::env(ECO_ROUNDS)} {
   set stopped 0
   if {[catch {
     if {$rounds == 1} {
-      repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+      repair_design -slew_margin $eco_margin -cap_margin $eco_margin
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal

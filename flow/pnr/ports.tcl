@@ -55,3 +55,30 @@ proc check_output_nets {} {
   }
   puts "output ports on nets of their own: checked"
 }
+
+# Each port's net takes the port's name. split_tied_outputs leaves a tie
+# net named after one port while it carries another, and the netlist
+# written from the database then drives that port name twice (the
+# walker's structure check on the fourth pass). Renaming goes through
+# temporary names, since a port's name may still be held by another
+# port's net.
+proc name_port_nets {} {
+  set block [ord::get_db_block]
+  set moves {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getName] eq [$port getName] || [llength [$net getBTerms]] > 1} {
+      continue
+    }
+    $net rename port_net_[llength $moves]
+    lappend moves [list $net [$port getName]]
+  }
+  foreach move $moves {
+    lassign $move net name
+    if {[$block findNet $name] ne "NULL"} {
+      error "net $name of another port or of the logic blocks the name of port $name"
+    }
+    $net rename $name
+  }
+  puts "port nets given their port's name: [llength $moves]"
+}
