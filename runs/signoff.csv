@@ -2,30 +2,30 @@ name,figure,value
 gpc_slice,bench_cycles,3416
 gpc_slice,bench_hit_checks_per_kcycle,4000
 gpc_slice,bench_hit_latency_cycles,4
-gpc_slice,cell_area_um2,3418.06
+gpc_slice,cell_area_um2,3418.72
 gpc_slice,core_area_um2,9986.48
 gpc_slice,die_area_um2,10608.5
 gpc_slice,excepted_endpoints,0
 gpc_slice,exceptions,2
 gpc_slice,hold_slack_ns,0.005991
 gpc_slice,period_ns,0.943
-gpc_slice,power_mw,23.0863
-gpc_slice,setup_slack_ns,0.010405
+gpc_slice,power_mw,23.088
+gpc_slice,setup_slack_ns,0.010722
 gpc_slice,synth_cells,23588
 gpc_slice,timed_endpoints,13732
-gpc_slice,wire_length_um,202851
+gpc_slice,wire_length_um,202850
 gpc_walker,bench_cycles,3416
 gpc_walker,bench_hit_checks_per_kcycle,4000
 gpc_walker,bench_hit_latency_cycles,4
-gpc_walker,cell_area_um2,3115.79
+gpc_walker,cell_area_um2,3109.91
 gpc_walker,core_area_um2,6508.05
 gpc_walker,die_area_um2,7014.38
 gpc_walker,excepted_endpoints,0
 gpc_walker,exceptions,2
-gpc_walker,hold_slack_ns,0.005275
+gpc_walker,hold_slack_ns,0.006009
 gpc_walker,period_ns,0.943
-gpc_walker,power_mw,13.9306
-gpc_walker,setup_slack_ns,0.006657
+gpc_walker,power_mw,13.9132
+gpc_walker,setup_slack_ns,0.00497
 gpc_walker,synth_cells,18972
 gpc_walker,timed_endpoints,14976
-gpc_walker,wire_length_um,169418
+gpc_walker,wire_length_um,169161
