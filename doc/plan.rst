@@ -993,18 +993,25 @@ the RTL at commit 46a052f (``make bench``).
        of every slice and both ways of every walk-cache set.
    * - ``+test=backpressure``
      - Verdict back-pressure with full pending buffer and miss queue, misses
-       inside a hit stream, walks per descriptor
+       inside a hit stream, walks per descriptor, pending entries taken out of
+       index order and resolved by one beat
    * - ``+test=inv``
      - Invalidation under traffic and under verdict back-pressure, with
        installs queued and beats in flight, an out-of-range walk with a late
-       level-0 read, two invalidations with a stale walk answered late, and an
-       empty range
+       level-0 read (at four seeds), two invalidations with a stale walk
+       answered late, an empty range, an invalidation under a sustained hit
+       stream, a line request swept around the walker's range compare, and
+       one level-1 read per line entry with every walk slot busy
    * - ``+test=axi``
      - Level-0 and level-1 read errors, ``arready`` and ``rvalid``
-       back-pressure, interleaved IDs, long latency
+       back-pressure, interleaved IDs, long latency, a uniform fill beside a
+       stream of level-1 beats, the walker's rate on walk-cache hits, and
+       every check answered within 1,500 cycles under a 3,000-cycle read
+       stream with ``arready`` high one cycle in five
    * - ``+test=ring``
      - Every register, an unmapped address, back-to-back requests, passing
-       packets while a response is sent
+       packets while a response is sent, and a passing packet on every flit
+       of a response started on an idle ring
    * - ``+test=reset_core``
      - ``rst_n`` alone at its minimum length, from random start states in
        mid-traffic and in each cycle of a register transfer, and requests in
