@@ -1014,8 +1014,9 @@ the RTL at commit 46a052f (``make bench``).
        of a response started on an idle ring
    * - ``+test=reset_core``
      - ``rst_n`` alone at its minimum length, from random start states in
-       mid-traffic and in each cycle of a register transfer, and requests in
-       the first cycle after
+       mid-traffic and in each cycle of a register transfer, requests in the
+       first cycle after, and a level-1 burst held across ``rst_n`` (with the
+       memory that keeps its reads, a release fault)
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone, the same cases
    * - ``+test=reset_both``
