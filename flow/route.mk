@@ -78,6 +78,12 @@ $(addprefix route-,$(PNR_LEVELS)): route-%: grt-%
 # It gets two more rounds. private keeps the partitions' stamps as they are.
 final-gpc_top: private ECO_ROUNDS = 4
 
+# The top's scan outputs are timed flat against the partitions' real
+# clocks, where the fourth pass missed by 13 ps a path that the timing
+# models had met (scan_out[6] from slice 3). The top's rounds repair setup
+# to 20 ps.
+final-gpc_top: private ECO_SETUP_MARGIN = 20
+
 $(addprefix final-,$(PNR_LEVELS)): final-%: route-%
 	$(call route_step,$*,6_final,$(call final_inputs,$*),$(BUILD_DIR)/$*/6_final.odb,OPENROAD=$(OPENROAD) $(PNR_DIR)/6_eco.sh)
 

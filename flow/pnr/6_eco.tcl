@@ -170,6 +170,42 @@ if {[file exists $level_dir/6_eco_no_access.txt]} {
 }
 set no_access_nets 0
 
+# Top: strong drivers on nets across the partition row
+# A net between the corridor and the strip runs 130 um or more on M7,
+# where no repeater can stand. The tree stage gives such nets a BUFx12f at
+# their driver, but later repair put a BUFx2 ("wire" buffer) ahead of one
+# of them, and sign-off read 402 ps of slew at its far end (fourth pass,
+# limit 320). Every buffer that drives such a net takes the strong size.
+proc row_crossing_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $ys] < 2} {
+      continue
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set master [[$driver getMaster] getName]
+    if {$span > 60.0 && [regexp {^BUFx(2|3|4|5|6)} $master]} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
 # Slew and capacitance margin of the rounds' design repair. The walker's
 # fourth-pass layout had a BUFx10 net with 65 loads at 317 ps at SS and
 # 328 ps at FF in sign-off (limit 320), which the flow's own extraction put
@@ -191,6 +227,13 @@ while {($rounds == 0 || [failing]) && $rounds < $::env(ECO_ROUNDS)} {
   set stopped 0
   if {[catch {
     if {$rounds == 1} {
+      if {$level eq "gpc_top"} {
+        foreach driver [row_crossing_drivers] {
+          set old_master [[$driver getMaster] getName]
+          $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+          puts "eco round 1: [$driver getName] drives across the row, $old_master up to BUFx12f"
+        }
+      }
       repair_design -slew_margin $eco_margin -cap_margin $eco_margin
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
