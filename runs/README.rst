@@ -211,8 +211,38 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - not reported (incremental)
      - 0 at detailed route
      - not recorded
+   * - Fourth pass
+     - 17e6538
+     - gpc_slice
+     - signed off (SIGNOFF PASS)
+     - +10.7
+     - 0
+     - +6.0
+     - 0
+     - passed (sign-off)
+     - 3,419
+   * - Fourth pass
+     - 17e6538
+     - gpc_walker
+     - signed off (SIGNOFF PASS)
+     - +5.0
+     - 0
+     - +6.0
+     - 0
+     - passed (sign-off)
+     - 3,110
+   * - Fourth pass
+     - 17e6538
+     - gpc_top
+     - full sign-off run, FAIL on clocks and electrical
+     - +8.9
+     - 0
+     - +5.3
+     - 0
+     - passed (sign-off)
+     - 1,326
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*. The layout pictures and report excerpts of each level are in the
 folder of its name.

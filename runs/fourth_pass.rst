@@ -170,6 +170,65 @@ route of the same database with the nets on default rules was started in a
 scratch folder as a fallback and stopped once the flow's route had
 finished.
 
+Top on the fourth-pass partitions
+---------------------------------
+
+The top was laid out from its floorplan on the partitions above with the
+scripts of 17e6538 (61 minutes to GDS). Global route had no overflow and
+met setup and hold after two repair rounds. The routed database started the
+ECO stage at setup +9 ps and hold -1 ps on the flow's extraction, and one
+round (10 buffers for slew, 2 cells resized, 91 hold buffers) left +9 ps and
++5 ps with 8,638 cells, no router violations and no clock cell changed.
+
+The full sign-off run (``signoff run signoff/gpc_top.toml -D revision=a0
+-j 8 --record``) gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  slack        30 of 30 items passed       setup +8.9 ps, hold +5.3 ps
+   PASS  lvs          7 of 7 items passed, 459 s
+   PASS  ir           2 of 2 items passed         1.84% against 2%
+   PASS  mutants      2 of 2 items passed         96.7% killed, 95.0% of control
+   PASS  drc          3 of 3 items passed, 1289 s
+   PASS  levels       2 of 2 items passed
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst _7977_/A1 0.402 ns (at most 0.32)
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk: 0.053661 ns (at most 0.04715),
+           u_regs.check_taken_q[0]$_SDFF_PN0_/CLK at 0.5066, mean 0.5603;
+           1 of 95 port registers over
+   SIGNOFF FAIL gpc_top (not signed off): 27 passed; failed: clocks, electrical
+
+LVS now passes: each constant AR output of the walker has its own net, and
+the two shorts of the third pass are gone. Levels passes with both
+partitions signed off. The run's figures went to runs/signoff.csv with
+``--record`` and were taken out again, since the run did not pass.
+
+The slew misses are on two nets from the corridor to the strip (for one,
+``wire3415`` in the corridor drives ``u_walker/inv_cmd_last[36]`` and three
+gates 137 um north). The tree stage had given such nets a BUFx12f at their
+driver, and later repair put a BUFx2 "wire" buffer ahead of the wire. The
+port skew miss is one register of the register file whose leaf the tree
+stage's early-leaf buffering did not take (12 ps threshold on the leaf's
+mean, where this register sits 54 ps ahead of the port registers' mean).
+
+The own checks on this layout stopped at flat timing in func at SS, with
+setup -13.0 ps on ``scan_out[6]``, a path from ``u_slice3/s1_id_q[0]`` to
+the west edge that the top's view through the partition models had met.
+Hold was +3.3 ps and the skew across the hierarchy 95.2 ps (limit 100).
+The scan shift simulation passed at every level before it. The other own
+checks did not run on this layout.
+
+The ECO stage now gives every buffer that drives a net across the row the
+BUFx12f size in its first round, and the top's rounds repair setup to
+20 ps (de5d858). It found exactly the two wire buffers on this layout. A
+generic rule for early port registers was tried in a scratch session and
+dropped, since its set of port registers (traced through at most one
+buffer from each port) did not match sign-off's 95, and it would have
+delayed 104 registers. The top's ECO stage is being run again with
+de5d858.
+
 Protocol models
 ---------------
 
@@ -189,3 +248,21 @@ acknowledgement by a cycle that the specification does not bound, so it
 stays a listed survivor. Cases S1 to S5 of the design review are
 ``[[fault]]`` entries with ``release = true`` at the level that holds them,
 and each was caught in a ``--only faults`` run.
+
+Not done in this pass
+---------------------
+
+- No ``make signoff`` from a clean checkout was run. The levels were built
+  in one build folder, stage by stage, with each stage redone when its
+  inputs changed; the partitions' ECO stages ran twice (before and after
+  17e6538) and the top's three times.
+- The top is not signed off. Its port skew miss has no fix yet.
+- The walker's detailed route spent over half an hour on four spacing
+  violations between gated clock root nets and the rails. The route stage
+  still routes those nets on their double-spacing rule.
+- The b0 ECO of record, from the final a0 databases, and the hand-off views
+  of either revision were not built. The ECO scripts were tried on the
+  third-pass databases only (b0 ECO record).
+- One mutant survives without a test (mutant check record).
+- Stitching the scan chains leaf by leaf, which could save many of the scan
+  hold buffers (plan, section "Sizing parameter"), was not tried.

@@ -10,54 +10,54 @@ block is built in ASAP7 as a top level with two hardened partitions (the slice,
 placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 0.63 V, 100 C.
 
-![Top level after placement](runs/gpc_top/3_place.png)
+![Routed top level, fourth pass](runs/gpc_top/6_final.png)
 
 ## Status
 
-Figures here come from the runs of runs/third_pass.rst (the top laid out at
-9596d88 on the second-pass partitions), unless a row names another record.
+Figures come from the fourth pass (runs/fourth_pass.rst), laid out with the
+scripts of commit 17e6538, unless a row names another record.
 RTL freeze: the RTL of all three levels is frozen at commit b6bbf48. Later
 changes are flow, constraint and testbench changes, or an ECO.
 
-Signed off:
+Signed off (`signoff run signoff/LEVEL.toml`, full runs recorded in
+runs/signoff.csv):
 
-- `gpc_walker`: SIGNOFF PASS from `signoff run signoff/gpc_walker.toml`
-  (28 checks passed with the current testbench), routed to GDS with setup
-  +6.7 ps and hold +5.3 ps.
+- `gpc_slice`: SIGNOFF PASS, 28 checks, setup +10.7 ps and hold +6.0 ps,
+  24,948 cells. The clock slew miss of the earlier passes is closed.
+- `gpc_walker`: SIGNOFF PASS, 28 checks, setup +5.0 ps and hold +6.0 ps,
+  21,518 cells. Each constant AR output now has a tie cell of its own.
 
 Open:
 
-- `gpc_slice`: SIGNOFF OPEN on `clocks` alone, on its second-pass layout:
-  10 register pins see 72 ps of clock slew at TT (limit 60). The tree stage
-  now moves leaf buffers that were left far from their registers, which took
-  the estimated slew from 74 to 55 ps at SS, but the slice laid out with it
-  stopped in its ECO stage on a pin without an access point (DRT-1231), so
-  that layout has no result yet.
-- `gpc_top`: not signed off. Its full run ended SIGNOFF FAIL only because
-  the pending row of gatesim, which now passes, was still listed (the row is
-  removed), with 25 checks passed, drc, IR drop (1.81%) and mutants among
-  them. It was laid out on the second-pass partitions with M2 to
-  M6 closed beside them, so that nets across the partition row run on M7.
-  Setup +10.2 ps and hold +2.7 ps flat across the hierarchy, skew 63 ps.
-  Open: electrical (one INVx1 in the strip at 336 ps of slew against 320),
-  lvs (two shorts between the walker's tied AR pins, which the top leaves
-  open), levels (the slice) and the record.
-- The b0 ECO has not been written.
-- Routed cell total 129,780 (8,112 top + 4 x 25,051 + 21,464) against about 116,000 (+11.9%).
+- `gpc_top`: not signed off. Its full run on the signed-off partitions
+  passed 27 checks (slack setup +8.9 ps and hold +5.3 ps, lvs, drc, IR drop
+  1.84%, mutants 96.7%, levels) and failed two: clocks (one port register
+  54 ps ahead of the port registers' mean, limit 47 ps) and electrical
+  (4 pins on two nets across the partition row, up to 402 ps against
+  320). The own flat timing missed by 13 ps on `scan_out[6]` in func at SS.
+  The ECO stage now sizes the drivers of such nets and repairs the top's
+  setup to 20 ps (de5d858), and the top is being routed again with it.
+- Revision b0: the ECO script (`make eco-b0`) and the b0 sign-off
+  configurations exist and were tried on copies of the third-pass
+  databases only (runs/b0_eco.rst). The b0 of record, from the final a0
+  databases, has not been run.
+- One mutant survives without a test (the walker's invalidation command
+  ready held high), because the specification bounds no acknowledgement
+  latency (runs/mutants.rst).
+
+- No `make signoff` from a clean checkout has been run; the levels were
+  built stage by stage in one build folder.
 
 Closed so far:
 
-- The specification, the design review table (the second review's five
-  cases each shown to fail their bench run with the fix removed), the
-  reference model and two Murphi models (`make model`, both pass).
+- The specification, the design review table (the second review's cases S1
+  to S5 are release faults at their levels), the reference model and two
+  Murphi models (`make model`, both pass, fourth pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
   which pass on RTL and in sign-off's gate-level runs of every level.
-- All three levels routed to GDS with no router violations. The top is built
-  on the partitions' routed views, with its own clock tree stage.
-- Flat timing across the hierarchy in func and shift at SS and FF, and the
-  skew across it (63 ps against 100), on the third-pass top.
-- The own scan shift simulation passes at every level, the top through
-  every partition copy.
+- The scan shift simulation at every level on the fourth-pass layouts.
+  Flat timing, the four-state simulation and the targets script are run
+  again on the top's next layout.
 
 Open items stand with their figures in `signoff/pending`.
 
@@ -65,18 +65,18 @@ Open items stand with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | routed and extracted, at sign-off: slice +13.4, walker +6.7 ps; flat across the hierarchy +10.2 ps | runs/second_pass.rst, runs/third_pass.rst |
-| Hold | met at FF | slice +4.7, walker +5.3 ps (sign-off), flat +2.7 ps | runs/second_pass.rst, runs/third_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +8.9 ps; flat across the hierarchy -13.0 ps (open) | runs/fourth_pass.rst |
+| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +5.3 ps; flat +3.3 ps | runs/fourth_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 | 129,780 routed (+11.9%) | runs/third_pass.rst |
+| Placed cells | about 116,000 (plan: 130,000 routed) | 129,948 routed (8,638 top + 4 x 24,948 + 21,518), +12.0% on 116,000 | runs/fourth_pass.rst, doc/plan.rst |
 | Outline | about 2.5:1, long edge south | 422.1 x 166.6 um core, 2.53:1 | runs/third_pass.rst |
 | Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.5% of the block, routed | scripts/check_targets.tcl |
-| Core skew across the hierarchy | 100 ps | 63 ps flat at SS and FF | runs/third_pass.rst |
-| Static IR drop | 2.0% top, 1.0% each partition | top 1.81% (third pass), walker 0.26% (sign-off, feed points of the bump plan at the top) | runs/third_pass.rst |
-| b0 port paths | 55% AXI4, 50% check channels | met at the trial placement, chk3 input +64 ps at global route, no ECO cell needed | runs/b0_trial.rst |
+| SLVT share | 28% at most | 1.5% of the block, routed (third pass; not rerun yet) | runs/third_pass.rst |
+| Core skew across the hierarchy | 100 ps | 95.2 ps flat at SS | runs/fourth_pass.rst |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/fourth_pass.rst |
+| b0 port paths | 55% AXI4, 50% check channels | func_b0 setup +6.7 ps after the ECO on the third-pass top (trial); not run on the final a0 | runs/b0_eco.rst |
 
 ## Layout of the repository
 
@@ -108,6 +108,8 @@ platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 | `make bench` | Every testbench run on the RTL |
 | `make model` | Both Murphi models (outside CI) |
 | `make place-LEVEL` | Synthesis to detailed placement of one level |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own scripts |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own scripts, revision a0 then b0 |
+| `make own-checks` | Scan shift simulation, flat timing, targets, four-state simulation and cell growth on the final databases |
+| `make eco-b0` | The b0 ECO of the top on its a0 final database, and its GDS |
 
 `build/` holds everything built and is never committed.
