@@ -206,6 +206,67 @@ proc row_crossing_drivers {} {
   return $drivers
 }
 
+# Top: port registers clocked early
+# Sign-off holds the clock of every register on a port path within 5% of
+# the period (47 ps) of those registers' mean. On the fourth pass one
+# register of the register file came 54 ps early there, and 41 ps by the
+# flow's own reading, which runs about a quarter shorter. A register more
+# than 28 ps ahead of the mean by the flow's reading gets a buffer ahead of
+# its clock pin, about 20 ps. Partition clock pins are clocked early by
+# design and stay out of the mean.
+proc port_path_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|ring_clk|scan_en|rst_n|ring_rst_n)$} [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set cells {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set cells [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100000] {
+    dict set cells [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] 1
+  }
+  return $cells
+}
+
+proc delay_early_port_registers {} {
+  set registers [port_path_registers]
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || ![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  if {$arrivals eq {}} {
+    error "no register on a port path of clk"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+  puts [format "registers on port paths of clk: %d, mean clock arrival %.1f ps" [llength $arrivals] $mean]
+  set delayed 0
+  foreach item $arrivals {
+    lassign $item pin arrival
+    if {$mean - $arrival <= 28.0} {
+      continue
+    }
+    puts [format "eco round 1: %s clocked %.1f ps ahead of the mean, one clock buffer" \
+      [get_full_name $pin] [expr {$mean - $arrival}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
+    [[ord::get_db_block] findNet clock_delay_net_$delayed] setSigType CLOCK
+    incr delayed
+  }
+  return $delayed
+}
+
 # Slew and capacitance margin of the rounds' design repair. The walker's
 # fourth-pass layout had a BUFx10 net with 65 loads at 317 ps at SS and
 # 328 ps at FF in sign-off (limit 320), which the flow's own extraction put
@@ -233,6 +294,7 @@ while {($rounds == 0 || [failing]) && $rounds < $::env(ECO_ROUNDS)} {
           $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
           puts "eco round 1: [$driver getName] drives across the row, $old_master up to BUFx12f"
         }
+        puts "eco round 1: port registers given a clock buffer: [delay_early_port_registers]"
       }
       repair_design -slew_margin $eco_margin -cap_margin $eco_margin
     }
