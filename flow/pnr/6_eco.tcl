@@ -261,7 +261,7 @@ proc delay_early_port_registers {} {
       [get_full_name $pin] [expr {$mean - $arrival}]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
       -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
-    [[ord::get_db_block] findNet clock_delay_net_$delayed] setSigType CLOCK
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
     incr delayed
   }
   return $delayed
