@@ -289,11 +289,6 @@ while {($rounds == 0 || [failing]) && $rounds < $::env(ECO_ROUNDS)} {
   if {[catch {
     if {$rounds == 1} {
       if {$level eq "gpc_top"} {
-        foreach driver [row_crossing_drivers] {
-          set old_master [[$driver getMaster] getName]
-          $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-          puts "eco round 1: [$driver getName] drives across the row, $old_master up to BUFx12f"
-        }
         puts "eco round 1: port registers given a clock buffer: [delay_early_port_registers]"
       }
       repair_design -slew_margin $eco_margin -cap_margin $eco_margin
@@ -304,6 +299,14 @@ while {($rounds == 0 || [failing]) && $rounds < $::env(ECO_ROUNDS)} {
   } message]} {
     puts "eco round $rounds: repair stopped: $message"
     set stopped 1
+  }
+  # After repair, which puts its own small buffers on long wires
+  if {$level eq "gpc_top"} {
+    foreach driver [row_crossing_drivers] {
+      set old_master [[$driver getMaster] getName]
+      $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      puts "eco round $rounds: [$driver getName] drives across the row, $old_master up to BUFx12f"
+    }
   }
   foreach inst [slow_clock_leaves] {
     set size [lsearch $clock_leaf_sizes [[$inst getMaster] getName]]
