@@ -925,8 +925,8 @@ and prints the estimate beside it. ``PENDING_ENTRIES`` stays at 14, since 12
 would miss the estimate by more at placement and the routed figure follows
 the placed one.
 
-From placement to the routed database, on the third-pass layouts
-(``scripts/cell_growth.tcl``):
+From placement to the routed database, on the fourth-pass layouts
+(``scripts/cell_growth.tcl``, run by ``make own-checks``):
 
 .. list-table::
    :header-rows: 1
@@ -939,28 +939,30 @@ From placement to the routed database, on the third-pass layouts
      - Hold buffers, scan shift
    * - gpc_slice
      - 23,010
-     - 25,051
+     - 24,948
      - 469
-     - 775
-     - 663
+     - 715
+     - 617
    * - gpc_walker
      - 18,417
-     - 21,464
-     - 580
-     - 1,285
-     - 891
+     - 21,518
+     - 617
+     - 1,236
+     - 971
    * - gpc_top
-     - 6,032
-     - 8,112
-     - 447
-     - 532
-     - 298
+     - 6,043
+     - 8,643
+     - 694
+     - 670
+     - 407
+
+The fourth pass routed 129,953 cells in all (8,643 + 4 x 24,948 + 21,518).
 
 The scan shift buffers follow from skew between clock leaves. The chains are
 stitched by location, and about half of all scan links (1,739 of 3,278 in the
 slice) join flops on different leaves. Almost every scan link that needed a
-hold buffer is one of those (530 of 532 in the slice, 814 of 816 in the
-walker). Stitching each chain leaf by leaf could remove many of them, which
+hold buffer is one of those (481 of 483 in the slice, 903 of 905 in the
+walker, fourth pass). Stitching each chain leaf by leaf could remove many of them, which
 we have not tried.
 
 Verification plan

@@ -241,6 +241,16 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - 1,326
+   * - Fourth pass, top ECO run again
+     - 811c52d
+     - gpc_top
+     - signed off (SIGNOFF PASS)
+     - +21.4
+     - 0
+     - +3.2
+     - 0
+     - passed (sign-off)
+     - 1,327
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0

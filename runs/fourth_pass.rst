@@ -226,8 +226,78 @@ BUFx12f size in its first round, and the top's rounds repair setup to
 generic rule for early port registers was tried in a scratch session and
 dropped, since its set of port registers (traced through at most one
 buffer from each port) did not match sign-off's 95, and it would have
-delayed 104 registers. The top's ECO stage is being run again with
-de5d858.
+delayed 104 registers. Taking instead the registers that timing paths join
+to the ports (``find_timing_paths`` from the inputs and to the outputs,
+partition clock pins left out) gave exactly 95, with
+``u_regs.check_taken_q[0]`` 40.7 ps ahead of their mean by the flow's
+reading against sign-off's 53.7. The ECO stage now puts a BUFx2 ahead of
+the clock pin of every such register more than 28 ps ahead of the mean
+(4226a22, cb5aa67). The first try sized the
+row-crossing drivers before repair, which then put new BUFx2 wire buffers
+there; they are now sized after each round's repair (811c52d).
+
+Top ECO run again
+-----------------
+
+The top's ECO stage ran again from the same routed database with the
+scripts of 811c52d (23 minutes):
+five port registers got a clock buffer (``inv_ack_valid``,
+``inv_req_ready`` and three of ``u_regs.check_taken_q``), the two new wire
+buffers across the row went to BUFx12f, and one round rerouted 233 nets
+with no router violation. Setup +21 ps and hold +3 ps by the flow, 8,643
+cells. ``6_eco_clock_cells.rpt`` lists the five clock buffers, the only
+clock cells that the stage changed.
+
+Its full sign-off run (``signoff run signoff/gpc_top.toml -D revision=a0
+-j 8 --record``, 25 minutes) passed:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed       setup +21.4 ps, hold +3.2 ps
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed       port skew 34.1 ps (limit 47.2)
+   PASS  lvs          7 of 7 items passed, 508 s
+   PASS  ir           2 of 2 items passed         1.84% against 2%
+   PASS  mutants      2 of 2 items passed, 1482 s 96.7% killed, 95.0% of control
+   PASS  drc          3 of 3 items passed, 1516 s
+   PASS  levels       2 of 2 items passed
+   SIGNOFF PASS gpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Line and branch coverage were 99.5% and 99.4%. The mutant run lists
+survivors 19 (equivalent, mutant check record) and 104 (no test). Every
+level is now SIGNOFF PASS and recorded in runs/signoff.csv.
+
+The own checks on this layout (``make -k own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift simulation
+     - passes at every level, the top's 12 chains through every partition copy
+   * - Flat timing, func SS
+     - setup -0.3 ps (was -13.0), hold +4.2 ps, skew 95.1 ps (limit 100)
+   * - Flat timing, func FF
+     - setup +170.0 ps, hold -6.6 ps (TNS -134 ps), skew 75.1 ps
+   * - Flat timing, shift SS and FF
+     - setup met; hold at FF -6.6 ps, the same paths
+   * - Targets
+     - pass: 129,953 routed cells against the planned 130,000, SLVT 1.2%,
+       outline 2.53:1, channels 10.8 um, utilisation 53.0% and 53.9%
+   * - Four-state simulation
+     - passes (531 cycles sampled)
+   * - Clock slew
+     - not applicable, since no SDC sets a clock-path slew limit
+
+The flat hold misses are input paths from the check channel ports into the
+slices (``chk3_req_addr[16]`` to ``u_slice3/s0_granule_q[4]``, for one),
+timed with a minimum input delay of zero from the budget's reference
+register. Through the partitions' timing models the top reads those paths
+at +3 ps, so its hold repair added nothing there. The flat setup miss is a
+scan output path in func mode. Both stay open (pending row
+``flat_timing``); a top hold margin of about 10 ps more on the check
+channel inputs is the next step, and was not run.
 
 Protocol models
 ---------------
@@ -255,8 +325,13 @@ Not done in this pass
 - No ``make signoff`` from a clean checkout was run. The levels were built
   in one build folder, stage by stage, with each stage redone when its
   inputs changed; the partitions' ECO stages ran twice (before and after
-  17e6538) and the top's three times.
-- The top is not signed off. Its port skew miss has no fix yet.
+  17e6538) and the top's three times (the second was stopped twice and
+  started again after script fixes). The final top was built by the
+  scripts of 811c52d; a clean rebuild at that commit was not run.
+- The own flat timing still misses: setup -0.3 ps at SS and hold -6.6 ps
+  at FF (pending row ``flat_timing``).
+- The release faults were run with ``--only faults`` at each level by
+  their author, not in a ``signoff run --release``.
 - The walker's detailed route spent over half an hour on four spacing
   violations between gated clock root nets and the rails. The route stage
   still routes those nets on their double-spacing rule.

@@ -14,6 +14,22 @@ gpc_slice,setup_slack_ns,0.010722
 gpc_slice,synth_cells,23588
 gpc_slice,timed_endpoints,13732
 gpc_slice,wire_length_um,202850
+gpc_top,bench_cycles,3416
+gpc_top,bench_hit_checks_per_kcycle,4000
+gpc_top,bench_hit_latency_cycles,4
+gpc_top,cell_area_um2,1326.84
+gpc_top,core_area_um2,69115.8
+gpc_top,die_area_um2,70311.6
+gpc_top,excepted_endpoints,1484
+gpc_top,exceptions,8
+gpc_top,hold_slack_ns,0.003158
+gpc_top,max_delays_ns,0.943
+gpc_top,period_ns,0.943
+gpc_top,power_mw,110.61
+gpc_top,setup_slack_ns,0.021429
+gpc_top,synth_cells,5472
+gpc_top,timed_endpoints,9388
+gpc_top,wire_length_um,155867
 gpc_walker,bench_cycles,3416
 gpc_walker,bench_hit_checks_per_kcycle,4000
 gpc_walker,bench_hit_latency_cycles,4

@@ -14,39 +14,38 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 
 ## Status
 
-Figures come from the fourth pass (runs/fourth_pass.rst), laid out with the
-scripts of commit 17e6538, unless a row names another record.
+Figures come from the fourth pass (runs/fourth_pass.rst): the partitions
+laid out with the scripts of commit 17e6538, the top with those of 811c52d.
 RTL freeze: the RTL of all three levels is frozen at commit b6bbf48. Later
 changes are flow, constraint and testbench changes, or an ECO.
 
-Signed off (`signoff run signoff/LEVEL.toml`, full runs recorded in
-runs/signoff.csv):
+Signed off, revision a0 (`signoff run signoff/LEVEL.toml`, full runs
+recorded in runs/signoff.csv):
 
 - `gpc_slice`: SIGNOFF PASS, 28 checks, setup +10.7 ps and hold +6.0 ps,
-  24,948 cells. The clock slew miss of the earlier passes is closed.
+  24,948 cells.
 - `gpc_walker`: SIGNOFF PASS, 28 checks, setup +5.0 ps and hold +6.0 ps,
-  21,518 cells. Each constant AR output now has a tie cell of its own.
+  21,518 cells.
+- `gpc_top`: SIGNOFF PASS, 29 checks, setup +21.4 ps and hold +3.2 ps,
+  8,643 cells, IR drop 1.84% (limit 2%), port skew 34.1 ps (limit 47.2),
+  mutants 96.7%, lvs and drc clean, levels passed.
 
 Open:
 
-- `gpc_top`: not signed off. Its full run on the signed-off partitions
-  passed 27 checks (slack setup +8.9 ps and hold +5.3 ps, lvs, drc, IR drop
-  1.84%, mutants 96.7%, levels) and failed two: clocks (one port register
-  54 ps ahead of the port registers' mean, limit 47 ps) and electrical
-  (4 pins on two nets across the partition row, up to 402 ps against
-  320). The own flat timing missed by 13 ps on `scan_out[6]` in func at SS.
-  The ECO stage now sizes the drivers of such nets and repairs the top's
-  setup to 20 ps (de5d858), and the top is being routed again with it.
+- The own flat timing across the hierarchy misses by 0.3 ps of setup at SS
+  (a scan output path in func mode) and 6.6 ps of hold at FF (check channel
+  inputs into the slices, which the top reads at +3 ps through the
+  partitions' timing models). Skew across the hierarchy is 95.1 ps against
+  100. See `signoff/pending`, row `flat_timing`.
+- No `make signoff` from a clean checkout has been run; the levels were
+  built stage by stage in one build folder.
 - Revision b0: the ECO script (`make eco-b0`) and the b0 sign-off
   configurations exist and were tried on copies of the third-pass
   databases only (runs/b0_eco.rst). The b0 of record, from the final a0
-  databases, has not been run.
+  databases, and the hand-off views have not been built.
 - One mutant survives without a test (the walker's invalidation command
   ready held high), because the specification bounds no acknowledgement
   latency (runs/mutants.rst).
-
-- No `make signoff` from a clean checkout has been run; the levels were
-  built stage by stage in one build folder.
 
 Closed so far:
 
@@ -55,9 +54,9 @@ Closed so far:
   Murphi models (`make model`, both pass, fourth pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
   which pass on RTL and in sign-off's gate-level runs of every level.
-- The scan shift simulation at every level on the fourth-pass layouts.
-  Flat timing, the four-state simulation and the targets script are run
-  again on the top's next layout.
+- Own checks on the fourth-pass layouts: the scan shift simulation at
+  every level, the four-state simulation and the targets script
+  (129,953 routed cells against the planned 130,000) pass.
 
 Open items stand with their figures in `signoff/pending`.
 
@@ -65,16 +64,16 @@ Open items stand with their figures in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +8.9 ps; flat across the hierarchy -13.0 ps (open) | runs/fourth_pass.rst |
-| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +5.3 ps; flat +3.3 ps | runs/fourth_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.4 ps; flat across the hierarchy -0.3 ps (open) | runs/fourth_pass.rst |
+| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +3.2 ps; flat -6.6 ps (open) | runs/fourth_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 (plan: 130,000 routed) | 129,948 routed (8,638 top + 4 x 24,948 + 21,518), +12.0% on 116,000 | runs/fourth_pass.rst, doc/plan.rst |
-| Outline | about 2.5:1, long edge south | 422.1 x 166.6 um core, 2.53:1 | runs/third_pass.rst |
+| Placed cells | about 116,000 (plan: 130,000 routed) | 129,953 routed (8,643 top + 4 x 24,948 + 21,518), +12.0% on 116,000 | runs/fourth_pass.rst, doc/plan.rst |
+| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/fourth_pass.rst |
 | Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.5% of the block, routed (third pass; not rerun yet) | runs/third_pass.rst |
-| Core skew across the hierarchy | 100 ps | 95.2 ps flat at SS | runs/fourth_pass.rst |
+| SLVT share | 28% at most | 1.2% of the block, routed | runs/fourth_pass.rst |
+| Core skew across the hierarchy | 100 ps | 95.1 ps flat at SS | runs/fourth_pass.rst |
 | Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/fourth_pass.rst |
 | b0 port paths | 55% AXI4, 50% check channels | func_b0 setup +6.7 ps after the ECO on the third-pass top (trial); not run on the final a0 | runs/b0_eco.rst |
 
