@@ -341,3 +341,6 @@ Not done in this pass
 - One mutant survives without a test (mutant check record).
 - Stitching the scan chains leaf by leaf, which could save many of the scan
   hold buffers (plan, section "Sizing parameter"), was not tried.
+
+``make ci`` passed in a fresh clone with an empty ``HOME`` at e3239cb
+(16 min 18 s, 4 of 4 steps).
