@@ -3,90 +3,169 @@ Elsinore-GPC integration notes
 
 Elsinore-GPC is the granule protection check unit of one memory-side fabric
 port, and the die carries twelve copies. It is delivered as a hard block in
-ASAP7, 422.5 x 166.9 um at its first placement (the delivered LEF gives the
-final outline), with all wide buses on the south edge and the register ring on
-the west edge. The signals, their meaning and the register map are given in
-*Elsinore-GPC interface*. This page covers what chip integration needs beyond
-that. The block comes in two revisions, a0 and b0 (the next stepping).
+ASAP7, 422.064 x 166.590 um, with all wide buses on the south edge and the
+register ring on the west edge. The signals, their meaning and the register
+map are given in *Elsinore-GPC interface*. This page covers what chip
+integration needs beyond that.
+
+The block comes in two revisions, a0 and b0 (the next stepping). b0 is made
+from the a0 databases by an ECO that keeps the outline, the logic and the
+clock tree. Every a0 level (the top and both partitions) has passed sign-off
+on the layouts of the fourth pass, recorded in *Fourth pass: every level laid
+out again for sign-off*. The b0 databases of record were still being built
+when this page was last brought up to date, so the b0 figures that only a
+final b0 layout can give are not on it yet. Each table says which run it
+comes from.
+
+The figures below are printed by ``make integration-figures``, which reads
+the final DEF, the sign-off runs, the bump file and the constraints of each
+revision. It fails when an input is missing or a figure can't be read, so
+while b0 is not built it fails for b0, and ``make integration-figures
+INTEGRATION_REVISIONS=a0`` prints a0 alone.
 
 Pins and edges
 --------------
 
-.. list-table::
+All wide buses are on the south edge in the fabric neighbour's pin order,
+with ``clk`` and ``rst_n`` among them. The register ring, its clock and
+reset, and the scan ports are on the west edge. North and east carry no
+signal pins. The south pins are on M5 and the west pins on M6. Positions are
+pin centres, x from the west edge of the die on the south edge and y from the
+south edge on the west edge.
+
+.. list-table:: a0 pins, from the final DEF that the a0 sign-off run judged
    :header-rows: 1
 
    * - Edge
-     - Group, west to east
+     - Group, in order
      - Pins
+     - First pin (um)
+     - Last pin (um)
    * - South
-     - ``chk0`` (request then verdict)
+     - ``chk0_*``
      - 79
+     - 25.068
+     - 40.860
    * - South
-     - ``chk1``
+     - ``chk1_*``
      - 79
+     - 114.924
+     - 130.716
    * - South
-     - ``clk``, ``rst_n``
-     - 2
+     - ``clk``
+     - 1
+     - 174.348
+     -
    * - South
-     - invalidation (``inv_req_*``, ``inv_ack_*``)
+     - ``rst_n``
+     - 1
+     - 174.492
+     -
+   * - South
+     - ``inv_*``
      - 84
+     - 174.924
+     - 186.876
    * - South
-     - AXI4 read (``axi_*``), a0 only at this place
+     - ``axi_*``
      - 220
+     - 187.020
+     - 235.068
    * - South
-     - ``chk2``
+     - ``chk2_*``
      - 79
+     - 267.852
+     - 283.644
    * - South
-     - ``chk3``
+     - ``chk3_*``
      - 79
-   * - South
-     - east end, 48.6 um free in a0, AXI4 read in b0
-     -
+     - 357.708
+     - 373.500
    * - West
-     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
-       ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - 45
-   * - North, east
-     - none
-     -
+     - ``scan_*``
+     - 25
+     - 148.112
+     - 157.328
+   * - West
+     - ``ring_*``
+     - 20
+     - 157.712
+     - 165.008
 
-Inside a group the pins follow the order of the interface tables, with bit 0
-of each bus at the west. This is the fabric neighbour's pin order, so the buses
-run straight south without crossing. The south pins are on M5 and the west
-pins on M6. The exact positions are those of each revision's LEF.
+The south groups run from west to east as listed. Inside a group the pins
+follow *Elsinore-GPC interface*, section "South pin order", with bit 0 of
+every bus at the west. For example ``chk0`` starts with ``chk0_req_valid``
+at 25.068 um and ``chk0_req_addr[0]`` to ``[51]`` take 25.500 to 35.820 um.
+The east end keeps 48.564 um free in a0, from the last ``chk3`` pin to the
+corner.
 
-The block routes signals on M1 to M7 and power on M7 to M9, so nothing may be
+The west pins are 0.384 um apart, starting 1.582 um below the north-west
+corner. Read from the north end down, they are ``ring_in_valid``,
+``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to
+``[7]``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in[0]`` to
+``[11]`` and ``scan_out[0]`` to ``[11]``, so bit 0 of each bus is its
+northernmost pin.
+
+In b0 the 220 ``axi_*`` pins move to the east end of the south edge, in the
+same order, and every other pin keeps its a0 place. The b0 positions come
+from the b0 database of record and are not given here yet.
+
+The block routes signals on M1 to M7 and power up to M9, so nothing may be
 routed over it.
 
 Port timing
 -----------
 
-Each port is budgeted as a share of its clock's period outside the block,
-counted from the mean clock arrival at the block's registers. The neighbour
-has that share for its own logic and wires. Inputs are assumed driven by a
-``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
+Each port is budgeted as a share of its clock's period outside the block. The
+share is counted from the mean clock arrival at the block's registers, which
+is the insertion delay below to within 7 ps, and the neighbour has it for its
+own logic and wires. Inputs are assumed driven by a ``BUFx4_ASAP7_75t_L`` and outputs load
+5 fF. The delays are those of the top's constraints, rounded up to 0.1 ps.
 
-.. list-table::
+.. list-table:: Outside delay, in and out, from the top's constraints of each mode
    :header-rows: 1
 
    * - Ports
-     - a0
-     - b0
+     - Pins
+     - Clock
+     - a0 (``func``)
+     - b0 (``func_b0``)
    * - ``chk*``
-     - 40% (377 ps)
-     - 50% (472 ps)
+     - 316
+     - ``clk``
+     - 40%, 377.2 ps
+     - 50%, 471.5 ps
    * - ``inv_*``
-     - 40% (377 ps)
-     - 40% (377 ps)
+     - 84
+     - ``clk``
+     - 40%, 377.2 ps
+     - 40%, 377.2 ps
    * - ``axi_*``
-     - 45% (424 ps)
-     - 55% (519 ps)
-   * - ``ring_*``
-     - 35% of 5 ns (1.75 ns)
-     - 35% of 5 ns
-   * - every port in scan shift
-     - 40% of 10 ns
-     - 40% of 10 ns
+     - 220
+     - ``clk``
+     - 45%, 424.4 ps
+     - 55%, 518.7 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 18
+     - ``ring_clk``
+     - 35%, 1750.0 ps
+     - 35%, 1750.0 ps
+   * - ``scan_en``, ``scan_in[0]`` to ``[10]``, ``scan_out[0]`` to ``[10]``
+     - 23
+     - ``clk``
+     - 40%, 377.2 ps
+     - 40%, 377.2 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - 2
+     - ``ring_clk``
+     - 40%, 2000.0 ps
+     - 40%, 2000.0 ps
+
+In scan shift (mode ``shift``, the same for both revisions) both clocks run
+at 10 ns and every port has 40%, which is 4000.0 ps. ``rst_n`` and
+``ring_rst_n`` have no budget against a clock edge. Their wires inside the
+block are bounded to 943 ps from the port in every mode, and no hold check
+applies, because each feeds only the first stage of a reset synchroniser.
 
 Clocks and resets
 -----------------
@@ -94,9 +173,91 @@ Clocks and resets
 ``clk`` runs at 943 ps (1.06 GHz) and enters on the south edge. ``ring_clk``
 runs at 5 ns, asynchronous to ``clk``, and enters on the west edge. Both run at
 10 ns in scan shift. The block balances its own tree behind one clock pin per
-domain, and its insertion delay is part of its Liberty model, so the chip's
-tree can balance the ``clk`` pins of the twelve blocks. Inside the block the
-core skew is at most 100 ps.
+domain, so the chip's tree can balance the ``clk`` pins of the twelve blocks
+on the insertion delay below. Inside the block the core skew is at most
+100 ps.
+
+.. list-table:: Clock and reset pins, from the a0 final DEF (the same in b0)
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``clk``
+     - South
+     - M5
+     - x = 174.348
+   * - ``rst_n``
+     - South
+     - M5
+     - x = 174.492
+   * - ``ring_clk``
+     - West
+     - M6
+     - y = 158.096
+   * - ``ring_rst_n``
+     - West
+     - M6
+     - y = 157.712
+
+The insertion delay is the clock's arrival at the registers, measured from
+the clock pin. We read the whole block flat in sta, the top with its five
+partition copies, from the netlists and parasitics that the a0 sign-off runs
+exported, under the ``func`` constraints with propagated clocks. Each
+register's arrival is taken midway between its early and late arrival (5%
+OCV), as the port budgets count it. The mean is the figure to balance on,
+and the earliest and latest show the spread across the block.
+
+.. list-table:: a0 register clock arrival from the clock pin, flat, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+   * - ``clk``
+     - 18,166
+     - SS
+     - 554.2
+     - 505.9
+     - 601.0
+   * - ``clk``
+     - 18,166
+     - TT
+     - 425.5
+     - 381.8
+     - 465.4
+   * - ``clk``
+     - 18,166
+     - FF
+     - 351.8
+     - 311.8
+     - 386.9
+   * - ``ring_clk``
+     - 165
+     - SS
+     - 203.8
+     - 195.7
+     - 238.0
+   * - ``ring_clk``
+     - 165
+     - TT
+     - 156.2
+     - 148.3
+     - 184.5
+   * - ``ring_clk``
+     - 165
+     - FF
+     - 129.2
+     - 121.3
+     - 154.0
+
+The b0 ECO keeps the clock tree's cells and their placement, but it reroutes
+the nets it touches, so the b0 insertion delay is measured again on the b0
+sign-off run's netlists and is not given here yet.
 
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted asynchronously,
 and are synchronized inside. Their minimum lengths, their delays through the
@@ -119,6 +280,8 @@ response, so the ring's controller must time it out. Its timeout must also
 allow for a response held back by passing traffic. The response times seen in
 simulation are given in *Elsinore-GPC plan*, section "Register ring and
 crossing".
+
+These rules are the same in both revisions.
 
 Register ring
 -------------
@@ -148,20 +311,69 @@ layout.
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``, brought out on the M9 mesh, which is the
-only place power enters the block. The block's static IR limit of 3% of the
-supply (2.0% in the top level and 1.0% in each partition) is measured from
-those M9 pins, so the chip's grid down to them needs a budget of its own. For
-IR the 14 SRAMs count 40 mW. The block's total power at the sustained hit
-workload comes from the sign-off power run of the final netlist, which has not
-been done yet.
+The supplies are ``VDD`` and ``VSS``. Each is one pin of 20 full-height M9
+straps, 1.6 um wide at a pitch of 21.6 um, with a ``VSS`` strap at x = 6.264
+um and the next ``VDD`` strap 2 um east of it, up to 416.664 and 418.664 um.
+This mesh is the only place where power enters the block, in both revisions.
+
+The chip's bumps must sit where the block's sign-off put them, because the IR
+results below hold only for that feed. The top's bump file places 27 ``VDD``
+and 27 ``VSS`` bumps with 16 um pads in a checkerboard of 9 columns and 6
+rows. The columns are on every second strap pair (43.2 um apart) and the rows
+27 um apart, centred at y = 15.9, 42.9, 69.9, 96.9, 123.9 and 150.9 um. A
+``VDD`` pad feeds its ``VDD`` strap at 8 points 2 um apart under the pad,
+which is 216 feed points for each supply (``VDD`` at x = 29.864 to 375.464
+um, ``VSS`` at x = 27.864 to 373.464 um).
+
+The static IR limit is 3% of the supply on each rail. It is shared as 2.0% for
+the top and 1.0% for each partition, because a partition cell draws its
+current first through the top's mesh and then through the partition's own
+grid, so the two drops add. The chip's grid down to the M9 pins needs a
+budget of its own.
+
+.. list-table:: a0 worst static IR drop at 0.70 V, from the a0 sign-off runs
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+   * - ``gpc_top``
+     - 2.0%
+     - 1.64% (11.5 mV)
+     - 1.84% (12.9 mV)
+   * - ``gpc_slice``
+     - 1.0%
+     - 0.33% (2.3 mV)
+     - 0.30% (2.1 mV)
+   * - ``gpc_walker``
+     - 1.0%
+     - 0.26% (1.8 mV)
+     - 0.26% (1.8 mV)
+
+Adding the top's worst drop to the worst partition's gives 1.97% on ``VDD``
+and 2.14% on ``VSS``, against 3%. The two worst points are not the same
+cell, so a real cell sees less. The top's worst point is in slice 1, near
+(134.6, 78.0) um. The b0 ECO adds buffers and resizes cells but keeps the
+grid. Its drop comes from the b0 sign-off run and is not given here yet.
+
+The drop is analysed with the power of the a0 sign-off runs at the sustained
+hit workload, 110.6 mW for the block, of which each slice takes 23.1 mW and
+the walker 13.9 mW. Note that it counts every SRAM with the power of its
+model (about 3 mW) and, on top of that, the specification's allowance for IR
+analysis (3 mW for each 256x64 and 2 mW for each 128x64 SRAM, 40 mW for the
+14). As an estimate of the supply current it is therefore high by up to
+40 mW. The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 Hand-off views
 --------------
 
-Every view is delivered for the top and for both partitions, and for each
-revision. They are built by the Makefile from the signed-off databases. No
-level has passed sign-off yet.
+Both revisions are delivered with the same set of views, for the top and for
+each partition. ``make views`` writes a0 to ``build/handoff/a0`` and ``make
+views-b0`` writes b0 to ``build/handoff/b0``. The partitions have no ECO, so
+their b0 views are their a0 views. Neither folder had been built when this
+page was last brought up to date.
 
 .. list-table::
    :header-rows: 1
@@ -174,25 +386,30 @@ level has passed sign-off yet.
    * - LEF
      - Abstract with pins, obstructions and supply pins
    * - Liberty
-     - Timing model at SS for setup and FF for hold, written without a
-       driving cell on the clock
+     - Timing models at SS, TT and FF, written without a driving cell on the
+       clock, so they carry the insertion delay above
    * - Netlist
      - Verilog of the final layout
    * - SPEF
-     - Extracted parasitics of the final layout
+     - Extracted parasitics of the final layout, one file for every corner
    * - SDC
      - Constraints by mode: ``func`` and ``shift`` for a0, ``func_b0`` and
-       ``shift`` for b0
+       ``shift`` for b0, with the partitions' own ``func`` and ``shift``
+   * - ECO scripts
+     - The scripts under ``eco/`` that make b0 from the a0 databases
 
-The ECO scripts that make b0 from the a0 databases ship with the views.
+The SDCs take their port budgets from the clock arrival procedures of the
+sign-off command, which they source, so a flow that reads them must provide
+those procedures.
 
 Revision b0
 -----------
 
 b0 differs from a0 in the place of the AXI4 read port and in two port
 budgets. The 220 AXI4 pins move to the free east end of the south edge, in
-the same order, and their budget rises to 55% (519 ps). The check channels'
-budget rises to 50% (472 ps). The function, registers, clocks, resets, scan
-chains and every other pin are unchanged, and b0 is proved equivalent to the
-a0 RTL. The b0 LEF therefore differs from a0 in the AXI4 pin positions, and
-its Liberty in the timing of the moved and re-budgeted ports.
+the same order, and their budget rises to 55% (518.7 ps). The check
+channels' budget rises to 50% (471.5 ps). The function, registers, clocks,
+resets, scan chains, supply pins and every other pin are unchanged, and b0 is
+proved equivalent to the a0 RTL. The b0 LEF therefore differs from a0 in the
+AXI4 pin positions, and its Liberty in the timing of the moved and
+re-budgeted ports.
