@@ -124,3 +124,43 @@ targets-damaged:
 	else \
 	  grep '^FAIL' $(CHECKS_DIR)/damaged/targets.log; echo "the targets fail the damaged slice and top, as they must"; \
 	fi
+
+# An empty hand-off folder, which the hand-off check must fail
+.PHONY: handoff-damaged
+handoff-damaged:
+	@rm -rf $(CHECKS_DIR)/damaged/handoff; mkdir -p $(CHECKS_DIR)/damaged/handoff
+	@if scripts/check_handoff.sh $(CHECKS_DIR)/damaged/handoff a0 > $(CHECKS_DIR)/damaged/handoff.log; then \
+	  echo "the hand-off check passed an empty folder"; exit 1; \
+	else \
+	  head -3 $(CHECKS_DIR)/damaged/handoff.log; echo "the hand-off check fails the empty folder, as it must"; \
+	fi
+
+# Revision b0: the top's ECO database shifted through its chains and timed
+# flat on sign-off's b0 export, in func_b0 and shift
+B0_CHECKS_DIR := $(CHECKS_DIR)/b0
+B0_SIGNOFF_DIR := build/signoff/b0/gpc_top
+FLAT_B0_RUNS := $(foreach mode,func_b0 shift,$(foreach corner,$(FLAT_CORNERS),flat-timing-b0-$(mode)-$(corner)))
+.PHONY: own-checks-b0 scan-sim-b0 flat-timing-b0 $(FLAT_B0_RUNS)
+
+own-checks-b0: scan-sim-b0 flat-timing-b0
+
+scan-sim-b0:
+	DB_gpc_top=build/gpc_top/b0/6_final.odb DB_gpc_slice=build/gpc_slice/$(CHECK_STAGE).odb \
+	  DB_gpc_walker=build/gpc_walker/$(CHECK_STAGE).odb SCAN_SIM_DIR=$(B0_CHECKS_DIR)/scan \
+	  scripts/scan_sim.sh gpc_top b0
+
+flat-timing-b0: $(FLAT_B0_RUNS)
+	@grep -h '^PASS\|^FAIL' $(foreach run,$(FLAT_B0_RUNS),$(B0_CHECKS_DIR)/$(run).log)
+
+$(FLAT_B0_RUNS): flat-timing-b0-%:
+	@mkdir -p $(B0_CHECKS_DIR)
+	@run=$*; corner=$${run##*-}; \
+	  for file in $(B0_SIGNOFF_DIR)/layout/final.v $(B0_SIGNOFF_DIR)/parasitics/$$corner.spef; do \
+	    [ -s $$file ] || { echo "FAIL  flat-timing-b0-$*: no $$file, run the b0 sign-off of gpc_top first"; exit 1; }; \
+	  done; \
+	  MODE=$${run%-*} CORNER=$$corner WORK_DIR=$(B0_CHECKS_DIR) NETLIST_gpc_top=$(B0_SIGNOFF_DIR)/layout/final.v \
+	  SPEF_gpc_top=$(B0_SIGNOFF_DIR)/parasitics/$$corner.spef timeout 3600 $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	  > $(B0_CHECKS_DIR)/flat-timing-b0-$*.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^flat timing' $(B0_CHECKS_DIR)/flat-timing-b0-$*.log \
+	  || echo "FAIL  flat-timing-b0-$*: no result, see $(B0_CHECKS_DIR)/flat-timing-b0-$*.log"; \
+	  exit $$status

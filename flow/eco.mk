@@ -62,19 +62,34 @@ gds-b0-gpc_top: eco-b0-gpc_top $(if $(B0_FROM_A0),$(addprefix gds-,$(PARTITIONS)
 	  -rd gds_files="$(call gds_cells,gpc_top)" -rd out_file=$(call B0_DIR,gpc_top)/6_final.gds \
 	  -r $(PNR_DIR)/6_gds.py)
 
+# The b0 top's own views, on the partitions' models
+B0_VIEW_STEP = $(call b0_step,gpc_top,views_$(1),$(call B0_DIR,gpc_top)/6_final.odb $(SDC_DIR)/gpc_top_func_b0.sdc \
+  $(PNR_DIR)/views_final.tcl $(partition_views),$(call B0_DIR,gpc_top)/views/gpc_top_$(1).lib,VIEW_CORNER=$(2) \
+  SDC_FUNC=$(SDC_DIR)/gpc_top_func_b0.sdc $(call openroad_step,views_final.tcl))
+
+.PHONY: final-views-b0-gpc_top
+final-views-b0-gpc_top: gds-b0-gpc_top $(addprefix final-views-,$(PARTITIONS))
+	$(call B0_VIEW_STEP,ss,SS)
+	$(call B0_VIEW_STEP,tt,TT)
+	$(call B0_VIEW_STEP,ff,FF)
+
 # Hand-off views of b0: the top's own, and the partitions' a0 views
 B0_HANDOFF_DIR := build/handoff/b0
 
-views-b0: gds-b0-gpc_top $(addprefix final-views-,$(PARTITIONS))
-	@mkdir -p $(B0_HANDOFF_DIR)
+views-b0: final-views-b0-gpc_top final-views
+	@rm -rf $(B0_HANDOFF_DIR); mkdir -p $(B0_HANDOFF_DIR)/eco
 	ODB=$(call B0_DIR,gpc_top)/6_final.odb OUT=$(B0_HANDOFF_DIR)/gpc_top.v SPEF=$(B0_HANDOFF_DIR)/gpc_top.spef \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/export_level.tcl > $(call B0_DIR,gpc_top)/logs/export.log 2>&1 \
 	  || { tail -5 $(call B0_DIR,gpc_top)/logs/export.log; exit 1; }
-	cp $(call B0_DIR,gpc_top)/6_final.gds $(B0_HANDOFF_DIR)/gpc_top.gds
-	cp $(SDC_DIR)/gpc_top_func_b0.sdc $(SDC_DIR)/gpc_top_shift.sdc $(B0_HANDOFF_DIR)/
+	cp $(call B0_DIR,gpc_top)/6_final.gds $(call B0_DIR,gpc_top)/views/gpc_top.lef \
+	  $(call B0_DIR,gpc_top)/views/gpc_top_*.lib $(B0_HANDOFF_DIR)/
+	cp $(SDC_DIR)/common.tcl $(SDC_DIR)/gpc_top_crossings.tcl $(SDC_DIR)/gpc_top_func_b0.sdc $(SDC_DIR)/gpc_top_shift.sdc $(B0_HANDOFF_DIR)/
+	cp eco/* $(B0_HANDOFF_DIR)/eco/
 	@for level in $(PARTITIONS); do \
 	  cp $(BUILD_DIR)/$$level/6_final.gds $(B0_HANDOFF_DIR)/$$level.gds; \
 	  cp $(BUILD_DIR)/$$level/views/$$level.lef $(BUILD_DIR)/$$level/views/$${level}_*.lib $(B0_HANDOFF_DIR)/; \
 	  cp $(SDC_DIR)/$${level}_*.sdc $(B0_HANDOFF_DIR)/; \
 	done
-	@ls $(B0_HANDOFF_DIR)
+	@cp $(CHECKS_DIR)/views/$(CHECK_STAGE)/gpc_slice.v $(CHECKS_DIR)/views/$(CHECK_STAGE)/gpc_slice.spef \
+	  $(CHECKS_DIR)/views/$(CHECK_STAGE)/gpc_walker.v $(CHECKS_DIR)/views/$(CHECK_STAGE)/gpc_walker.spef $(B0_HANDOFF_DIR)/
+	@scripts/check_handoff.sh $(B0_HANDOFF_DIR) b0

@@ -5,7 +5,7 @@
 # finds the partitions' verdicts
 SIGNOFF_OUT := build/signoff
 REVISION ?= a0
-HANDOFF_DIR := build/handoff/$(REVISION)
+HANDOFF_DIR := build/handoff/a0
 
 .PHONY: signoff signoff-partitions signoff-top signoff-b0 views
 
@@ -37,7 +37,7 @@ signoff-b0: signoff-partitions gds-b0-gpc_top
 # before it
 signoff:
 	@failed=0; \
-	for step in signoff-top signoff-b0 own-checks; do \
+	for step in signoff-top signoff-b0 own-checks own-checks-b0; do \
 	  $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	for out in $(SIGNOFF_OUT) $(SIGNOFF_B0_OUT); do \
@@ -46,15 +46,16 @@ signoff:
 	done; \
 	exit $$failed
 
-# Hand-off views of one revision: GDS, LEF, Liberty, netlist, SPEF and SDC
-views: $(addprefix gds-,$(LEVELS)) $(addprefix final-views-,$(PARTITIONS)) final-views
-	@mkdir -p $(HANDOFF_DIR)
+# Hand-off views of a0: GDS, LEF, Liberty at three corners, netlist, SPEF
+# and SDC of every level, beside the b0 ECO scripts. The SDCs source the
+# sign-off command's port budget procedures.
+views: final-views-gpc_top final-views
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/eco
 	@for level in $(LEVELS); do \
-	  cp build/$$level/6_final.gds $(HANDOFF_DIR)/$$level.gds; \
-	  cp flow/sdc/$${level}_*.sdc $(HANDOFF_DIR)/; \
+	  cp build/$$level/6_final.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/; \
+	  cp $(CHECKS_DIR)/views/$(CHECK_STAGE)/$$level.v $(CHECKS_DIR)/views/$(CHECK_STAGE)/$$level.spef $(HANDOFF_DIR)/; \
 	done
-	@for level in $(PARTITIONS); do \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/; \
-	done
-	@cp $(CHECKS_DIR)/views/6_final/*.v $(CHECKS_DIR)/views/6_final/*.spef $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	@cp flow/sdc/common.tcl flow/sdc/gpc_top_crossings.tcl flow/sdc/gpc_top_func.sdc flow/sdc/gpc_top_shift.sdc \
+	  flow/sdc/gpc_slice_*.sdc flow/sdc/gpc_walker_*.sdc $(HANDOFF_DIR)/
+	@cp eco/* $(HANDOFF_DIR)/eco/
+	@scripts/check_handoff.sh $(HANDOFF_DIR) a0
