@@ -59,7 +59,7 @@ gds_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(PNR_DIR)/6_gds.py \
 final_views_inputs = $(BUILD_DIR)/$(1)/6_final.odb $(SDC_DIR)/$(1)_func.sdc $(PNR_DIR)/views_final.tcl
 
 .PHONY: $(foreach stage,cts grt route final gds,$(addprefix $(stage)-,$(PNR_LEVELS)))
-.PHONY: $(addprefix final-views-,$(PARTITIONS))
+.PHONY: $(addprefix final-views-,$(PARTITIONS)) final-views-gpc_top
 
 cts-gpc_top: $(addprefix final-views-,$(PARTITIONS))
 
@@ -78,11 +78,17 @@ $(addprefix route-,$(PNR_LEVELS)): route-%: grt-%
 # It gets two more rounds. private keeps the partitions' stamps as they are.
 final-gpc_top: private ECO_ROUNDS = 4
 
-# The top's scan outputs are timed flat against the partitions' real
-# clocks, where the fourth pass missed by 13 ps a path that the timing
-# models had met (scan_out[6] from slice 3). The top's rounds repair setup
-# to 20 ps.
-final-gpc_top: private ECO_SETUP_MARGIN = 20
+# The top reads the partitions through their timing models, and the
+# project's flat timing reads them through their netlists and sign-off's
+# parasitics. Around slice 3, whose clock pin is the top's latest, the two
+# readings part: on the fourth pass the top's rounds met setup at +21 ps
+# (margin 20) where flat timing read -0.3 ps (scan_out[6] from slice 3, SS),
+# and the top met hold at +3 ps where flat timing read -6.6 ps (chk3 inputs
+# into slice 3, FF). The flat mean clock arrival, which the port budgets
+# count from, also includes the partitions' registers. The top's rounds
+# repair setup to 40 ps and hold to 18 ps, the gap plus about 10 ps.
+final-gpc_top: private ECO_SETUP_MARGIN = 40
+final-gpc_top: private HOLD_MARGIN = 18
 
 $(addprefix final-,$(PNR_LEVELS)): final-%: route-%
 	$(call route_step,$*,6_final,$(call final_inputs,$*),$(BUILD_DIR)/$*/6_final.odb,OPENROAD=$(OPENROAD) $(PNR_DIR)/6_eco.sh)
@@ -110,3 +116,9 @@ $(addprefix final-views-,$(PARTITIONS)): final-views-%: final-%
 	$(call route_step,$*,views_ss,$(call final_views_inputs,$*),$(BUILD_DIR)/$*/views/$*_ss.lib,VIEW_CORNER=SS $(call openroad_step,views_final.tcl))
 	$(call route_step,$*,views_tt,$(call final_views_inputs,$*),$(BUILD_DIR)/$*/views/$*_tt.lib,VIEW_CORNER=TT $(call openroad_step,views_final.tcl))
 	$(call route_step,$*,views_ff,$(call final_views_inputs,$*),$(BUILD_DIR)/$*/views/$*_ff.lib,VIEW_CORNER=FF $(call openroad_step,views_final.tcl))
+
+# The top's own views for the hand-off, on the partitions' models
+final-views-gpc_top: gds-gpc_top $(addprefix final-views-,$(PARTITIONS))
+	$(call route_step,gpc_top,views_ss,$(call final_views_inputs,gpc_top) $(partition_views),$(BUILD_DIR)/gpc_top/views/gpc_top_ss.lib,VIEW_CORNER=SS $(call openroad_step,views_final.tcl))
+	$(call route_step,gpc_top,views_tt,$(call final_views_inputs,gpc_top) $(partition_views),$(BUILD_DIR)/gpc_top/views/gpc_top_tt.lib,VIEW_CORNER=TT $(call openroad_step,views_final.tcl))
+	$(call route_step,gpc_top,views_ff,$(call final_views_inputs,gpc_top) $(partition_views),$(BUILD_DIR)/gpc_top/views/gpc_top_ff.lib,VIEW_CORNER=FF $(call openroad_step,views_final.tcl))
