@@ -925,8 +925,8 @@ and prints the estimate beside it. ``PENDING_ENTRIES`` stays at 14, since 12
 would miss the estimate by more at placement and the routed figure follows
 the placed one.
 
-From placement to the routed database, on the fourth-pass layouts
-(``scripts/cell_growth.tcl``, run by ``make own-checks``):
+From placement to the routed database, on the fourth-pass partitions and
+the fifth-pass top (``scripts/cell_growth.tcl``, run by ``make own-checks``):
 
 .. list-table::
    :header-rows: 1
@@ -951,12 +951,18 @@ From placement to the routed database, on the fourth-pass layouts
      - 971
    * - gpc_top
      - 6,043
-     - 8,643
+     - 10,163
      - 694
-     - 670
-     - 407
+     - 959
+     - 1,638
 
-The fourth pass routed 129,953 cells in all (8,643 + 4 x 24,948 + 21,518).
+The fifth pass routed 131,473 cells in all (10,163 + 4 x 24,948 + 21,518),
+1.1% over the plan. The top grew by 1,520 cells from the fourth pass, because
+its ECO stage now repairs hold to 18 ps instead of 6. Flat timing across the
+hierarchy reads paths into the partitions about 10 ps worse than the top does
+through the partitions' timing models, and the margin covers that gap
+(run record "Fifth pass"). The top then applies it to every short path,
+including its 1,238 scan hold chains.
 
 The scan shift buffers follow from skew between clock leaves. The chains are
 stitched by location, and about half of all scan links (1,739 of 3,278 in the

@@ -14,22 +14,38 @@ gpc_slice,setup_slack_ns,0.010722
 gpc_slice,synth_cells,23588
 gpc_slice,timed_endpoints,13732
 gpc_slice,wire_length_um,202850
+gpc_slice-b0,bench_cycles,3416
+gpc_slice-b0,bench_hit_checks_per_kcycle,4000
+gpc_slice-b0,bench_hit_latency_cycles,4
+gpc_slice-b0,cell_area_um2,3418.72
+gpc_slice-b0,core_area_um2,9986.48
+gpc_slice-b0,die_area_um2,10608.5
+gpc_slice-b0,eco_cells_changed,0
+gpc_slice-b0,excepted_endpoints,0
+gpc_slice-b0,exceptions,2
+gpc_slice-b0,hold_slack_ns,0.005991
+gpc_slice-b0,period_ns,0.943
+gpc_slice-b0,power_mw,23.088
+gpc_slice-b0,setup_slack_ns,0.010722
+gpc_slice-b0,synth_cells,23588
+gpc_slice-b0,timed_endpoints,13732
+gpc_slice-b0,wire_length_um,202850
 gpc_top,bench_cycles,3416
 gpc_top,bench_hit_checks_per_kcycle,4000
 gpc_top,bench_hit_latency_cycles,4
-gpc_top,cell_area_um2,1326.84
+gpc_top,cell_area_um2,1438.04
 gpc_top,core_area_um2,69115.8
 gpc_top,die_area_um2,70311.6
 gpc_top,excepted_endpoints,1484
 gpc_top,exceptions,8
-gpc_top,hold_slack_ns,0.003158
+gpc_top,hold_slack_ns,0.01315
 gpc_top,max_delays_ns,0.943
 gpc_top,period_ns,0.943
-gpc_top,power_mw,110.61
-gpc_top,setup_slack_ns,0.021429
+gpc_top,power_mw,110.641
+gpc_top,setup_slack_ns,0.021062
 gpc_top,synth_cells,5472
 gpc_top,timed_endpoints,9388
-gpc_top,wire_length_um,155867
+gpc_top,wire_length_um,157327
 gpc_walker,bench_cycles,3416
 gpc_walker,bench_hit_checks_per_kcycle,4000
 gpc_walker,bench_hit_latency_cycles,4
@@ -45,3 +61,19 @@ gpc_walker,setup_slack_ns,0.00497
 gpc_walker,synth_cells,18972
 gpc_walker,timed_endpoints,14976
 gpc_walker,wire_length_um,169161
+gpc_walker-b0,bench_cycles,3416
+gpc_walker-b0,bench_hit_checks_per_kcycle,4000
+gpc_walker-b0,bench_hit_latency_cycles,4
+gpc_walker-b0,cell_area_um2,3109.91
+gpc_walker-b0,core_area_um2,6508.05
+gpc_walker-b0,die_area_um2,7014.38
+gpc_walker-b0,eco_cells_changed,0
+gpc_walker-b0,excepted_endpoints,0
+gpc_walker-b0,exceptions,2
+gpc_walker-b0,hold_slack_ns,0.006009
+gpc_walker-b0,period_ns,0.943
+gpc_walker-b0,power_mw,13.9132
+gpc_walker-b0,setup_slack_ns,0.00497
+gpc_walker-b0,synth_cells,18972
+gpc_walker-b0,timed_endpoints,14976
+gpc_walker-b0,wire_length_um,169161

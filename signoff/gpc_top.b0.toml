@@ -2,6 +2,9 @@
 # layout that the b0 ECO made from the a0 final database. a0_layout names
 # the folder of that start and of the netlist synthesised from the frozen
 # RTL.
+# Recorded apart from a0, which measures no ECO disturbance
+name = "gpc_top-b0"
+
 [vars]
 a0_layout = "build/gpc_top"
 

@@ -3,6 +3,9 @@
 # top's run from the moved pins. Its b0 layout is its a0 layout. The frozen
 # start is that layout's DEF, because sign-off takes no start that is the
 # judged database itself. a0_layout names its folder.
+# Recorded apart from a0, which measures no ECO disturbance
+name = "gpc_walker-b0"
+
 [vars]
 a0_layout = "build/gpc_walker"
 
