@@ -394,6 +394,52 @@ if {[lmap entry $ordered_after {lindex $entry 1}] ne [lmap entry $ordered {linde
 set span_b0 [format "%.1f-%.1f" [um [centre_x [lindex $ordered 0 1]]] [um [centre_x [lindex $ordered end 1]]]]
 puts "axi pins um: $span_start in a0, $span_b0 in b0"
 
+# Hold buffers behind the moved inputs
+# The a0 rounds repair hold to 18 ps and put a hold buffer between most
+# AXI4 inputs and the walker. From the east end the corridor run alone is
+# over 100 ps of wire, and the first b0 run on the final a0 database missed
+# setup on these inputs by up to 36 ps, the buffer's delay included. Each
+# such buffer goes, and its load joins the port's net. The rounds repair
+# hold again where it is needed.
+set removed_holds 0
+foreach bterm $axi_bterms {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^hold\d+$} [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffered_net [[$buffer findITerm Y] getNet]
+  if {[llength [$buffered_net getBTerms]]} {
+    continue
+  }
+  foreach iterm [$buffered_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set wire [$buffered_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffered_net
+  incr removed_holds
+}
+puts "axi inputs: $removed_holds hold buffers removed"
+
 # Repair of the moved nets alone, on placement estimates, since their
 # extracted parasitics are those of the old short wires. Every other net
 # and every cell off the moved nets is held.
@@ -454,6 +500,84 @@ foreach bterm $axi_bterms {
 set rerouted [reroute 1 $cells_before $nets_before $moved_nets]
 write_summary b0_round_1
 
+# Repeaters on long moved inputs
+# From the east end each AXI4 input runs about 190 um of wire between its
+# port buffer and the walker's input buffer, 165 ps at SS in the first b0
+# run, and with the hold buffers gone the inputs still missed by up to
+# 34 ps. The longest net of an input's chain gets one BUFx12f halfway,
+# when that net spans more than 100 um and the input has less than 25 ps
+# of slack. Flat timing has read paths into the partitions up to 21 ps
+# worse than the top reads them through the timing models.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc repeat_long_inputs {} {
+  global axi_bterms
+  set count 0
+  foreach bterm $axi_bterms {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net [$bterm getNet]
+    set longest ""
+    set longest_span 0
+    set end ""
+    while {$end eq ""} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set load [lindex $loads 0]
+      set to [pin_xy $load]
+      set span [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      if {$span > $longest_span} {
+        set longest_span $span
+        set longest [list $net $from $to]
+      }
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set end $load
+      } elseif {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      } else {
+        set output [$inst findITerm Y]
+        set from [pin_xy $output]
+        set net [$output getNet]
+      }
+    }
+    if {$end eq "" || [ord::dbu_to_microns $longest_span] <= 100.0} {
+      continue
+    }
+    set slack [get_property [get_pins [[$end getInst] getName]/[[$end getMTerm] getName]] slack_max]
+    if {![string is double -strict $slack] || $slack >= 25.0} {
+      continue
+    }
+    lassign $longest net from to
+    set x [ord::dbu_to_microns [expr {([lindex $from 0] + [lindex $to 0]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name b0_repeater_$count -net_name b0_repeater_net_$count
+    puts [format "eco round 2: %s at %.1f ps, repeater at (%.1f, %.1f) on %s, %.0f um" [$bterm getName] $slack \
+      $x $y [$net getName] [ord::dbu_to_microns $longest_span]]
+    incr count
+  }
+  return $count
+}
+
 # Further rounds as in the a0 ECO stage: sizing and hold buffers on the
 # extracted parasitics, while func_b0 still fails
 while {[failing] && $rounds < $::env(B0_ROUNDS)} {
@@ -463,6 +587,9 @@ while {[failing] && $rounds < $::env(B0_ROUNDS)} {
   remove_fillers
   global_route -start_incremental
   if {[catch {
+    if {$rounds == 2} {
+      puts "eco round 2: repeaters on long inputs: [repeat_long_inputs]"
+    }
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal

@@ -9,7 +9,7 @@ B0_START_gpc_top ?= $(BUILD_DIR)/gpc_top/6_final.odb
 # Limit on cells added, resized or moved, as a share of the start's cells.
 # Rounds after the first repair timing on the extracted parasitics.
 export B0_CELL_SHARE ?= 0.05
-export B0_ROUNDS ?= 2
+export B0_ROUNDS ?= 3
 
 # Repeater spacing limit in um for the moved nets, none when empty
 export B0_MAX_WIRE_LENGTH ?=
