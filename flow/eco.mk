@@ -81,8 +81,8 @@ views-b0: final-views-b0-gpc_top final-views
 	ODB=$(call B0_DIR,gpc_top)/6_final.odb OUT=$(B0_HANDOFF_DIR)/gpc_top.v SPEF=$(B0_HANDOFF_DIR)/gpc_top.spef \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/export_level.tcl > $(call B0_DIR,gpc_top)/logs/export.log 2>&1 \
 	  || { tail -5 $(call B0_DIR,gpc_top)/logs/export.log; exit 1; }
-	cp $(call B0_DIR,gpc_top)/6_final.gds $(call B0_DIR,gpc_top)/views/gpc_top.lef \
-	  $(call B0_DIR,gpc_top)/views/gpc_top_*.lib $(B0_HANDOFF_DIR)/
+	cp $(call B0_DIR,gpc_top)/6_final.gds $(B0_HANDOFF_DIR)/gpc_top.gds
+	cp $(call B0_DIR,gpc_top)/views/gpc_top.lef $(call B0_DIR,gpc_top)/views/gpc_top_*.lib $(B0_HANDOFF_DIR)/
 	cp $(SDC_DIR)/common.tcl $(SDC_DIR)/gpc_top_crossings.tcl $(SDC_DIR)/gpc_top_func_b0.sdc $(SDC_DIR)/gpc_top_shift.sdc $(B0_HANDOFF_DIR)/
 	cp eco/* $(B0_HANDOFF_DIR)/eco/
 	@for level in $(PARTITIONS); do \

@@ -52,7 +52,8 @@ signoff:
 views: final-views-gpc_top final-views
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/eco
 	@for level in $(LEVELS); do \
-	  cp build/$$level/6_final.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/; \
+	  cp build/$$level/6_final.gds $(HANDOFF_DIR)/$$level.gds; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/; \
 	  cp $(CHECKS_DIR)/views/$(CHECK_STAGE)/$$level.v $(CHECKS_DIR)/views/$(CHECK_STAGE)/$$level.spef $(HANDOFF_DIR)/; \
 	done
 	@cp flow/sdc/common.tcl flow/sdc/gpc_top_crossings.tcl flow/sdc/gpc_top_func.sdc flow/sdc/gpc_top_shift.sdc \
