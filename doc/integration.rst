@@ -10,18 +10,34 @@ integration needs beyond that.
 
 The block comes in two revisions, a0 and b0 (the next stepping). b0 is made
 from the a0 databases by an ECO that keeps the outline, the logic and the
-clock tree. Every a0 level (the top and both partitions) has passed sign-off
-on the layouts of the fourth pass, recorded in *Fourth pass: every level laid
-out again for sign-off*. The b0 databases of record were still being built
-when this page was last brought up to date, so the b0 figures that only a
-final b0 layout can give are not on it yet. Each table says which run it
-comes from.
+clock tree. Both revisions have passed sign-off at every level, as recorded
+in *Fifth pass: flat timing closed, revision b0 of record*. The a0 top is the
+fifth-pass layout, and the partitions keep their fourth-pass layouts in both
+revisions. The b0 top is the b0 ECO on that a0 top.
 
-The figures below are printed by ``make integration-figures``, which reads
-the final DEF, the sign-off runs, the bump file and the constraints of each
-revision. It fails when an input is missing or a figure can't be read, so
-while b0 is not built it fails for b0, and ``make integration-figures
-INTEGRATION_REVISIONS=a0`` prints a0 alone.
+The pin positions, port budgets, clock arrivals and IR drops below are
+printed by ``make integration-figures``, which reads the final layout, the
+sign-off runs, the bump file and the constraints of each revision. The
+figures on this page come from its run on these databases, and the few
+others name their source where they appear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Final layout of the top
+     - Sign-off run, every level
+   * - a0
+     - ``build/gpc_top/6_final.def`` (fifth pass)
+     - ``build/signoff``, SIGNOFF PASS
+   * - b0
+     - ``build/gpc_top/b0/6_final.odb`` (b0 ECO)
+     - ``build/signoff/b0``, SIGNOFF PASS
+
+In both revisions the layout read is byte for byte the one that the top's
+sign-off run judged. The target fails when an input is missing or a figure
+can't be read, and ``INTEGRATION_REVISIONS=a0`` restricts it to one
+revision.
 
 Pins and edges
 --------------
@@ -33,7 +49,7 @@ signal pins. The south pins are on M5 and the west pins on M6. Positions are
 pin centres, x from the west edge of the die on the south edge and y from the
 south edge on the west edge.
 
-.. list-table:: a0 pins, from the final DEF that the a0 sign-off run judged
+.. list-table:: a0 pins, from the fifth-pass final DEF
    :header-rows: 1
 
    * - Edge
@@ -107,8 +123,44 @@ corner. Read from the north end down, they are ``ring_in_valid``,
 northernmost pin.
 
 In b0 the 220 ``axi_*`` pins move to the east end of the south edge, in the
-same order, and every other pin keeps its a0 place. The b0 positions come
-from the b0 database of record and are not given here yet.
+same order and at the same layer, and every other pin keeps its a0 place.
+The stretch between ``inv_*`` and ``chk2_*`` is then free of pins.
+
+.. list-table:: b0 AXI4 pins, from the b0 final database, west to east
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First pin (um)
+     - Last pin (um)
+   * - ``axi_arvalid``, ``axi_arready``
+     - 2
+     - 373.644
+     - 373.836
+   * - ``axi_araddr[0]`` to ``[51]``
+     - 52
+     - 374.076
+     - 385.308
+   * - ``axi_arid`` to ``axi_arqos``
+     - 29
+     - 385.548
+     - 391.740
+   * - ``axi_rvalid``, ``axi_rready``
+     - 2
+     - 391.932
+     - 392.172
+   * - ``axi_rdata[0]`` to ``[127]``
+     - 128
+     - 392.364
+     - 420.396
+   * - ``axi_rid``, ``axi_rresp``, ``axi_rlast``
+     - 7
+     - 420.636
+     - 421.932
+
+The AXI4 group starts 0.144 um east of the last ``chk3`` pin and ends
+0.132 um from the south-east corner. Inside the group the order is that of
+a0, given in *Elsinore-GPC interface*, section "South pin order".
 
 The block routes signals on M1 to M7 and power up to M9, so nothing may be
 routed over it.
@@ -117,10 +169,13 @@ Port timing
 -----------
 
 Each port is budgeted as a share of its clock's period outside the block. The
-share is counted from the mean clock arrival at the block's registers, which
-is the insertion delay below to within 7 ps, and the neighbour has it for its
-own logic and wires. Inputs are assumed driven by a ``BUFx4_ASAP7_75t_L`` and outputs load
-5 fF. The delays are those of the top's constraints, rounded up to 0.1 ps.
+share is counted from the mean clock arrival at the registers, and the
+neighbour has it for its own logic and wires. The top's sign-off run reads
+the partitions through their timing models, so it takes that mean over the
+top's own registers. It reads 563.5 ps at SS in a0 and 563.7 ps in b0, about
+9 ps later than the flat mean over every register given below. Inputs are
+assumed driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. The delays
+are those of the top's constraints, rounded up to 0.1 ps.
 
 .. list-table:: Outside delay, in and out, from the top's constraints of each mode
    :header-rows: 1
@@ -177,7 +232,7 @@ domain, so the chip's tree can balance the ``clk`` pins of the twelve blocks
 on the insertion delay below. Inside the block the core skew is at most
 100 ps.
 
-.. list-table:: Clock and reset pins, from the a0 final DEF (the same in b0)
+.. list-table:: Clock and reset pins, from the final layouts (the same in a0 and b0)
    :header-rows: 1
 
    * - Pin
@@ -203,61 +258,70 @@ on the insertion delay below. Inside the block the core skew is at most
 
 The insertion delay is the clock's arrival at the registers, measured from
 the clock pin. We read the whole block flat in sta, the top with its five
-partition copies, from the netlists and parasitics that the a0 sign-off runs
-exported, under the ``func`` constraints with propagated clocks. Each
-register's arrival is taken midway between its early and late arrival (5%
-OCV), as the port budgets count it. The mean is the figure to balance on,
-and the earliest and latest show the spread across the block.
+partition copies, from the netlists and parasitics that each revision's
+sign-off runs exported, under the ``func`` or ``func_b0`` constraints with
+propagated clocks. Each register's arrival is taken midway between its
+early and late arrival (5% OCV), as the port budgets count it. The mean is
+the figure to balance on, and the earliest and latest show the spread
+across the block.
 
-.. list-table:: a0 register clock arrival from the clock pin, flat, in ps
+.. list-table:: Register clock arrival from the clock pin, flat, in ps
    :header-rows: 1
 
    * - Clock
      - Registers
      - Corner
-     - Mean
+     - Mean, a0
+     - Mean, b0
      - Earliest
      - Latest
    * - ``clk``
      - 18,166
      - SS
-     - 554.2
-     - 505.9
-     - 601.0
+     - 554.6
+     - 554.6
+     - 506.5
+     - 601.4
    * - ``clk``
      - 18,166
      - TT
-     - 425.5
-     - 381.8
-     - 465.4
+     - 425.8
+     - 425.8
+     - 382.3
+     - 465.8
    * - ``clk``
      - 18,166
      - FF
-     - 351.8
-     - 311.8
-     - 386.9
+     - 352.1
+     - 352.1
+     - 312.1
+     - 387.2
    * - ``ring_clk``
      - 165
      - SS
-     - 203.8
-     - 195.7
+     - 204.3
+     - 204.3
+     - 196.3
      - 238.0
    * - ``ring_clk``
      - 165
      - TT
-     - 156.2
-     - 148.3
+     - 156.7
+     - 156.7
+     - 148.7
      - 184.5
    * - ``ring_clk``
      - 165
      - FF
-     - 129.2
+     - 129.6
+     - 129.6
      - 121.3
      - 154.0
 
-The b0 ECO keeps the clock tree's cells and their placement, but it reroutes
-the nets it touches, so the b0 insertion delay is measured again on the b0
-sign-off run's netlists and is not given here yet.
+The b0 ECO keeps the clock tree's cells and their placement and reroutes
+only the signal nets it touches. The b0 means are about 0.02 ps above those
+of a0, and the earliest and latest arrivals are the same in both revisions, so
+the chip's tree can balance either revision on the same figure.
 
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted asynchronously,
 and are synchronized inside. Their minimum lengths, their delays through the
@@ -304,9 +368,9 @@ The block has twelve scan chains, each in one clock domain. Chains 0 to 10 are
 in ``clk`` and chain 11 in ``ring_clk``. The assignment is given in
 *Elsinore-GPC interface*, section "Test ports". ``scan_en`` is 0 in function and
 1 in shift, where it also forces every clock gate open. Shift runs at 100 MHz.
-The chain lengths are listed in *Elsinore-GPC plan*, section "Scan". They come
-from the stitching at placement and may still change slightly with the final
-layout.
+The chain lengths are listed in *Elsinore-GPC plan*, section "Scan". The
+scan shift simulations of the final a0 and b0 layouts, run in the fifth
+pass, traced the same lengths.
 
 Power
 -----
@@ -331,49 +395,59 @@ current first through the top's mesh and then through the partition's own
 grid, so the two drops add. The chip's grid down to the M9 pins needs a
 budget of its own.
 
-.. list-table:: a0 worst static IR drop at 0.70 V, from the a0 sign-off runs
+.. list-table:: Worst static IR drop at 0.70 V, from the sign-off runs of each revision
    :header-rows: 1
 
    * - Level
      - Limit
-     - ``VDD``
-     - ``VSS``
+     - a0 ``VDD``
+     - a0 ``VSS``
+     - b0 ``VDD``
+     - b0 ``VSS``
    * - ``gpc_top``
      - 2.0%
+     - 1.64% (11.5 mV)
+     - 1.84% (12.9 mV)
      - 1.64% (11.5 mV)
      - 1.84% (12.9 mV)
    * - ``gpc_slice``
      - 1.0%
      - 0.33% (2.3 mV)
      - 0.30% (2.1 mV)
+     - 0.33% (2.3 mV)
+     - 0.30% (2.1 mV)
    * - ``gpc_walker``
      - 1.0%
      - 0.26% (1.8 mV)
      - 0.26% (1.8 mV)
+     - 0.26% (1.8 mV)
+     - 0.26% (1.8 mV)
 
 Adding the top's worst drop to the worst partition's gives 1.97% on ``VDD``
-and 2.14% on ``VSS``, against 3%. The two worst points are not the same
-cell, so a real cell sees less. The top's worst point is in slice 1, near
-(134.6, 78.0) um. The b0 ECO adds buffers and resizes cells but keeps the
-grid. Its drop comes from the b0 sign-off run and is not given here yet.
+and 2.14% on ``VSS`` in both revisions, against 3%. The two worst points
+are not the same cell, so a real cell sees less. The top's worst point is
+in slice 1, near (134.6, 78.0) um, in both revisions. The b0 ECO adds
+buffers and resizes cells on the grid of a0, and its worst drop is within
+0.001% of the a0 figure.
 
-The drop is analysed with the power of the a0 sign-off runs at the sustained
-hit workload, 110.6 mW for the block, of which each slice takes 23.1 mW and
-the walker 13.9 mW. Note that it counts every SRAM with the power of its
-model (about 3 mW) and, on top of that, the specification's allowance for IR
-analysis (3 mW for each 256x64 and 2 mW for each 128x64 SRAM, 40 mW for the
-14). As an estimate of the supply current it is therefore high by up to
-40 mW. The activity comes from a simulation without cell delays, so glitch
-power is left out.
+The drop is analysed with the power of the sign-off runs at the sustained
+hit workload, 110.6 mW for the block in a0 and 110.7 mW in b0, of which
+each slice takes 23.1 mW and the walker 13.9 mW. Note that it counts every
+SRAM with the power of its model (about 3 mW) and, on top of that, the
+specification's allowance for IR analysis (3 mW for each 256x64 and 2 mW
+for each 128x64 SRAM, 40 mW for the 14). As an estimate of the supply
+current it is therefore high by up to 40 mW. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Hand-off views
 --------------
 
 Both revisions are delivered with the same set of views, for the top and for
 each partition. ``make views`` writes a0 to ``build/handoff/a0`` and ``make
-views-b0`` writes b0 to ``build/handoff/b0``. The partitions have no ECO, so
-their b0 views are their a0 views. Neither folder had been built when this
-page was last brought up to date.
+views-b0`` writes b0 to ``build/handoff/b0``. Both folders are built from
+the databases named at the top of this page and pass the target's own
+check of the folder. Each holds 29 view files and the two ECO scripts. The
+partitions have no ECO, so their b0 views are byte for byte their a0 views.
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +465,12 @@ page was last brought up to date.
    * - Netlist
      - Verilog of the final layout
    * - SPEF
-     - Extracted parasitics of the final layout, one file for every corner
+     - Extracted parasitics of the final layout, one file for each level,
+       since the kit has one set of extraction rules for every corner
    * - SDC
      - Constraints by mode: ``func`` and ``shift`` for a0, ``func_b0`` and
-       ``shift`` for b0, with the partitions' own ``func`` and ``shift``
+       ``shift`` for b0, with the partitions' own ``func`` and ``shift``,
+       the shared ``common.tcl`` and the top's clock crossings
    * - ECO scripts
      - The scripts under ``eco/`` that make b0 from the a0 databases
 
@@ -410,6 +486,14 @@ budgets. The 220 AXI4 pins move to the free east end of the south edge, in
 the same order, and their budget rises to 55% (518.7 ps). The check
 channels' budget rises to 50% (471.5 ps). The function, registers, clocks,
 resets, scan chains, supply pins and every other pin are unchanged, and b0 is
-proved equivalent to the a0 RTL. The b0 LEF therefore differs from a0 in the
-AXI4 pin positions, and its Liberty in the timing of the moved and
-re-budgeted ports.
+proved equivalent to the a0 RTL.
+
+The b0 sign-off run of the top found the logic, the clock tree and the
+outline unchanged. It counted 210 cells added, 23 resized and 21 moved,
+which is 2.5% of the a0 top's 10,163 cells against the limit of 5%, and 121
+hold buffers removed. It met setup by 14.7 ps in ``func_b0`` at SS and hold
+by 11.4 ps at FF. Compared with the a0 hand-off views, the b0 LEF differs in
+the 220 AXI4 pins and in obstructions that now reach the east end. The b0
+Liberty differs in the AXI4 ports and, because the ECO rerouted nets along
+the south edge, also in the capacitance or timing of 255 other ports, most
+of them ``inv_*``, ``chk2_*`` and ``chk3_*``.
