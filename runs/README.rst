@@ -251,8 +251,48 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - 1,327
+   * - Fifth pass, top ECO with flat-timing margins
+     - 6c266b6
+     - gpc_top
+     - signed off (SIGNOFF PASS), flat timing passes
+     - +21.1
+     - 0
+     - +13.2
+     - 0
+     - passed (sign-off)
+     - 1,438
+   * - Fifth pass, b0 of the partitions (a0 layouts)
+     - 2f5c8b6
+     - gpc_slice, gpc_walker
+     - signed off (SIGNOFF PASS), b0
+     - +10.7, +5.0
+     - 0
+     - +6.0, +6.0
+     - 0
+     - passed (sign-off)
+     - 3,419, 3,110
+   * - Fifth pass, b0 ECO of the top, first run
+     - 2f5c8b6
+     - gpc_top
+     - ECO stage, func_b0
+     - -36.3
+     - -449
+     - +12
+     - 0
+     - 0 router violations
+     - not run
+   * - Fifth pass, b0 ECO of the top
+     - 3337bd3
+     - gpc_top
+     - signed off (SIGNOFF PASS), b0
+     - +14.7
+     - 0
+     - +11.4
+     - 0
+     - passed (sign-off)
+     - 1,485
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*. The layout pictures and report excerpts of each level are in the
 folder of its name.

@@ -49,4 +49,4 @@ done
 if [ $missing -gt 0 ]; then
   exit 1
 fi
-echo "PASS  handoff-$revision: $(ls "$dir" | wc -l) files, every view of every level"
+echo "PASS  handoff-$revision: $(find "$dir" -type f | wc -l) files, every view of every level and the ECO scripts"
