@@ -10,42 +10,55 @@ block is built in ASAP7 as a top level with two hardened partitions (the slice,
 placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 0.63 V, 100 C.
 
-![Routed top level, fourth pass](runs/gpc_top/6_final.png)
+![Routed top level, fifth pass](runs/gpc_top/6_final.png)
 
 ## Status
 
-Figures come from the fourth pass (runs/fourth_pass.rst): the partitions
-laid out with the scripts of commit 17e6538, the top with those of 811c52d.
-RTL freeze: the RTL of all three levels is frozen at commit b6bbf48. Later
-changes are flow, constraint and testbench changes, or an ECO.
+Figures come from the fifth pass (runs/fifth_pass.rst): the partitions
+laid out with the scripts of commit 17e6538 (fourth pass), the a0 top with
+those of 6c266b6 and the b0 top by the ECO of 3337bd3. RTL freeze: the RTL
+of all three levels is frozen at commit b6bbf48. Later changes are flow,
+constraint and testbench changes, or an ECO.
 
-Signed off, revision a0 (`signoff run signoff/LEVEL.toml`, full runs
-recorded in runs/signoff.csv):
+Signed off (`signoff run signoff/LEVEL.toml`, with `-D revision=b0` for
+b0; full runs recorded in runs/signoff.csv):
 
-- `gpc_slice`: SIGNOFF PASS, 28 checks, setup +10.7 ps and hold +6.0 ps,
-  24,948 cells.
-- `gpc_walker`: SIGNOFF PASS, 28 checks, setup +5.0 ps and hold +6.0 ps,
-  21,518 cells.
-- `gpc_top`: SIGNOFF PASS, 29 checks, setup +21.4 ps and hold +3.2 ps,
-  8,643 cells, IR drop 1.84% (limit 2%), port skew 34.1 ps (limit 47.2),
-  mutants 96.7%, lvs and drc clean, levels passed.
+| Level | Revision | Verdict | Setup (ps) | Hold (ps) | Cells | Other |
+| --- | --- | --- | --- | --- | --- | --- |
+| `gpc_slice` | a0 | SIGNOFF PASS, 28 checks | +10.7 | +6.0 | 24,948 | fourth pass |
+| `gpc_walker` | a0 | SIGNOFF PASS, 28 checks | +5.0 | +6.0 | 21,518 | fourth pass |
+| `gpc_top` | a0 | SIGNOFF PASS, 29 checks | +21.1 | +13.2 | 10,163 | IR 1.84%, port skew 34.9 ps, mutants 96.7% |
+| `gpc_slice` | b0 | SIGNOFF PASS, 29 checks | +10.7 | +6.0 | 24,948 | a0 layout, 0 cells changed |
+| `gpc_walker` | b0 | SIGNOFF PASS, 29 checks | +5.0 | +6.0 | 21,518 | a0 layout, 0 cells changed |
+| `gpc_top` | b0 | SIGNOFF PASS, 30 checks | +14.7 | +11.4 | 10,252 | 2.5% of cells changed, clock tree frozen, IR 1.84%, port skew 35.1 ps |
+
+Own checks (`make own-checks`, `make own-checks-b0`) pass on the same
+databases: the scan shift simulation at every level and through the b0
+top, flat timing across the hierarchy (a0 func and b0 func_b0 setup +3.9 ps
+at SS, hold +3.4 ps at FF, core skew 95.0 ps against 100), the four-state
+simulation and the targets script (131,473 routed cells against the planned
+130,000). The clock slew script has nothing to judge, because no SDC sets a
+clock-path slew limit.
 
 Open:
 
-- The own flat timing across the hierarchy misses by 0.3 ps of setup at SS
-  (a scan output path in func mode) and 6.6 ps of hold at FF (check channel
-  inputs into the slices, which the top reads at +3 ps through the
-  partitions' timing models). Skew across the hierarchy is 95.1 ps against
-  100. See `signoff/pending`, row `flat_timing`.
-- No `make signoff` from a clean checkout has been run; the levels were
-  built stage by stage in one build folder.
-- Revision b0: the ECO script (`make eco-b0`) and the b0 sign-off
-  configurations exist and were tried on copies of the third-pass
-  databases only (runs/b0_eco.rst). The b0 of record, from the final a0
-  databases, and the hand-off views have not been built.
+- No `make signoff` from a clean checkout has run to its end. A clean
+  build of the partitions (`make signoff-partitions` in a fresh clone, 3 h
+  35 min) gave SIGNOFF PASS for both, with final DEFs byte for byte those
+  of the main build. The tops were built stage by stage in the main build
+  folder, each stage from the committed scripts, whose input hashes the
+  stages keep. The clean build of the top had not finished when these
+  figures were written.
+- Release 1.0 is not declared. `signoff run --release` passes at every
+  level of both revisions (runs/fifth_pass.rst), but the release also asks
+  for one `make signoff` from a clean checkout, which has not run to its
+  end (above).
 - One mutant survives without a test (the walker's invalidation command
   ready held high), because the specification bounds no acknowledgement
   latency (runs/mutants.rst).
+- The top's hold margin of 18 ps, which flat timing needs, cost 1,611 hold
+  buffers, most of them where flat timing had room already. A margin on the
+  partition inputs alone would be cheaper; not tried.
 
 Closed so far:
 
@@ -54,28 +67,29 @@ Closed so far:
   Murphi models (`make model`, both pass, fourth pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
   which pass on RTL and in sign-off's gate-level runs of every level.
-- Own checks on the fourth-pass layouts: the scan shift simulation at
-  every level, the four-state simulation and the targets script
-  (129,953 routed cells against the planned 130,000) pass.
+- Every level of both revisions signed off (table above), flat timing
+  across the hierarchy, and the hand-off views of both revisions (`make
+  views`, `make views-b0`, each checked for every view of every level).
 
-Open items stand with their figures in `signoff/pending`.
+`signoff/pending` is empty: no sign-off item is open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.4 ps; flat across the hierarchy -0.3 ps (open) | runs/fourth_pass.rst |
-| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +3.2 ps; flat -6.6 ps (open) | runs/fourth_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.1 ps; flat across the hierarchy +3.9 ps | runs/fifth_pass.rst |
+| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +13.2 ps; flat +3.4 ps | runs/fifth_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 (plan: 130,000 routed) | 129,953 routed (8,643 top + 4 x 24,948 + 21,518), +12.0% on 116,000 | runs/fourth_pass.rst, doc/plan.rst |
-| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/fourth_pass.rst |
+| Placed cells | about 116,000 (plan: 130,000 routed) | 131,473 routed (10,163 top + 4 x 24,948 + 21,518), +13.3% on 116,000 | runs/fifth_pass.rst, doc/plan.rst |
+| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/fifth_pass.rst |
 | Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.2% of the block, routed | runs/fourth_pass.rst |
-| Core skew across the hierarchy | 100 ps | 95.1 ps flat at SS | runs/fourth_pass.rst |
-| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/fourth_pass.rst |
-| b0 port paths | 55% AXI4, 50% check channels | func_b0 setup +6.7 ps after the ECO on the third-pass top (trial); not run on the final a0 | runs/b0_eco.rst |
+| SLVT share | 28% at most | 1.2% of the block, routed | runs/fifth_pass.rst |
+| Core skew across the hierarchy | 100 ps | 95.0 ps flat at SS | runs/fifth_pass.rst |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/fifth_pass.rst |
+| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +14.7 ps (AXI4 inputs +14.5, chk3 inputs +14.3 by the ECO's reading) | runs/fifth_pass.rst |
+| b0 ECO disturbance | 5% of each level's cells | top 2.50% by sign-off's frozen check (210 added, 23 resized, 21 moved, 121 removed), partitions 0 | runs/fifth_pass.rst |
 
 ## Layout of the repository
 
@@ -103,12 +117,15 @@ platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by CI: `signoff run --only lock,design,bench,mutants,coverage` at every level, `signoff run --early` at every level, the slice through global placement with its constraint and supply checks, and the floorplan and scan check |
+| `make ci` | The test command, run by CI: `signoff run --only lock,design,bench,mutants,coverage` at every level, `signoff run --early` at every level, the slice through global placement with its constraint and supply checks, the floorplan and scan check, and the hand-off check on an empty folder, which must fail |
 | `make bench` | Every testbench run on the RTL |
 | `make model` | Both Murphi models (outside CI) |
 | `make place-LEVEL` | Synthesis to detailed placement of one level |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own scripts, revision a0 then b0 |
 | `make own-checks` | Scan shift simulation, flat timing, targets, four-state simulation and cell growth on the final databases |
+| `make own-checks-b0` | Scan shift simulation and flat timing (func_b0 and shift) of the b0 top, after its sign-off run |
 | `make eco-b0` | The b0 ECO of the top on its a0 final database, and its GDS |
+| `make views`, `make views-b0` | Hand-off views of a0 or b0 in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, beside the ECO scripts, checked for completeness |
+| `make integration-figures` | The figures of doc/integration.rst, from the final DEF, the sign-off runs and the constraints of each revision |
 
 `build/` holds everything built and is never committed.
