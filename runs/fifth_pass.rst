@@ -234,22 +234,27 @@ Build from a clean checkout
 with an empty build folder, and ended at 13:31 (3 h 35 min) with SIGNOFF PASS
 for both partitions (28 checks; the lock check was not applicable, since the
 clone sits where no locked limits can be found). Its final DEFs of the slice
-and the walker are byte for byte those of the main build. The databases
-differ in a few bytes of their header, and the slice's global-route
-database did as well, but every later stage's inputs hashed the same. Only
-the global placement stage's input hash differed, because ``ports.tcl`` has
+and the walker, and their Liberty views at SS, TT and FF and their LEF
+abstracts, are byte for byte those of the main build. The GDS files have the
+same size and differ in about 730 bytes, the dates of their records. The
+databases differ in a few bytes too, so the stage hashes from detailed
+routing on differ, while those up to global routing were equal. Only the
+global placement stage's input hash differed, because ``ports.tcl`` has
 gained top-only code since the partitions were placed, and its output was
 the same.
 
 The same clone, brought up to cdf6346, then started the top
-(``make gds-gpc_top``) at 13:42 on its own partitions. It had reached the
-top's ECO stage when this record was written, so its top is not compared
-here.
+(``make gds-gpc_top``) at 13:42 on its own partitions. Every top stage up to
+global routing had the input hashes of the main build. Its detailed route
+was killed by the kernel's out-of-memory killer at 14:14, while both
+release runs of the top and CI ran beside it, and it was started again at
+14:25 (ebcd49c). It had not finished when this record was written.
 
 What failed or was not run
 --------------------------
 
-- No single ``make signoff`` ran from a clean checkout to its end. The
+- No single ``make signoff`` ran from a clean checkout to its end, and the
+  clean top's first detailed route ran out of memory (above). The
   clean build of the partitions takes 3 h 35 min, the top from floorplan to
   GDS about an hour, and each revision's sign-off of the top about 45 min,
   so the whole chain with b0 takes over six hours.
