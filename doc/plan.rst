@@ -769,8 +769,11 @@ is too large, the rows can be set closer first.
 For the analysis each 256x64 SRAM counts 3 mW and each 128x64 SRAM 2 mW, which
 is 9 mW in each slice, 4 mW in the walker and 40 mW for the block. The standard
 cells' power comes from the ``+test=workload`` activity on the final netlists.
-No power or IR run has been done yet, so neither the power nor the drop of any
-level is measured.
+On the fifth-pass layouts sign-off measured a worst static drop of 1.84% in
+the top (110.6 mW), 0.33% in the slice and 0.26% in the walker (run record
+"Fifth pass", *Elsinore-GPC integration notes*). Sign-off adds the SRAM power
+above to each SRAM model's own, so the top's figure counts up to 40 mW more
+than the block draws.
 
 Timing budgets
 --------------
