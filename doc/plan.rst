@@ -1050,9 +1050,10 @@ output is unknown after reset (``make xcheck``), flat timing and core skew
 across the hierarchy, the slew on clock paths, the Vt mix, the cell total,
 utilization, channel widths and the outline. Each of them is shown to fail on a
 damaged input. A CI script holds the placed design and the flow's settings to
-the floorplan and scan targets. The ECO's disturbance count has no script yet.
-Everything else, from the bench on RTL and netlists to DRC and LVS, is checked
-by ``signoff`` at each level, and no level has a sign-off result yet.
+the floorplan and scan targets. The ECO's disturbance is counted by the b0 ECO
+script and by sign-off's frozen check. Everything else, from the bench on RTL
+and netlists to DRC and LVS, is checked by ``signoff`` at each level. Every
+level of both revisions has passed it (run record "Fifth pass").
 
 ECO plan for b0
 ---------------
@@ -1074,13 +1075,14 @@ signed off again as they are.
 
 The clock tree's cells and places, every flop's leaf and all logic stay frozen,
 and no flop is added. At most 5% of each level's standard-cell instances may be
-added, resized or moved. The routed a0 top has about 8,100 cells, so that is
-about 400. The a0 top buffers every port beside its pin. Moving the 199
-buffered AXI4 pins' buffers with them would use half of that before any
+added, resized or moved. The routed a0 top has 10,163 cells, so that is about
+500. The a0 top buffers every port beside its pin. Moving the 199 buffered
+AXI4 pins' buffers with them would use almost half of that before any
 repeater, so the buffers stay beside the walker and each moved pin gets one
-new repeater beside it, which leaves about 200 changes for timing repair.
-Whether one repeater is enough for the 185 um run within 311 ps has not been
-timed on the routed top yet.
+new repeater beside it. On the routed top one repeater was not enough for
+the inputs: the a0 hold buffers behind them are removed, and the long net of
+each input with less than 25 ps of slack gets a second repeater halfway. The
+b0 of record changed 2.5% of the top's cells (run record "Fifth pass").
 
 Each level is proved equivalent to the frozen RTL and signed off again with its
 own configuration, which has the same limits, a ``[frozen]`` table and the b0
