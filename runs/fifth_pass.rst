@@ -195,9 +195,10 @@ figures in runs/signoff.csv come from it::
 The b0 partitions judge their a0 layouts (0 cells changed), with the same
 slack as a0: slice +10.7 / +6.0 ps, walker +5.0 / +6.0 ps. Sign-off's frozen
 check counts 21 cells moved in the b0 top, where the ECO's own count gives
-none. The ECO compares each cell's origin and orientation before and after,
-so sign-off must count some other change of place, which we have not looked
-into. Both counts are far under the limit of 5%.
+none. A comparison of the a0 and b0 databases, cell by cell, found that all
+21 were resized and then moved by legalisation. The ECO counts such a cell
+once, as resized, and sign-off counts it as both, so its share (2.50%) is
+the higher one. Both are far under the limit of 5%.
 
 Own checks on the b0 top (``make -k own-checks-b0``, 7 min 26 s): the scan
 shift simulation through the b0 top and the partitions passes (1,896
@@ -267,8 +268,6 @@ What failed or was not run
 - The clock slew own check is not applicable (no SDC clock-path limit).
 - In b0 the AXI4 outputs take 22 ps more of their run than the walker's
   budget leaves to the top, and close only on the walker's internal slack.
-- Sign-off's frozen check counts 21 moved cells in the b0 top where the ECO
-  counts none. Not looked into.
 - Sign-off's IR power adds the specification's SRAM power to each SRAM
   model's own, so the 110.6 mW behind the IR result is high by up to 40 mW
   (found while the integration notes were written). The drop passes with
