@@ -192,6 +192,13 @@ figures in runs/signoff.csv come from it::
      - clean, pass
      - clean, pass
 
+Sign-off's frozen check held the logic, the clock tree and the outline of
+every level against its a0 final database, with no change at any level::
+
+   gpc_top-b0     frozen  logic 0 changes, clock_tree 0 changes, outline 0 changes
+   gpc_slice-b0   frozen  logic 0 changes, clock_tree 0 changes, outline 0 changes
+   gpc_walker-b0  frozen  logic 0 changes, clock_tree 0 changes, outline 0 changes
+
 The b0 partitions judge their a0 layouts (0 cells changed), with the same
 slack as a0: slice +10.7 / +6.0 ps, walker +5.0 / +6.0 ps. Sign-off's frozen
 check counts 21 cells moved in the b0 top, where the ECO's own count gives
