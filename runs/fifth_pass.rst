@@ -193,7 +193,8 @@ figures in runs/signoff.csv come from it::
      - clean, pass
 
 Sign-off's frozen check held the logic, the clock tree and the outline of
-every level against its a0 final database, with no change at any level::
+every level against its a0 final database, with no change at any level
+(items of each run's report.json)::
 
    gpc_top-b0     frozen  logic 0 changes, clock_tree 0 changes, outline 0 changes
    gpc_slice-b0   frozen  logic 0 changes, clock_tree 0 changes, outline 0 changes
