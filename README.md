@@ -59,6 +59,11 @@ Open:
 - The top's hold margin of 18 ps, which flat timing needs, cost 1,611 hold
   buffers, most of them where flat timing had room already. A margin on the
   partition inputs alone would be cheaper; not tried.
+- In b0 the AXI4 outputs take 22 ps more of their run than the walker's
+  budget leaves to the top, and close on the walker's internal slack.
+- Sign-off's IR power adds the specification's SRAM power to each SRAM
+  model's own, so the top's 1.84% counts up to 40 mW more than the block
+  draws.
 
 Closed so far:
 
