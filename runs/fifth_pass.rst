@@ -281,3 +281,8 @@ What failed or was not run
   (found while the integration notes were written). The drop passes with
   it, and the locked limits set that SRAM power.
 - Top mutant 104 still survives without a test (runs/mutants.rst).
+
+``make ci`` passed in a fresh clone with an empty ``HOME`` at ebcd49c
+(``ci: 5 passed, 0 failed``, 15 min 29 s), with the hand-off check on an
+empty folder as its new step. The commits after it change only documents
+and run records.
