@@ -257,7 +257,11 @@ The same clone, brought up to cdf6346, then started the top
 global routing had the input hashes of the main build. Its detailed route
 was killed by the kernel's out-of-memory killer at 14:14, while both
 release runs of the top and CI ran beside it, and it was started again at
-14:25 (ebcd49c). It had not finished when this record was written.
+14:25 (ebcd49c). Its detailed route ended at 15:00 with the main build's
+figures: the same wire length on every layer (155,820 um in all), the same
+95,937 vias and the same violation count after every iteration. Its ECO
+stage had not finished when this record was written, so the final top is
+not compared.
 
 What failed or was not run
 --------------------------
