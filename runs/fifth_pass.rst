@@ -260,8 +260,9 @@ release runs of the top and CI ran beside it, and it was started again at
 14:25 (ebcd49c). Its detailed route ended at 15:00 with the main build's
 figures: the same wire length on every layer (155,820 um in all), the same
 95,937 vias and the same violation count after every iteration. Its ECO
-stage had not finished when this record was written, so the final top is
-not compared.
+stage ended at 15:52 (``make gds-gpc_top`` 91 min in all), and its final
+DEF is byte for byte the main build's, with the same stage summary. The
+clean clone's b0 ECO and sign-off runs were not made.
 
 What failed or was not run
 --------------------------

@@ -47,9 +47,9 @@ Open:
   35 min) gave SIGNOFF PASS for both, with final DEFs byte for byte those
   of the main build. The tops were built stage by stage in the main build
   folder, each stage from the committed scripts, whose input hashes the
-  stages keep. The clean build of the top matched the main build through
-  detailed routing (same wire length and vias) and had not finished its
-  ECO stage when these figures were written.
+  stages keep. The clean build of the a0 top (`make gds-gpc_top` in the
+  same clone) gave a final DEF byte for byte the main build's. Its b0 ECO
+  and the clean clone's sign-off runs of the top were not made.
 - Release 1.0 is not declared. `signoff run --release` passes at every
   level of both revisions (runs/fifth_pass.rst), but the release also asks
   for one `make signoff` from a clean checkout, which has not run to its
