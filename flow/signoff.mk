@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 REVISION ?= a0
 HANDOFF_DIR := build/handoff/a0
 
-.PHONY: signoff signoff-partitions signoff-top signoff-b0 views
+.PHONY: signoff signoff-partitions signoff-top signoff-b0 signoff-b0-partitions views
 
 # Partitions first, side by side, because the top's levels check needs their runs
 signoff-partitions: gds-gpc_slice gds-gpc_walker
@@ -23,23 +23,36 @@ signoff-top: signoff-partitions gds-gpc_top
 
 # Revision b0 after a0. The partitions' b0 layouts are their a0 layouts,
 # judged again under their b0 configurations; the top is judged on its ECO.
+# The partitions' b0 runs follow their a0 runs, so that no more than two
+# sign-off runs share the machine with the top's layout.
 SIGNOFF_B0_OUT := $(SIGNOFF_OUT)/b0
 
-signoff-b0: signoff-partitions gds-b0-gpc_top
+signoff-b0-partitions: gds-gpc_slice gds-gpc_walker | signoff-partitions
 	@mkdir -p $(SIGNOFF_B0_OUT)
 	@signoff run signoff/gpc_slice.toml -D revision=b0 -j 4 --out $(SIGNOFF_B0_OUT)/gpc_slice > $(SIGNOFF_B0_OUT)/gpc_slice.txt 2>&1 & \
 	signoff run signoff/gpc_walker.toml -D revision=b0 -j 4 --out $(SIGNOFF_B0_OUT)/gpc_walker > $(SIGNOFF_B0_OUT)/gpc_walker.txt 2>&1 & \
 	wait; \
-	signoff run signoff/gpc_top.toml -D revision=b0 -j 8 --out $(SIGNOFF_B0_OUT)/gpc_top > $(SIGNOFF_B0_OUT)/gpc_top.txt 2>&1; \
-	for level in $(LEVELS); do tail -1 $(SIGNOFF_B0_OUT)/$$level.txt; done
+	tail -1 $(SIGNOFF_B0_OUT)/gpc_slice.txt; tail -1 $(SIGNOFF_B0_OUT)/gpc_walker.txt
+
+signoff-b0: signoff-b0-partitions gds-b0-gpc_top
+	@signoff run signoff/gpc_top.toml -D revision=b0 -j 8 --out $(SIGNOFF_B0_OUT)/gpc_top > $(SIGNOFF_B0_OUT)/gpc_top.txt 2>&1; \
+	tail -1 $(SIGNOFF_B0_OUT)/gpc_top.txt
 
 # Every level of both revisions and every own check runs, whatever failed
-# before it
+# before it (make -k). With make -j3 or more, the b0 ECO and the partitions'
+# b0 runs go beside the a0 sign-off of the top: the b0 ECO starts from the
+# a0 final database and reads none of sign-off's output. Each revision's own
+# checks follow that revision's sign-off, whose export they time.
+.PHONY: signoff-checks-a0 signoff-checks-b0
+signoff-checks-a0: signoff-top
+	@$(MAKE) --no-print-directory own-checks
+
+signoff-checks-b0: signoff-b0
+	@$(MAKE) --no-print-directory own-checks-b0
+
 signoff:
 	@failed=0; \
-	for step in signoff-top signoff-b0 own-checks own-checks-b0; do \
-	  $(MAKE) --no-print-directory $$step || failed=1; \
-	done; \
+	$(MAKE) --no-print-directory -k signoff-checks-a0 signoff-checks-b0 || failed=1; \
 	for out in $(SIGNOFF_OUT) $(SIGNOFF_B0_OUT); do \
 	  for level in $(LEVELS); do grep -h '^SIGNOFF' $$out/$$level.txt || { echo "$$out/$$level: no verdict"; failed=1; }; done; \
 	  for level in $(LEVELS); do grep -q '^SIGNOFF PASS' $$out/$$level.txt || failed=1; done; \
