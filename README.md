@@ -58,8 +58,11 @@ Open:
   ready held high), because the specification bounds no acknowledgement
   latency (runs/mutants.rst).
 - The top's hold margin of 18 ps, which flat timing needs, cost 1,611 hold
-  buffers, most of them where flat timing had room already. A margin on the
-  partition inputs alone would be cheaper; not tried.
+  buffers, most of them where flat timing had room already. A trial with
+  the margin on the partitions' inputs alone (runs/partition_hold_trial.rst,
+  `scripts/trial_partition_hold.sh`) closed flat timing and sign-off's
+  timing group with 222 hold buffers (block 130,084 cells); it is not in the
+  flow of release 1.0, because it needs a new a0 top and b0 ECO.
 - In b0 the AXI4 outputs take 22 ps more of their run than the walker's
   budget leaves to the top, and close on the walker's internal slack.
 - Sign-off's IR power adds the specification's SRAM power to each SRAM
