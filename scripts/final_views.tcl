@@ -27,10 +27,12 @@ proc read_corner_liberty {corner} {
             if {!$count} {
                 error "$original: no clock gate condition found to drop"
             }
-            set channel [open $copy.new w]
+            # A name of this process's own, since flat timing runs side
+            # by side under make -j
+            set channel [open $copy.[pid] w]
             puts -nonewline $channel $text
             close $channel
-            file rename -force $copy.new $copy
+            file rename -force $copy.[pid] $copy
         }
         read_liberty $copy
     }

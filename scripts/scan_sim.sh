@@ -19,8 +19,12 @@ fail() {
 
 # Cell models from the kit's SS Liberty, LVT and SLVT. The Liberty reader
 # leaves out the clock gates, whose state table it cannot read, so they get
-# a latch model here.
+# a latch model here. Levels simulated side by side (make -j) share the
+# models: one builds them under a lock while the others wait, and each
+# writes only files of its own until the finished models are moved in.
 cells=$work/cells.v
+exec 9> "$work/cells.lock"
+flock 9 || fail "no lock on $work/cells.lock"
 if [ ! -s "$cells" ]; then
   lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
   script=$work/cells.ys
@@ -53,6 +57,7 @@ EOF
   done
   mv "$cells.new" "$cells"
 fi
+flock -u 9
 
 # Traced chains and netlists, the partitions first at the top
 trace() {
