@@ -291,8 +291,38 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - 1,485
+   * - Trial, top hold margin on partition inputs only
+     - 5e49d22
+     - gpc_top
+     - ECO stage, flat timing, sign-off timing group
+     - +37.1
+     - 0
+     - +3.1
+     - 0
+     - 0 router violations
+     - not read
+   * - Clean build, make -j3 signoff, a0
+     - 7f0ee5a
+     - gpc_slice, gpc_walker, gpc_top
+     - signed off (SIGNOFF PASS); a0 scan simulation failed (own script's race)
+     - +10.7, +5.0, +21.1
+     - 0
+     - +6.0, +6.0, +13.2
+     - 0
+     - passed (sign-off)
+     - 3,419, 3,110, 1,438
+   * - Clean build, make -j3 signoff, b0
+     - 7f0ee5a
+     - gpc_slice, gpc_walker, gpc_top
+     - signed off (SIGNOFF PASS), b0 own checks pass
+     - +10.7, +5.0, +14.7
+     - 0
+     - +6.0, +6.0, +11.4
+     - 0
+     - passed (sign-off)
+     - 3,419, 3,110, 1,485
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*, *Trial: the top's hold margin on partition inputs only*, *Clean build: one make signoff from an empty build folder*. The layout pictures and report excerpts of each level are in the
 folder of its name.

@@ -1,11 +1,11 @@
 Trial: the top's hold margin on partition inputs only
-====================================================
+=====================================================
 
 Trial run on 2026-12-25 in the seventh session, from the a0 top's routed
 database of the main build (``build/gpc_top/5_route.odb``, the fifth pass's
 layout, which the clean build of commit ebcd49c reproduced byte for byte).
-It is not part of the flow and not part of release 1.0: the release's clean
-``make signoff`` had started on the flow as it stood. The script is
+It is not part of the flow of record: the clean ``make signoff`` of this
+session (runs/clean_build.rst) had started on the flow as it stood. The script is
 ``scripts/trial_partition_hold.sh``; the figures below are from its second
 run, which gave the same figures as the first, hand-started run.
 
@@ -84,6 +84,6 @@ removed buffers gave that back was not traced. Sign-off's hold slack falls to +3
 registers are then repaired to the stage's 6 ps, which is the same margin
 the partitions close with.
 
-It is a candidate for the flow after release 1.0. Taking it in means a new
-a0 top layout and a new b0 ECO from it, with the full sign-off of both, so
-it was not taken into this release.
+It is a candidate for the flow. Taking it in means a new a0 top layout and
+a new b0 ECO from it, with the full sign-off of both, so it was not taken
+in this session.

@@ -14,23 +14,27 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 
 ## Status
 
-Figures come from the fifth pass (runs/fifth_pass.rst): the partitions
-laid out with the scripts of commit 17e6538 (fourth pass), the a0 top with
-those of 6c266b6 and the b0 top by the ECO of 3337bd3. RTL freeze: the RTL
-of all three levels is frozen at commit b6bbf48. Later changes are flow,
-constraint and testbench changes, or an ECO.
+Figures come from the clean build (runs/clean_build.rst): one `make -j3
+signoff` in a fresh clone of commit 7f0ee5a with an empty build folder,
+which laid out every level of both revisions and gave the same figures,
+and final DEFs byte for byte the same, as the fifth pass's runs in the main
+build (runs/fifth_pass.rst: partitions with the scripts of 17e6538, the a0
+top with those of 6c266b6, the b0 top by the ECO of 3337bd3). RTL freeze:
+the RTL of all three levels is frozen at commit b6bbf48. Later changes are
+flow, constraint and testbench changes, or an ECO.
 
 Signed off (`signoff run signoff/LEVEL.toml`, with `-D revision=b0` for
-b0; full runs recorded in runs/signoff.csv):
+b0; clean build at 7f0ee5a; the main build's full runs, with the same
+figures, are recorded in runs/signoff.csv):
 
 | Level | Revision | Verdict | Setup (ps) | Hold (ps) | Cells | Other |
 | --- | --- | --- | --- | --- | --- | --- |
-| `gpc_slice` | a0 | SIGNOFF PASS, 28 checks | +10.7 | +6.0 | 24,948 | fourth pass |
-| `gpc_walker` | a0 | SIGNOFF PASS, 28 checks | +5.0 | +6.0 | 21,518 | fourth pass |
-| `gpc_top` | a0 | SIGNOFF PASS, 29 checks | +21.1 | +13.2 | 10,163 | IR 1.84%, port skew 34.9 ps, mutants 96.7% |
-| `gpc_slice` | b0 | SIGNOFF PASS, 29 checks | +10.7 | +6.0 | 24,948 | a0 layout, 0 cells changed |
-| `gpc_walker` | b0 | SIGNOFF PASS, 29 checks | +5.0 | +6.0 | 21,518 | a0 layout, 0 cells changed |
-| `gpc_top` | b0 | SIGNOFF PASS, 30 checks | +14.7 | +11.4 | 10,252 | 2.5% of cells changed, clock tree frozen, IR 1.84%, port skew 35.1 ps |
+| `gpc_slice` | a0 | SIGNOFF PASS, 29 checks | +10.7 | +6.0 | 24,948 | fourth-pass layout |
+| `gpc_walker` | a0 | SIGNOFF PASS, 29 checks | +5.0 | +6.0 | 21,518 | fourth-pass layout |
+| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | +21.1 | +13.2 | 10,163 | IR 1.84%, port skew 34.9 ps, mutants 96.7% |
+| `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | +10.7 | +6.0 | 24,948 | a0 layout, 0 cells changed |
+| `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | +5.0 | +6.0 | 21,518 | a0 layout, 0 cells changed |
+| `gpc_top` | b0 | SIGNOFF PASS, 31 checks | +14.7 | +11.4 | 10,252 | 2.5% of cells changed, clock tree frozen, IR 1.84%, port skew 35.1 ps |
 
 Own checks (`make own-checks`, `make own-checks-b0`) pass on the same
 databases: the scan shift simulation at every level and through the b0
@@ -42,18 +46,17 @@ clock-path slew limit.
 
 Open:
 
-- No `make signoff` from a clean checkout has run to its end. A clean
-  build of the partitions (`make signoff-partitions` in a fresh clone, 3 h
-  35 min) gave SIGNOFF PASS for both, with final DEFs byte for byte those
-  of the main build. The tops were built stage by stage in the main build
-  folder, each stage from the committed scripts, whose input hashes the
-  stages keep. The clean build of the a0 top (`make gds-gpc_top` in the
-  same clone) gave a final DEF byte for byte the main build's. Its b0 ECO
-  and the clean clone's sign-off runs of the top were not made.
-- Release 1.0 is not declared. `signoff run --release` passes at every
-  level of both revisions (runs/fifth_pass.rst), but the release also asks
-  for one `make signoff` from a clean checkout, which has not run to its
-  end (above).
+- The clean `make -j3 signoff` (7f0ee5a, 4 h 57 min) gave SIGNOFF PASS at
+  all six level runs, but its a0 scan shift simulation of the slice and
+  the walker failed before simulating, on a race in the own script that
+  make -j exposed (both levels wrote one shared cell-model script), so the
+  top's a0 scan simulation did not run in it. The fix is in 747e4c6. One
+  `make signoff` from an empty build folder with every own script passing
+  has therefore not yet been made.
+- Release 1.0 is not declared, for that reason. `signoff run --release`
+  passes at every level of both revisions (runs/fifth_pass.rst, signoff
+  1.6d, on databases whose final DEFs the clean build reproduced byte for
+  byte).
 - One mutant survives without a test (the walker's invalidation command
   ready held high), because the specification bounds no acknowledgement
   latency (runs/mutants.rst).
@@ -62,7 +65,7 @@ Open:
   the margin on the partitions' inputs alone (runs/partition_hold_trial.rst,
   `scripts/trial_partition_hold.sh`) closed flat timing and sign-off's
   timing group with 222 hold buffers (block 130,084 cells); it is not in the
-  flow of release 1.0, because it needs a new a0 top and b0 ECO.
+  flow of record, because it needs a new a0 top and b0 ECO.
 - In b0 the AXI4 outputs take 22 ps more of their run than the walker's
   budget leaves to the top, and close on the walker's internal slack.
 - Sign-off's IR power adds the specification's SRAM power to each SRAM
