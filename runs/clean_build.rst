@@ -181,3 +181,7 @@ a clock-path slew limit).
 
 So this run does not meet the letter of the closing condition: its own
 scripts did not all pass within it.
+
+The folder runs/clean_build holds the whole output of ``make -j3 signoff``
+(make_signoff_7f0ee5a.log) and each sign-off run's printed lines
+(LEVEL_a0.txt, LEVEL_b0.txt).
