@@ -321,6 +321,16 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - 3,419, 3,110, 1,485
+   * - Clean clone, make -j3 signoff again (layouts unchanged)
+     - 747e4c6
+     - all six level runs
+     - signed off (SIGNOFF PASS), every own check passes
+     - as above
+     - 0
+     - as above
+     - 0
+     - passed (sign-off)
+     - as above
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0

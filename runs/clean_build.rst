@@ -182,6 +182,38 @@ a clock-path slew limit).
 So this run does not meet the letter of the closing condition: its own
 scripts did not all pass within it.
 
+Second run in the same clone, at 747e4c6
+----------------------------------------
+
+The clone was brought up to 747e4c6 (the scan simulation's lock) and ran
+``make -j3 signoff`` again, from 21:21:42 to 22:22:12 (``real 60m30s``,
+exit 0), on the build folder that the first run had filled. All 35 layout
+steps printed "inputs unchanged" and synthesis did not run, so no netlist, layout, ECO or
+GDS was made again; every sign-off run and every own script ran::
+
+   SIGNOFF PASS gpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gpc_walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gpc_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gpc_walker-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gpc_top-b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the scan shift simulation passing at the slice (1,768 cycles), the
+walker and the top (1,896 cycles) in a0 and through the b0 top, flat timing
+met in func, func_b0 and shift at SS and FF, ``XCHECK PASS: 531 cycles
+sampled``, ``targets: every one met``, and the clock slew script not
+applicable (no clock-path limit in any SDC). The figures are those of the
+first run.
+
+This run passes every sign-off and own check in one ``make signoff`` at a
+commit on main, but from a filled build folder, not an empty one. The
+closing condition asks for an empty one, which the next run must give: at
+the pace of the first run, about five hours.
+
+``make ci`` passed in a fresh clone with an empty ``HOME`` at 49f7610
+(``ci: 5 passed, 0 failed``, 15 min 38 s).
+
 The folder runs/clean_build holds the whole output of ``make -j3 signoff``
-(make_signoff_7f0ee5a.log) and each sign-off run's printed lines
+of both runs (make_signoff_7f0ee5a.log, make_signoff_747e4c6.log) and
+each sign-off run's printed lines of the first
 (LEVEL_a0.txt, LEVEL_b0.txt).

@@ -37,7 +37,7 @@ figures, are recorded in runs/signoff.csv):
 | `gpc_top` | b0 | SIGNOFF PASS, 31 checks | +14.7 | +11.4 | 10,252 | 2.5% of cells changed, clock tree frozen, IR 1.84%, port skew 35.1 ps |
 
 Own checks (`make own-checks`, `make own-checks-b0`) pass on the same
-databases: the scan shift simulation at every level and through the b0
+databases (the clean clone's second `make signoff`, 747e4c6): the scan shift simulation at every level and through the b0
 top, flat timing across the hierarchy (a0 func and b0 func_b0 setup +3.9 ps
 at SS, hold +3.4 ps at FF, core skew 95.0 ps against 100), the four-state
 simulation and the targets script (131,473 routed cells against the planned
@@ -50,9 +50,11 @@ Open:
   all six level runs, but its a0 scan shift simulation of the slice and
   the walker failed before simulating, on a race in the own script that
   make -j exposed (both levels wrote one shared cell-model script), so the
-  top's a0 scan simulation did not run in it. The fix is in 747e4c6. One
-  `make signoff` from an empty build folder with every own script passing
-  has therefore not yet been made.
+  top's a0 scan simulation did not run in it. The fix is in 747e4c6. A
+  second `make -j3 signoff` in the same clone at 747e4c6 (60 min; every
+  layout step found its inputs unchanged) passed every sign-off run and
+  every own script. One `make signoff` from an empty build folder with
+  every own script passing has therefore not yet been made.
 - Release 1.0 is not declared, for that reason. `signoff run --release`
   passes at every level of both revisions (runs/fifth_pass.rst, signoff
   1.6d, on databases whose final DEFs the clean build reproduced byte for
