@@ -210,6 +210,16 @@ commit on main, but from a filled build folder, not an empty one. The
 closing condition asks for an empty one, which the next run must give: at
 the pace of the first run, about five hours.
 
+Hand-off views from the clean build
+-----------------------------------
+
+``make -j2 views views-b0`` in the same clone at 1cfa726 (38 s, the top's
+views written anew) ended with ``PASS  handoff-a0: 31 files`` and
+``PASS  handoff-b0: 31 files``. Against the main build's hand-off folders,
+every LEF, Liberty file, netlist and SDC of both revisions is byte for byte
+the same; the SPEF files differ only in their ``*DATE`` line and the GDS
+files in the dates of their records.
+
 ``make ci`` passed in a fresh clone with an empty ``HOME`` at 49f7610
 (``ci: 5 passed, 0 failed``, 15 min 38 s).
 
