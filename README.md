@@ -91,19 +91,19 @@ Closed so far:
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.1 ps; flat across the hierarchy +3.9 ps | runs/fifth_pass.rst |
-| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +13.2 ps; flat +3.4 ps | runs/fifth_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.1 ps; flat across the hierarchy +3.9 ps | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +13.2 ps; flat +3.4 ps | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 (plan: 130,000 routed) | 131,473 routed (10,163 top + 4 x 24,948 + 21,518), +13.3% on 116,000 | runs/fifth_pass.rst, doc/plan.rst |
-| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/fifth_pass.rst |
+| Placed cells | about 116,000 (plan: 130,000 routed) | 131,473 routed (10,163 top + 4 x 24,948 + 21,518), +13.3% on 116,000 | runs/clean_build.rst, runs/fifth_pass.rst, doc/plan.rst |
+| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
 | Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.2% of the block, routed | runs/fifth_pass.rst |
-| Core skew across the hierarchy | 100 ps | 95.0 ps flat at SS | runs/fifth_pass.rst |
-| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/fifth_pass.rst |
-| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +14.7 ps (AXI4 inputs +14.5, chk3 inputs +14.3 by the ECO's reading) | runs/fifth_pass.rst |
-| b0 ECO disturbance | 5% of each level's cells | top 2.50% by sign-off's frozen check (210 added, 23 resized, 21 moved, 121 removed), partitions 0 | runs/fifth_pass.rst |
+| SLVT share | 28% at most | 1.2% of the block, routed | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| Core skew across the hierarchy | 100 ps | 95.0 ps flat at SS | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +14.7 ps (AXI4 inputs +14.5, chk3 inputs +14.3 by the ECO's reading) | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| b0 ECO disturbance | 5% of each level's cells | top 2.50% by sign-off's frozen check (210 added, 23 resized, 21 moved, 121 removed), partitions 0 | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
 
 ## Layout of the repository
 
