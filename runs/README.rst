@@ -331,8 +331,18 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - as above
+   * - Release 1.0, make -j3 signoff from an empty build folder
+     - a20f419
+     - all six level runs
+     - signed off (SIGNOFF PASS), every own check passes, exit 0
+     - +10.7, +5.0, +21.1; b0 top +14.7
+     - 0
+     - +6.0, +6.0, +13.2; b0 top +11.4
+     - 0
+     - passed (sign-off)
+     - 3,419, 3,110, 1,438; b0 top 1,485
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*, *Trial: the top's hold margin on partition inputs only*, *Clean build: one make signoff from an empty build folder*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*, *Trial: the top's hold margin on partition inputs only*, *Clean build: one make signoff from an empty build folder*, *Release 1.0: one make signoff from an empty build folder, every check passing*. The layout pictures and report excerpts of each level are in the
 folder of its name.

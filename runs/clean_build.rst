@@ -227,3 +227,6 @@ The folder runs/clean_build holds the whole output of ``make -j3 signoff``
 of both runs (make_signoff_7f0ee5a.log, make_signoff_747e4c6.log) and
 each sign-off run's printed lines of the first
 (LEVEL_a0.txt, LEVEL_b0.txt).
+
+The run from an empty build folder with every own script passing was made
+in the eighth session at a20f419 (runs/release_1.0.rst).

@@ -10,21 +10,23 @@ block is built in ASAP7 as a top level with two hardened partitions (the slice,
 placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 0.63 V, 100 C.
 
-![Routed top level, fifth pass](runs/gpc_top/6_final.png)
+![Routed top level, fifth pass layout, reproduced by the release 1.0 run](runs/gpc_top/6_final.png)
 
 ## Status
 
-Figures come from the clean build (runs/clean_build.rst): one `make -j3
-signoff` in a fresh clone of commit 7f0ee5a with an empty build folder,
-which laid out every level of both revisions and gave the same figures,
-and final DEFs byte for byte the same, as the fifth pass's runs in the main
-build (runs/fifth_pass.rst: partitions with the scripts of 17e6538, the a0
-top with those of 6c266b6, the b0 top by the ECO of 3337bd3). RTL freeze:
-the RTL of all three levels is frozen at commit b6bbf48. Later changes are
-flow, constraint and testbench changes, or an ECO.
+**Release 1.0 is the design at commit a20f419.** One `make -j3 signoff` in a
+fresh clone of a20f419 with an empty build folder (runs/release_1.0.rst,
+5 h 2 min, exit 0) laid out every level of both revisions and gave SIGNOFF
+PASS at all six level runs, with every own script passing. Its figures, and
+its final DEFs byte for byte, are those of the fifth pass's runs in the
+main build (runs/fifth_pass.rst: partitions with the scripts of 17e6538, the
+a0 top with those of 6c266b6, the b0 top by the ECO of 3337bd3) and of the
+seventh session's clean build (runs/clean_build.rst). RTL freeze: the RTL
+of all three levels is frozen at commit b6bbf48. Later changes are flow,
+constraint and testbench changes, or an ECO.
 
 Signed off (`signoff run signoff/LEVEL.toml`, with `-D revision=b0` for
-b0; clean build at 7f0ee5a; the main build's full runs, with the same
+b0; release run at a20f419; the main build's full runs, with the same
 figures, are recorded in runs/signoff.csv):
 
 | Level | Revision | Verdict | Setup (ps) | Hold (ps) | Cells | Other |
@@ -36,29 +38,24 @@ figures, are recorded in runs/signoff.csv):
 | `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | +5.0 | +6.0 | 21,518 | a0 layout, 0 cells changed |
 | `gpc_top` | b0 | SIGNOFF PASS, 31 checks | +14.7 | +11.4 | 10,252 | 2.5% of cells changed, clock tree frozen, IR 1.84%, port skew 35.1 ps |
 
-Own checks (`make own-checks`, `make own-checks-b0`) pass on the same
-databases (the clean clone's second `make signoff`, 747e4c6): the scan shift simulation at every level and through the b0
-top, flat timing across the hierarchy (a0 func and b0 func_b0 setup +3.9 ps
-at SS, hold +3.4 ps at FF, core skew 95.0 ps against 100), the four-state
-simulation and the targets script (131,473 routed cells against the planned
-130,000). The clock slew script has nothing to judge, because no SDC sets a
-clock-path slew limit.
+Own checks passed in the same run (`make own-checks`, `make
+own-checks-b0`, called by `make signoff`): the scan shift simulation at
+every level and through the b0 top, flat timing across the hierarchy (a0
+func and b0 func_b0 setup +3.9 ps at SS, hold +3.4 ps at FF, core skew
+95.0 ps against 100; shift mode met at SS and FF), the four-state
+simulation and the targets script (131,473 routed cells against the
+planned 130,000). The clock slew script has nothing to judge, because no
+SDC sets a clock-path slew limit; it prints N/A, not a pass.
 
-Open:
+`signoff run --release` passes at every level of both revisions
+(runs/fifth_pass.rst, signoff 1.6d, commit d74ff02), on databases whose
+final DEFs the release run reproduced byte for byte; the sign-off
+configurations have not changed since. It was not run again on the release
+build. The hand-off views of both revisions from the release build pass the
+hand-off check (`make views views-b0`).
 
-- The clean `make -j3 signoff` (7f0ee5a, 4 h 57 min) gave SIGNOFF PASS at
-  all six level runs, but its a0 scan shift simulation of the slice and
-  the walker failed before simulating, on a race in the own script that
-  make -j exposed (both levels wrote one shared cell-model script), so the
-  top's a0 scan simulation did not run in it. The fix is in 747e4c6. A
-  second `make -j3 signoff` in the same clone at 747e4c6 (60 min; every
-  layout step found its inputs unchanged) passed every sign-off run and
-  every own script. One `make signoff` from an empty build folder with
-  every own script passing has therefore not yet been made.
-- Release 1.0 is not declared, for that reason. `signoff run --release`
-  passes at every level of both revisions (runs/fifth_pass.rst, signoff
-  1.6d, on databases whose final DEFs the clean build reproduced byte for
-  byte).
+Open (weaknesses; none of them is a sign-off item):
+
 - One mutant survives without a test (the walker's invalidation command
   ready held high), because the specification bounds no acknowledgement
   latency (runs/mutants.rst).
@@ -66,24 +63,26 @@ Open:
   buffers, most of them where flat timing had room already. A trial with
   the margin on the partitions' inputs alone (runs/partition_hold_trial.rst,
   `scripts/trial_partition_hold.sh`) closed flat timing and sign-off's
-  timing group with 222 hold buffers (block 130,084 cells); it is not in the
-  flow of record, because it needs a new a0 top and b0 ECO.
+  timing group with 222 hold buffers (block 130,084 cells); it is not in
+  release 1.0, because it needs a new a0 top and b0 ECO.
 - In b0 the AXI4 outputs take 22 ps more of their run than the walker's
   budget leaves to the top, and close on the walker's internal slack.
 - Sign-off's IR power adds the specification's SRAM power to each SRAM
   model's own, so the top's 1.84% counts up to 40 mW more than the block
   draws.
+- The clock slew own script has nothing to judge (above).
 
-Closed so far:
+Closed:
 
 - The specification, the design review table (the second review's cases S1
   to S5 are release faults at their levels), the reference model and two
   Murphi models (`make model`, both pass, fourth pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
   which pass on RTL and in sign-off's gate-level runs of every level.
-- Every level of both revisions signed off (table above), flat timing
-  across the hierarchy, and the hand-off views of both revisions (`make
-  views`, `make views-b0`, each checked for every view of every level).
+- Every level of both revisions signed off from one `make signoff` on an
+  empty build folder (table above), flat timing across the hierarchy, and
+  the hand-off views of both revisions (`make views`, `make views-b0`, each
+  checked for every view of every level).
 
 `signoff/pending` is empty: no sign-off item is open.
 
@@ -91,19 +90,19 @@ Closed so far:
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.1 ps; flat across the hierarchy +3.9 ps | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
-| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +13.2 ps; flat +3.4 ps | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.1 ps; flat across the hierarchy +3.9 ps | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +13.2 ps; flat +3.4 ps | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 (plan: 130,000 routed) | 131,473 routed (10,163 top + 4 x 24,948 + 21,518), +13.3% on 116,000 | runs/clean_build.rst, runs/fifth_pass.rst, doc/plan.rst |
-| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| Placed cells | about 116,000 (plan: 130,000 routed) | 131,473 routed (10,163 top + 4 x 24,948 + 21,518), +13.3% on 116,000 | runs/release_1.0.rst (a20f419), runs/fifth_pass.rst, doc/plan.rst |
+| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
 | Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.2% of the block, routed | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
-| Core skew across the hierarchy | 100 ps | 95.0 ps flat at SS | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
-| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
-| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +14.7 ps (AXI4 inputs +14.5, chk3 inputs +14.3 by the ECO's reading) | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
-| b0 ECO disturbance | 5% of each level's cells | top 2.50% by sign-off's frozen check (210 added, 23 resized, 21 moved, 121 removed), partitions 0 | runs/clean_build.rst (7f0ee5a, 747e4c6), as runs/fifth_pass.rst |
+| SLVT share | 28% at most | 1.2% of the block, routed | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| Core skew across the hierarchy | 100 ps | 95.0 ps flat at SS | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +14.7 ps (AXI4 inputs +14.5, chk3 inputs +14.3 by the ECO's reading) | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| b0 ECO disturbance | 5% of each level's cells | top 2.50% by sign-off's frozen check (210 added, 23 resized, 21 moved, 121 removed), partitions 0 | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
 
 ## Layout of the repository
 
