@@ -212,6 +212,12 @@ reproduced byte for byte; no sign-off configuration, case patch or fault
 entry has changed since d74ff02 (``git diff d74ff02 a20f419 -- signoff/``
 is empty).
 
+CI
+--
+
+``make ci`` passed in a fresh clone with an empty ``HOME`` at 1e6aacb, the
+commit that declared the release (``ci: 5 passed, 0 failed``, 15 min 19 s).
+
 What failed
 -----------
 
