@@ -44,3 +44,22 @@ bench: $(BENCH_SIM) $(BENCH_DATA)
 
 xcheck: $(BENCH_DIR)/cells_L.v
 	scripts/xcheck.sh
+
+# Install queue of the walk cache: an unbounded proof that a full queue never
+# meets a lookup in stage 0, its open variant without the walker's wiring
+# assumption, which must fail, and covers that reach a full queue
+# (tests/proofs/walker_install_queue.sby). sby
+# exits non-zero when a task ends other than as the script expects.
+PROOF_DIR := build/proofs
+
+.PHONY: proof-install-queue
+proof-install-queue:
+	@command -v sby >/dev/null || { echo "proof-install-queue: sby not found"; exit 1; }
+	@mkdir -p $(PROOF_DIR)
+	@sby -f --prefix $(PROOF_DIR)/install_queue tests/proofs/walker_install_queue.sby > $(PROOF_DIR)/install_queue.log 2>&1; \
+	  status=$$?; grep -h 'DONE' $(PROOF_DIR)/install_queue.log; \
+	  grep -q 'DONE (PASS' $(PROOF_DIR)/install_queue_proof/logfile.txt 2>/dev/null || status=1; \
+	  grep -q 'DONE (FAIL' $(PROOF_DIR)/install_queue_open/logfile.txt 2>/dev/null || status=1; \
+	  grep -q 'DONE (PASS' $(PROOF_DIR)/install_queue_reach/logfile.txt 2>/dev/null || status=1; \
+	  if [ $$status -eq 0 ]; then echo "proof-install-queue: PASS"; else echo "proof-install-queue: FAIL, see $(PROOF_DIR)/install_queue.log"; fi; \
+	  exit $$status

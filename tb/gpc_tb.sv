@@ -2078,6 +2078,87 @@ module gpc_tb;
     uniform_fill_turns(idle_latency);
     walk_rate(idle_latency);
     verdicts_under_read_stream();
+    install_queue_full();
+  endtask
+
+  // Walk-cache installs back to back (plan, section "Walker": level-0
+  // entries are installed through a queue while lookups use the SRAMs).
+  // The level-0 reads of eight gigabytes are held and let go together, so
+  // their beats come one a cycle while new lines of four other gigabytes
+  // keep the lookup busy and their level-1 beats, and one level-0 error
+  // beat, pass through the fill path between them. Every verdict is checked
+  // against the table. Afterwards each of the seven gigabytes read without
+  // an error must hit the walk cache, with no new level-0 read, and give
+  // the table's verdict on new lines; the gigabyte of the error beat must
+  // be read again.
+  task automatic install_queue_full();
+    bit [51:0] level0 [8];
+    bit [51:0] address;
+    longint unsigned reads;
+    longint unsigned error_read;
+    int line;
+    memory_defaults();
+    ports_defaults();
+    invalidate(40'h0, '1);
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(32 + channel, 0, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+
+    for (int index = 0; index < 8; index++) begin
+      level0[index] = level0_address(granule_address(40 + index, 0, 0));
+      hold_reads[level0[index]] = 1'b1;
+    end
+    set_error(level0[7], 1'b1);
+    for (int index = 0; index < 8; index++) begin
+      push_check(index % 4, granule_address(40 + index, 8, random_below(16)), 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 200 && !read_accept_cycle.exists(level0[7]); wait_cycles++) begin
+      @(posedge clk);
+    end
+    for (int index = 0; index < 8; index++) begin
+      if (!read_accept_cycle.exists(level0[index])) begin
+        fail($sformatf("level-0 read of gigabyte %0d not issued", 40 + index));
+      end
+    end
+
+    // New lines of gigabytes 32 to 35 on every channel, every cycle; the
+    // held beats go after 16 cycles of it
+    line = 0;
+    for (int step = 0; step < 80; step++) begin
+      if (step == 16) begin
+        for (int index = 0; index < 8; index++) begin
+          hold_reads.delete(level0[index]);
+        end
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        if (check_queue[channel].size() < 2) begin
+          push_check(channel, granule_address(32 + channel, 64 + line * 8, random_below(16)), 2'(random_below(4)));
+          line++;
+        end
+      end
+      @(posedge clk);
+    end
+    drain();
+    set_error(level0[7], 1'b0);
+
+    reads = level0_reads;
+    for (int index = 0; index < 7; index++) begin
+      for (int descriptor = 0; descriptor < 4; descriptor++) begin
+        address = granule_address(40 + index, 512 + descriptor * 8, random_below(16));
+        push_check((index + descriptor) % 4, address, 2'(random_below(4)));
+      end
+    end
+    drain();
+    if (level0_reads != reads) begin
+      fail($sformatf("%0d level-0 reads in gigabytes installed back to back, none expected", level0_reads - reads));
+    end
+    error_read = read_accept_cycle[level0[7]];
+    push_check(0, granule_address(47, 512, random_below(16)), 2'(random_below(4)));
+    drain();
+    if (read_accept_cycle[level0[7]] == error_read) begin
+      fail("the level-0 error beat was installed in the walk cache");
+    end
   endtask
 
   // Level-1 beats and uniform fills take turns while both wait (plan,
