@@ -2094,17 +2094,21 @@ module gpc_tb;
   task automatic install_queue_full();
     bit [51:0] level0 [8];
     bit [51:0] address;
+    longint unsigned mark;
     longint unsigned reads;
     longint unsigned error_read;
+    int issued;
     int line;
     memory_defaults();
     ports_defaults();
     invalidate(40'h0, '1);
     for (int channel = 0; channel < 4; channel++) begin
-      push_check(channel, granule_address(32 + channel, 0, random_below(16)), 2'(random_below(4)));
+      push_check(channel, granule_address(channel < 2 ? 2 + channel : 30 + channel, 0, random_below(16)), 2'(random_below(4)));
     end
     drain();
 
+    // Eight level-0 reads held until all are issued
+    mark = cycle;
     for (int index = 0; index < 8; index++) begin
       level0[index] = level0_address(granule_address(40 + index, 0, 0));
       hold_reads[level0[index]] = 1'b1;
@@ -2113,17 +2117,24 @@ module gpc_tb;
     for (int index = 0; index < 8; index++) begin
       push_check(index % 4, granule_address(40 + index, 8, random_below(16)), 2'(random_below(4)));
     end
-    for (int wait_cycles = 0; wait_cycles < 200 && !read_accept_cycle.exists(level0[7]); wait_cycles++) begin
+    issued = 0;
+    for (int wait_cycles = 0; wait_cycles < 400 && issued < 8; wait_cycles++) begin
       @(posedge clk);
-    end
-    for (int index = 0; index < 8; index++) begin
-      if (!read_accept_cycle.exists(level0[index])) begin
-        fail($sformatf("level-0 read of gigabyte %0d not issued", 40 + index));
+      issued = 0;
+      for (int index = 0; index < 8; index++) begin
+        if (read_accept_cycle.exists(level0[index]) && read_accept_cycle[level0[index]] > mark) begin
+          issued++;
+        end
       end
     end
+    if (issued < 8) begin
+      fail($sformatf("%0d of 8 held level-0 reads issued", issued));
+    end
 
-    // New lines of gigabytes 32 to 35 on every channel, every cycle; the
-    // held beats go after 16 cycles of it
+    // New lines every cycle: block entries of gigabytes 2 and 3 on channels
+    // 0 and 1 keep the lookup busy without reads, table entries of
+    // gigabytes 32 and 33 on channels 2 and 3 add level-1 beats. The held
+    // beats go after 16 cycles of it.
     line = 0;
     for (int step = 0; step < 80; step++) begin
       if (step == 16) begin
@@ -2133,7 +2144,7 @@ module gpc_tb;
       end
       for (int channel = 0; channel < 4; channel++) begin
         if (check_queue[channel].size() < 2) begin
-          push_check(channel, granule_address(32 + channel, 64 + line * 8, random_below(16)), 2'(random_below(4)));
+          push_check(channel, granule_address(channel < 2 ? 2 + channel : 30 + channel, 64 + line * 8, random_below(16)), 2'(random_below(4)));
           line++;
         end
       end
