@@ -801,6 +801,7 @@ module gpc_tb;
     walk_cache_sets();
     walk_cache_high_tables();
     walk_cache_valid_and_lru();
+    walk_cache_every_set();
   endtask
 
   // One pass over the list on every channel
@@ -1132,6 +1133,61 @@ module gpc_tb;
     if (level0_reads - reads != 2) begin
       fail($sformatf("a third tag kept the least recently used way (%0d level-0 reads, expected 2)", level0_reads - reads));
     end
+  endtask
+
+  // One walk in every step-th set from first_set, on a new line of each
+  // gigabyte of the tag
+  task automatic walk_sets(int tag, int first_set, int step, inout int line, input longint unsigned expected, input string what);
+    bit [51:0] address;
+    longint unsigned reads;
+    reads = level0_reads;
+    for (int set = first_set; set < 128; set += step) begin
+      address = granule_address(tag * 128 + set, line * 8, random_below(16));
+      push_check(set % 4, address, world_changed(address));
+    end
+    line++;
+    drain();
+    reads = level0_reads - reads;
+    if (reads != expected) begin
+      fail($sformatf("%s: %0d level-0 reads, expected %0d", what, reads, expected));
+    end
+  endtask
+
+  // LRU order and valid bits in every walk-cache set (plan, section
+  // "Design": two ways of 128 sets, valid and LRU bits in flops). Tags 8
+  // to 11 are gigabytes 1024 to 1535. Way 0 is used last in odd sets, then
+  // way 1 in even sets, and a third tag goes to the odd sets before any
+  // other hit, so a set whose LRU bit follows another set's hit replaces
+  // the wrong way. The even sets get their third tag after hits in way 0 of
+  // the odd sets. Then every set is cleared with new table contents, and a
+  // fresh install in way 0 must not bring back the old entry of way 1.
+  task automatic walk_cache_every_set();
+    int line;
+    for (int gigabyte = 1024; gigabyte < 1536; gigabyte++) begin
+      poke(GPT_BASE + 52'(gigabyte * 8), block_entry(4'hF));
+    end
+    invalidate(40'h0, '1);
+    line = 0;
+    walk_sets(8, 0, 1, line, 128, "tag 8 in every set");
+    walk_sets(9, 0, 1, line, 128, "tag 9 in every set");
+    walk_sets(8, 1, 2, line, 0, "tag 8 again in odd sets");
+    walk_sets(9, 0, 2, line, 0, "tag 9 again in even sets");
+
+    // Third tags
+    walk_sets(10, 1, 2, line, 64, "tag 10 in odd sets");
+    walk_sets(8, 1, 2, line, 0, "tag 8 after tag 10 replaced the older way of odd sets");
+    walk_sets(10, 0, 2, line, 64, "tag 10 in even sets");
+    walk_sets(9, 0, 2, line, 0, "tag 9 after tag 10 replaced the older way of even sets");
+
+    // Cleared sets with new contents
+    new_version();
+    for (int gigabyte = 1024; gigabyte < 1408; gigabyte++) begin
+      poke(GPT_BASE + 52'(gigabyte * 8), block_entry(4'h0));
+    end
+    invalidate({22'(1024), 18'h0}, {22'(1407), 18'h3FFFF});
+    walk_sets(11, 0, 1, line, 128, "tag 11 in every cleared set");
+    walk_sets(10, 1, 2, line, 64, "tag 10 of way 1 in odd sets after the clear");
+    walk_sets(9, 0, 2, line, 64, "tag 9 of way 1 in even sets after the clear");
   endtask
 
   // Verdict back-pressure, full buffers, misses in a hit stream
@@ -2079,6 +2135,7 @@ module gpc_tb;
     walk_rate(idle_latency);
     verdicts_under_read_stream();
     install_queue_full();
+    uniform_fills_beside_beats();
   endtask
 
   // Walk-cache installs back to back (plan, section "Walker": level-0
@@ -2097,6 +2154,7 @@ module gpc_tb;
     longint unsigned reads;
     longint unsigned error_read;
     int line;
+    int issued;
     memory_defaults();
     ports_defaults();
     invalidate(40'h0, '1);
@@ -2113,8 +2171,16 @@ module gpc_tb;
     for (int index = 0; index < 8; index++) begin
       push_check(index % 4, granule_address(40 + index, 8, random_below(16)), 2'(random_below(4)));
     end
-    for (int wait_cycles = 0; wait_cycles < 200 && !read_accept_cycle.exists(level0[7]); wait_cycles++) begin
+    // The reads may issue in any order, so wait for all eight
+    issued = 0;
+    for (int wait_cycles = 0; wait_cycles < 200 && issued < 8; wait_cycles++) begin
       @(posedge clk);
+      issued = 0;
+      for (int index = 0; index < 8; index++) begin
+        if (read_accept_cycle.exists(level0[index])) begin
+          issued++;
+        end
+      end
     end
     for (int index = 0; index < 8; index++) begin
       if (!read_accept_cycle.exists(level0[index])) begin
@@ -2231,6 +2297,27 @@ module gpc_tb;
     end
   endtask
 
+  // Checks still waiting at the end of a stream
+  task automatic stream_waits(int limit, string what);
+    longint unsigned oldest;
+    int waiting;
+    waiting = 0;
+    oldest = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int id = 0; id < 1024; id++) begin
+        if (pending[channel][id] && cycle - pending_cycle[channel][id] > longint'(limit)) begin
+          waiting++;
+          if (cycle - pending_cycle[channel][id] > oldest) begin
+            oldest = cycle - pending_cycle[channel][id];
+          end
+        end
+      end
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d checks still without a verdict after %0d cycles of %s, the oldest for %0d cycles", waiting, limit, what, oldest));
+    end
+  endtask
+
   // Every accepted check gets a verdict (interface, section "Check
   // channels"), also while other traffic goes on. Misses on new lines from
   // all four channels, with axi_arready high in 20% of cycles, keep the walk
@@ -2239,10 +2326,8 @@ module gpc_tb;
   // as others ask would never finish under an endless stream.
   task automatic verdicts_under_read_stream();
     longint unsigned start_cycle;
-    longint unsigned oldest;
     int stream;
     int line;
-    int waiting;
     memory_defaults();
     ports_defaults();
     ar_ready_percent = 20;
@@ -2264,25 +2349,54 @@ module gpc_tb;
       @(posedge clk);
     end
 
-    // Checks still waiting at the end of the stream
-    waiting = 0;
-    oldest = 0;
-    for (int channel = 0; channel < 4; channel++) begin
-      for (int id = 0; id < 1024; id++) begin
-        if (pending[channel][id] && cycle - pending_cycle[channel][id] > longint'(stream / 2)) begin
-          waiting++;
-          if (cycle - pending_cycle[channel][id] > oldest) begin
-            oldest = cycle - pending_cycle[channel][id];
-          end
-        end
-      end
-    end
-    if (waiting > 0) begin
-      fail($sformatf("%0d checks still without a verdict after %0d cycles of a read stream, the oldest for %0d cycles", waiting, stream / 2, oldest));
-    end
+    stream_waits(stream / 2, "a read stream");
     memory_defaults();
     drain();
     $display("read stream: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
+  endtask
+
+  // Every accepted check gets a verdict (interface, section "Check
+  // channels"), also while uniform fills queue for the fill stream. For
+  // 1,000 cycles channels 0 to 2 send new lines of the block gigabytes 2 to
+  // 5, which hit the walk cache, and channel 3 new level-1 lines of
+  // gigabytes 16 to 31. The uniform fills then take turns with level-1
+  // beats (plan, section "Walker") and wait in several walk slots at once.
+  // No check may still wait after half of the stream, because a walk whose
+  // fill is passed over for as long as others ask would never finish under
+  // an endless stream.
+  task automatic uniform_fills_beside_beats();
+    longint unsigned start_cycle;
+    int stream;
+    int line;
+    memory_defaults();
+    ports_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(2 + channel, 2040, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+
+    stream = 1000;
+    line = 0;
+    start_cycle = cycle;
+    window_start = cycle;
+    window_end = cycle + longint'(stream);
+    window_latency_max = 0;
+    while (cycle - start_cycle < longint'(stream)) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (check_queue[channel].size() < 2) begin
+          if (channel == 3) begin
+            push_check(channel, granule_address(16 + line % 16, 1024 + (line / 16) * 8, random_below(16)), 2'(random_below(4)));
+          end else begin
+            push_check(channel, granule_address(2 + line % 4, 2048 + (line / 4) * 8, random_below(16)), 2'(random_below(4)));
+          end
+          line++;
+        end
+      end
+      @(posedge clk);
+    end
+    stream_waits(stream / 2, "uniform fills beside level-1 beats");
+    drain();
+    $display("uniform fills beside level-1 beats: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
   endtask
 
   // Register ring
@@ -2407,6 +2521,7 @@ module gpc_tb;
       push_check(channel, granule_address(9, channel, 0), 2'(channel));
     end
     drain();
+    error_fill_neighbours();
 
     // Counters
     pick_hot_set(0, 5);
@@ -2484,6 +2599,22 @@ module gpc_tb;
       u_ring.wait_quiet();
     end
     read_all_registers();
+  endtask
+
+  // A fill after an error fill carries its own error flag. With the
+  // protected size at 8 GB, a line above it and a new line of gigabyte 2
+  // (all access, in the walk cache) reach the walker 0 to 12 cycles apart,
+  // so their uniform fills leave it back to back or with idle cycles
+  // between them. The second check must be allowed, since its GPI is 0xF
+  // and its walk read no error (interface, section "Check channels").
+  task automatic error_fill_neighbours();
+    push_check(0, granule_address(2, 16, random_below(16)), 2'(random_below(4)));
+    drain();
+    for (int delay = 0; delay <= 12; delay++) begin
+      push_check(0, granule_address(8 + delay, 24, random_below(16)), 2'(random_below(4)));
+      push_check(1, granule_address(2, 24 + delay * 8, random_below(16)), 2'(random_below(4)), delay);
+      drain();
+    end
   endtask
 
   // Resets
