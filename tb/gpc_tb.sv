@@ -255,6 +255,10 @@ module gpc_tb;
     return accepted[0] + accepted[1] + accepted[2] + accepted[3];
   endfunction
 
+  function automatic longint unsigned total_retired();
+    return retired[0] + retired[1] + retired[2] + retired[3];
+  endfunction
+
   function automatic void walk_count_clear();
     walk_level1_base = level1_reads;
     walk_accept_base = total_accepted();
@@ -802,6 +806,8 @@ module gpc_tb;
     walk_cache_high_tables();
     walk_cache_valid_and_lru();
     walk_cache_every_set();
+    walk_cache_wide_range();
+    merge_on_every_slot();
   endtask
 
   // One pass over the list on every channel
@@ -954,9 +960,9 @@ module gpc_tb;
     bit [39:0] base;
     bit [39:0] last;
     bit [3:0] gpi_choice [6] = '{4'hF, 4'h9, 4'h8, 4'hB, 4'h0, 4'hA};
-    int first_gigabyte [6] = '{256, 259, 287, 350, 424, 494};
-    int last_gigabyte [6] = '{256, 275, 288, 400, 484, 511};
-    bit partial [6] = '{0, 1, 0, 1, 1, 0};
+    int first_gigabyte [7] = '{256, 259, 287, 350, 424, 494, 368};
+    int last_gigabyte [7] = '{256, 275, 288, 400, 484, 511, 399};
+    bit partial [7] = '{0, 1, 0, 1, 1, 0, 0};
     for (int gigabyte = 256; gigabyte < 768; gigabyte++) begin
       poke(GPT_BASE + 52'(gigabyte * 8), block_entry(gpi_choice[gigabyte % 6]));
     end
@@ -978,7 +984,11 @@ module gpc_tb;
       fail($sformatf("a returning level-0 entry evicted the most recently used way (%0d reads)", reads));
     end
 
-    for (int window = 0; window < 6; window++) begin
+    // The last window runs from set 112 round to set 15. Its bounds sit at
+    // the ends of the two parts of the set compare (upper 7 and lower 0,
+    // upper 0 and lower 15), so a wrong part compare for any set outside
+    // shows as an extra read.
+    for (int window = 0; window < 7; window++) begin
       walk_pass(256, 512, 8, next_line, reads);
       new_version();
       for (int gigabyte = first_gigabyte[window]; gigabyte <= last_gigabyte[window]; gigabyte++) begin
@@ -1188,6 +1198,86 @@ module gpc_tb;
     walk_sets(11, 0, 1, line, 128, "tag 11 in every cleared set");
     walk_sets(10, 1, 2, line, 64, "tag 10 of way 1 in odd sets after the clear");
     walk_sets(9, 0, 2, line, 64, "tag 9 of way 1 in even sets after the clear");
+  // A range of 2^21 + 3 gigabytes whose first and last level-0 indices fall
+  // in walk-cache sets 44 and 46. It covers more than 128 indices, so every
+  // set must be cleared (plan, section "Invalidation").
+  task automatic walk_cache_wide_range();
+    int gigabytes [4] = '{301, 310, 360, 420};
+    bit [51:0] address;
+    foreach (gigabytes[index]) begin
+      poke(GPT_BASE + 52'(gigabytes[index] * 8), block_entry(4'hF));
+    end
+    invalidate({22'd300, 18'h0}, {22'd420, 18'h3FFFF});
+    foreach (gigabytes[index]) begin
+      walk_once(gigabytes[index], index);
+    end
+
+    new_version();
+    foreach (gigabytes[index]) begin
+      poke(GPT_BASE + 52'(gigabytes[index] * 8), block_entry(4'h0));
+    end
+    invalidate({22'd300, 18'h0}, {22'(300 + (1 << 21) + 2), 18'h3FFFF});
+    foreach (gigabytes[index]) begin
+      address = granule_address(gigabytes[index], fresh_line * 8, random_below(16));
+      push_check(index, address, world_changed(address));
+    end
+    fresh_line++;
+    drain();
+  endtask
+
+  // Two slices on one line while its walk is fresh, with a walk in every
+  // slot (Elsinore-GPC interface, section "Where requests meet"). Sixteen
+  // held lines fill the walk slots, then a second slice asks for each of
+  // them, twelve at once and the last four after four walks have ended and
+  // freed their slots. Every request must join the walk, so each line is
+  // read once. A slice has seven line entries, which sets the split.
+  task automatic merge_on_every_slot();
+    bit [51:0] lines [16];
+    int reads_before [16];
+    longint unsigned retired_before;
+    memory_defaults();
+    ports_defaults();
+    push_check(0, granule_address(34, 0, random_below(16)), 2'(random_below(4)));
+    drain();
+    for (int index = 0; index < 16; index++) begin
+      lines[index] = granule_address(34, 1024 + index * 8, random_below(16));
+      hold_reads[line_of(lines[index])] = 1'b1;
+      reads_before[index] = line_reads(lines[index]);
+      push_check(index % 4, lines[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (reads_in_flight < 16) begin
+      fail($sformatf("%0d of 16 walks reached the AXI4 port", reads_in_flight));
+    end
+
+    // Second requests
+    for (int index = 0; index < 12; index++) begin
+      push_check((index + 1) % 4, lines[index] ^ 52'h1_0000, 2'(random_below(4)));
+    end
+    cycles(60);
+    retired_before = total_retired();
+    for (int index = 0; index < 4; index++) begin
+      hold_reads.delete(line_of(lines[index]));
+    end
+    for (int wait_cycles = 0; wait_cycles < 500 && total_retired() < retired_before + 8; wait_cycles++) begin
+      @(posedge clk);
+    end
+    for (int index = 12; index < 16; index++) begin
+      push_check((index + 1) % 4, lines[index] ^ 52'h1_0000, 2'(random_below(4)));
+    end
+    cycles(60);
+
+    for (int index = 0; index < 16; index++) begin
+      if (line_reads(lines[index]) - reads_before[index] != 1) begin
+        fail($sformatf("line %0d of 16 read %0d times for checks of two slices", index, line_reads(lines[index]) - reads_before[index]));
+      end
+    end
+    foreach (lines[index]) begin
+      hold_reads.delete(line_of(lines[index]));
+    end
+    drain();
   endtask
 
   // Verdict back-pressure, full buffers, misses in a hit stream
@@ -1580,6 +1670,7 @@ module gpc_tb;
     end
 
     stale_walk_in_every_slot();
+    live_walk_on_every_id();
     line_entries_in_range();
     pending_entries_high_granule();
     ack_under_hit_stream();
@@ -2033,6 +2124,58 @@ module gpc_tb;
     drain();
   endtask
 
+  // A live walk on every AXI ID at one invalidation (Elsinore-GPC
+  // interface, section "Where requests meet"). Sixteen gigabytes hold
+  // all-access block entries, and each one's level-0 read is held while the
+  // entry becomes no-access and the range of all sixteen is invalidated. Each
+  // walk then delivers the old entry, which must be marked stale and kept out
+  // of the slice's cache and the walk cache, so the same checks repeated
+  // after the acknowledgement must fault.
+  task automatic live_walk_on_every_id();
+    bit [51:0] addresses [16];
+    bit [39:0] base;
+    bit [39:0] last;
+    longint unsigned accepted_before;
+    memory_defaults();
+    ports_defaults();
+    base = {22'd200, 18'h0};
+    last = {22'd215, 18'h3FFFF};
+    for (int index = 0; index < 16; index++) begin
+      poke(GPT_BASE + 52'((200 + index) * 8), block_entry(4'hF));
+    end
+    invalidate(base, last);
+
+    for (int index = 0; index < 16; index++) begin
+      addresses[index] = granule_address(200 + index, random_below(16384), random_below(16));
+      hold_reads[level0_address(addresses[index])] = 1'b1;
+      push_check(index % 4, addresses[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (reads_in_flight < 16) begin
+      fail($sformatf("%0d of 16 level-0 reads held at the invalidation", reads_in_flight));
+    end
+
+    new_version();
+    for (int index = 0; index < 16; index++) begin
+      poke(GPT_BASE + 52'((200 + index) * 8), block_entry(4'h0));
+    end
+    accepted_before = invalidations_accepted;
+    push_invalidation(base, last);
+    wait_accepted(accepted_before + 1);
+    cycles(40);
+    foreach (addresses[index]) begin
+      hold_reads.delete(level0_address(addresses[index]));
+    end
+    wait_invalidations();
+
+    foreach (addresses[index]) begin
+      push_check(index % 4, addresses[index], 2'(random_below(4)));
+    end
+    drain();
+  endtask
+
   // AXI4 errors and back-pressure
   task automatic test_axi();
     bit [51:0] address;
@@ -2400,6 +2543,36 @@ module gpc_tb;
   endtask
 
   // Register ring
+
+  // GPT base from the ring (Elsinore-GPC interface, sections "Registers" and
+  // "GPT formats"). Two bases with alternating bits set every base bit once
+  // and clear it once. Each holds a copy of the first eight level-0 entries,
+  // and the memory model faults a level-0 read outside the current table.
+  // Only the base registers are written, so the unit must already be enabled
+  // with a protected size of 33 or more.
+  task automatic gpt_base_bits();
+    bit [51:0] bases [2] = '{52'h5_5555_5555_5000, 52'hA_AAAA_AAAA_A000};
+    bit [51:0] address;
+    longint unsigned reads;
+    foreach (bases[index]) begin
+      for (int gigabyte = 0; gigabyte < 8; gigabyte++) begin
+        poke(bases[index] + 52'(gigabyte * 8), word_now((GPT_BASE + 52'(gigabyte * 8)) >> 3));
+      end
+      ring_write(REG_GPT_BASE_LO, bases[index][43:12]);
+      ring_write(REG_GPT_BASE_HI, {24'h0, bases[index][51:44]});
+      invalidate(40'h0, '1);
+      reads = level0_reads;
+      for (int channel = 0; channel < 4; channel++) begin
+        address = granule_address(channel * 2 + index, random_below(16384), random_below(16));
+        push_check(channel, address, world_with(address, 1'b1));
+      end
+      drain();
+      if (level0_reads - reads != 4) begin
+        fail($sformatf("%0d level-0 reads from GPT base %h, expected 4", level0_reads - reads, bases[index]));
+      end
+    end
+  endtask
+
   task automatic test_ring();
     int status;
     int first;
@@ -2513,6 +2686,8 @@ module gpc_tb;
         fail($sformatf("an address at or above protected size %0d was read from the table", pps));
       end
     end
+
+    gpt_base_bits();
     configure(GPT_BASE, 33, 1'b1);
     for (int channel = 0; channel < 4; channel++) begin
       push_check(channel, granule_address(7, channel * 4, random_below(16)), 2'(channel));
