@@ -255,6 +255,10 @@ module gpc_tb;
     return accepted[0] + accepted[1] + accepted[2] + accepted[3];
   endfunction
 
+  function automatic longint unsigned total_retired();
+    return retired[0] + retired[1] + retired[2] + retired[3];
+  endfunction
+
   function automatic void walk_count_clear();
     walk_level1_base = level1_reads;
     walk_accept_base = total_accepted();
@@ -801,6 +805,9 @@ module gpc_tb;
     walk_cache_sets();
     walk_cache_high_tables();
     walk_cache_valid_and_lru();
+    walk_cache_every_set();
+    walk_cache_wide_range();
+    merge_on_every_slot();
   endtask
 
   // One pass over the list on every channel
@@ -953,9 +960,9 @@ module gpc_tb;
     bit [39:0] base;
     bit [39:0] last;
     bit [3:0] gpi_choice [6] = '{4'hF, 4'h9, 4'h8, 4'hB, 4'h0, 4'hA};
-    int first_gigabyte [6] = '{256, 259, 287, 350, 424, 494};
-    int last_gigabyte [6] = '{256, 275, 288, 400, 484, 511};
-    bit partial [6] = '{0, 1, 0, 1, 1, 0};
+    int first_gigabyte [7] = '{256, 259, 287, 350, 424, 494, 368};
+    int last_gigabyte [7] = '{256, 275, 288, 400, 484, 511, 399};
+    bit partial [7] = '{0, 1, 0, 1, 1, 0, 0};
     for (int gigabyte = 256; gigabyte < 768; gigabyte++) begin
       poke(GPT_BASE + 52'(gigabyte * 8), block_entry(gpi_choice[gigabyte % 6]));
     end
@@ -977,7 +984,11 @@ module gpc_tb;
       fail($sformatf("a returning level-0 entry evicted the most recently used way (%0d reads)", reads));
     end
 
-    for (int window = 0; window < 6; window++) begin
+    // The last window runs from set 112 round to set 15. Its bounds sit at
+    // the ends of the two parts of the set compare (upper 7 and lower 0,
+    // upper 0 and lower 15), so a wrong part compare for any set outside
+    // shows as an extra read.
+    for (int window = 0; window < 7; window++) begin
       walk_pass(256, 512, 8, next_line, reads);
       new_version();
       for (int gigabyte = first_gigabyte[window]; gigabyte <= last_gigabyte[window]; gigabyte++) begin
@@ -1132,6 +1143,143 @@ module gpc_tb;
     if (level0_reads - reads != 2) begin
       fail($sformatf("a third tag kept the least recently used way (%0d level-0 reads, expected 2)", level0_reads - reads));
     end
+  endtask
+
+  // One walk in every step-th set from first_set, on a new line of each
+  // gigabyte of the tag
+  task automatic walk_sets(int tag, int first_set, int step, inout int line, input longint unsigned expected, input string what);
+    bit [51:0] address;
+    longint unsigned reads;
+    reads = level0_reads;
+    for (int set = first_set; set < 128; set += step) begin
+      address = granule_address(tag * 128 + set, line * 8, random_below(16));
+      push_check(set % 4, address, world_changed(address));
+    end
+    line++;
+    drain();
+    reads = level0_reads - reads;
+    if (reads != expected) begin
+      fail($sformatf("%s: %0d level-0 reads, expected %0d", what, reads, expected));
+    end
+  endtask
+
+  // LRU order and valid bits in every walk-cache set (plan, section
+  // "Design": two ways of 128 sets, valid and LRU bits in flops). Tags 8
+  // to 11 are gigabytes 1024 to 1535. Way 0 is used last in odd sets, then
+  // way 1 in even sets, and a third tag goes to the odd sets before any
+  // other hit, so a set whose LRU bit follows another set's hit replaces
+  // the wrong way. The even sets get their third tag after hits in way 0 of
+  // the odd sets. Then every set is cleared with new table contents, and a
+  // fresh install in way 0 must not bring back the old entry of way 1.
+  task automatic walk_cache_every_set();
+    int line;
+    for (int gigabyte = 1024; gigabyte < 1536; gigabyte++) begin
+      poke(GPT_BASE + 52'(gigabyte * 8), block_entry(4'hF));
+    end
+    invalidate(40'h0, '1);
+    line = 0;
+    walk_sets(8, 0, 1, line, 128, "tag 8 in every set");
+    walk_sets(9, 0, 1, line, 128, "tag 9 in every set");
+    walk_sets(8, 1, 2, line, 0, "tag 8 again in odd sets");
+    walk_sets(9, 0, 2, line, 0, "tag 9 again in even sets");
+
+    // Third tags
+    walk_sets(10, 1, 2, line, 64, "tag 10 in odd sets");
+    walk_sets(8, 1, 2, line, 0, "tag 8 after tag 10 replaced the older way of odd sets");
+    walk_sets(10, 0, 2, line, 64, "tag 10 in even sets");
+    walk_sets(9, 0, 2, line, 0, "tag 9 after tag 10 replaced the older way of even sets");
+
+    // Cleared sets with new contents
+    new_version();
+    for (int gigabyte = 1024; gigabyte < 1408; gigabyte++) begin
+      poke(GPT_BASE + 52'(gigabyte * 8), block_entry(4'h0));
+    end
+    invalidate({22'(1024), 18'h0}, {22'(1407), 18'h3FFFF});
+    walk_sets(11, 0, 1, line, 128, "tag 11 in every cleared set");
+    walk_sets(10, 1, 2, line, 64, "tag 10 of way 1 in odd sets after the clear");
+    walk_sets(9, 0, 2, line, 64, "tag 9 of way 1 in even sets after the clear");
+  endtask
+
+  // A range of 2^21 + 3 gigabytes whose first and last level-0 indices fall
+  // in walk-cache sets 44 and 46. It covers more than 128 indices, so every
+  // set must be cleared (plan, section "Invalidation").
+  task automatic walk_cache_wide_range();
+    int gigabytes [4] = '{301, 310, 360, 420};
+    bit [51:0] address;
+    foreach (gigabytes[index]) begin
+      poke(GPT_BASE + 52'(gigabytes[index] * 8), block_entry(4'hF));
+    end
+    invalidate({22'd300, 18'h0}, {22'd420, 18'h3FFFF});
+    foreach (gigabytes[index]) begin
+      walk_once(gigabytes[index], index);
+    end
+
+    new_version();
+    foreach (gigabytes[index]) begin
+      poke(GPT_BASE + 52'(gigabytes[index] * 8), block_entry(4'h0));
+    end
+    invalidate({22'd300, 18'h0}, {22'(300 + (1 << 21) + 2), 18'h3FFFF});
+    foreach (gigabytes[index]) begin
+      address = granule_address(gigabytes[index], fresh_line * 8, random_below(16));
+      push_check(index, address, world_changed(address));
+    end
+    fresh_line++;
+    drain();
+  endtask
+
+  // Two slices on one line while its walk is fresh, with a walk in every
+  // slot (Elsinore-GPC interface, section "Where requests meet"). Sixteen
+  // held lines fill the walk slots, then a second slice asks for each of
+  // them, twelve at once and the last four after four walks have ended and
+  // freed their slots. Every request must join the walk, so each line is
+  // read once. A slice has seven line entries, which sets the split.
+  task automatic merge_on_every_slot();
+    bit [51:0] lines [16];
+    int reads_before [16];
+    longint unsigned retired_before;
+    memory_defaults();
+    ports_defaults();
+    push_check(0, granule_address(34, 0, random_below(16)), 2'(random_below(4)));
+    drain();
+    for (int index = 0; index < 16; index++) begin
+      lines[index] = granule_address(34, 1024 + index * 8, random_below(16));
+      hold_reads[line_of(lines[index])] = 1'b1;
+      reads_before[index] = line_reads(lines[index]);
+      push_check(index % 4, lines[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (reads_in_flight < 16) begin
+      fail($sformatf("%0d of 16 walks reached the AXI4 port", reads_in_flight));
+    end
+
+    // Second requests
+    for (int index = 0; index < 12; index++) begin
+      push_check((index + 1) % 4, lines[index] ^ 52'h1_0000, 2'(random_below(4)));
+    end
+    cycles(60);
+    retired_before = total_retired();
+    for (int index = 0; index < 4; index++) begin
+      hold_reads.delete(line_of(lines[index]));
+    end
+    for (int wait_cycles = 0; wait_cycles < 500 && total_retired() < retired_before + 8; wait_cycles++) begin
+      @(posedge clk);
+    end
+    for (int index = 12; index < 16; index++) begin
+      push_check((index + 1) % 4, lines[index] ^ 52'h1_0000, 2'(random_below(4)));
+    end
+    cycles(60);
+
+    for (int index = 0; index < 16; index++) begin
+      if (line_reads(lines[index]) - reads_before[index] != 1) begin
+        fail($sformatf("line %0d of 16 read %0d times for checks of two slices", index, line_reads(lines[index]) - reads_before[index]));
+      end
+    end
+    foreach (lines[index]) begin
+      hold_reads.delete(line_of(lines[index]));
+    end
+    drain();
   endtask
 
   // Verdict back-pressure, full buffers, misses in a hit stream
@@ -1524,6 +1672,7 @@ module gpc_tb;
     end
 
     stale_walk_in_every_slot();
+    live_walk_on_every_id();
     line_entries_in_range();
     pending_entries_high_granule();
     ack_under_hit_stream();
@@ -1977,6 +2126,58 @@ module gpc_tb;
     drain();
   endtask
 
+  // A live walk on every AXI ID at one invalidation (Elsinore-GPC
+  // interface, section "Where requests meet"). Sixteen gigabytes hold
+  // all-access block entries, and each one's level-0 read is held while the
+  // entry becomes no-access and the range of all sixteen is invalidated. Each
+  // walk then delivers the old entry, which must be marked stale and kept out
+  // of the slice's cache and the walk cache, so the same checks repeated
+  // after the acknowledgement must fault.
+  task automatic live_walk_on_every_id();
+    bit [51:0] addresses [16];
+    bit [39:0] base;
+    bit [39:0] last;
+    longint unsigned accepted_before;
+    memory_defaults();
+    ports_defaults();
+    base = {22'd200, 18'h0};
+    last = {22'd215, 18'h3FFFF};
+    for (int index = 0; index < 16; index++) begin
+      poke(GPT_BASE + 52'((200 + index) * 8), block_entry(4'hF));
+    end
+    invalidate(base, last);
+
+    for (int index = 0; index < 16; index++) begin
+      addresses[index] = granule_address(200 + index, random_below(16384), random_below(16));
+      hold_reads[level0_address(addresses[index])] = 1'b1;
+      push_check(index % 4, addresses[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (reads_in_flight < 16) begin
+      fail($sformatf("%0d of 16 level-0 reads held at the invalidation", reads_in_flight));
+    end
+
+    new_version();
+    for (int index = 0; index < 16; index++) begin
+      poke(GPT_BASE + 52'((200 + index) * 8), block_entry(4'h0));
+    end
+    accepted_before = invalidations_accepted;
+    push_invalidation(base, last);
+    wait_accepted(accepted_before + 1);
+    cycles(40);
+    foreach (addresses[index]) begin
+      hold_reads.delete(level0_address(addresses[index]));
+    end
+    wait_invalidations();
+
+    foreach (addresses[index]) begin
+      push_check(index % 4, addresses[index], 2'(random_below(4)));
+    end
+    drain();
+  endtask
+
   // AXI4 errors and back-pressure
   task automatic test_axi();
     bit [51:0] address;
@@ -2079,6 +2280,7 @@ module gpc_tb;
     walk_rate(idle_latency);
     verdicts_under_read_stream();
     install_queue_full();
+    uniform_fills_beside_beats();
   endtask
 
   // Walk-cache installs back to back (plan, section "Walker": level-0
@@ -2242,6 +2444,27 @@ module gpc_tb;
     end
   endtask
 
+  // Checks still waiting at the end of a stream
+  task automatic stream_waits(int limit, string what);
+    longint unsigned oldest;
+    int waiting;
+    waiting = 0;
+    oldest = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int id = 0; id < 1024; id++) begin
+        if (pending[channel][id] && cycle - pending_cycle[channel][id] > longint'(limit)) begin
+          waiting++;
+          if (cycle - pending_cycle[channel][id] > oldest) begin
+            oldest = cycle - pending_cycle[channel][id];
+          end
+        end
+      end
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d checks still without a verdict after %0d cycles of %s, the oldest for %0d cycles", waiting, limit, what, oldest));
+    end
+  endtask
+
   // Every accepted check gets a verdict (interface, section "Check
   // channels"), also while other traffic goes on. Misses on new lines from
   // all four channels, with axi_arready high in 20% of cycles, keep the walk
@@ -2250,10 +2473,8 @@ module gpc_tb;
   // as others ask would never finish under an endless stream.
   task automatic verdicts_under_read_stream();
     longint unsigned start_cycle;
-    longint unsigned oldest;
     int stream;
     int line;
-    int waiting;
     memory_defaults();
     ports_defaults();
     ar_ready_percent = 20;
@@ -2275,28 +2496,87 @@ module gpc_tb;
       @(posedge clk);
     end
 
-    // Checks still waiting at the end of the stream
-    waiting = 0;
-    oldest = 0;
-    for (int channel = 0; channel < 4; channel++) begin
-      for (int id = 0; id < 1024; id++) begin
-        if (pending[channel][id] && cycle - pending_cycle[channel][id] > longint'(stream / 2)) begin
-          waiting++;
-          if (cycle - pending_cycle[channel][id] > oldest) begin
-            oldest = cycle - pending_cycle[channel][id];
-          end
-        end
-      end
-    end
-    if (waiting > 0) begin
-      fail($sformatf("%0d checks still without a verdict after %0d cycles of a read stream, the oldest for %0d cycles", waiting, stream / 2, oldest));
-    end
+    stream_waits(stream / 2, "a read stream");
     memory_defaults();
     drain();
     $display("read stream: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
   endtask
 
+  // Every accepted check gets a verdict (interface, section "Check
+  // channels"), also while uniform fills queue for the fill stream. For
+  // 1,000 cycles channels 0 to 2 send new lines of the block gigabytes 2 to
+  // 5, which hit the walk cache, and channel 3 new level-1 lines of
+  // gigabytes 16 to 31. The uniform fills then take turns with level-1
+  // beats (plan, section "Walker") and wait in several walk slots at once.
+  // No check may still wait after half of the stream, because a walk whose
+  // fill is passed over for as long as others ask would never finish under
+  // an endless stream.
+  task automatic uniform_fills_beside_beats();
+    longint unsigned start_cycle;
+    int stream;
+    int line;
+    memory_defaults();
+    ports_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(2 + channel, 2040, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+
+    stream = 1000;
+    line = 0;
+    start_cycle = cycle;
+    window_start = cycle;
+    window_end = cycle + longint'(stream);
+    window_latency_max = 0;
+    while (cycle - start_cycle < longint'(stream)) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (check_queue[channel].size() < 2) begin
+          if (channel == 3) begin
+            push_check(channel, granule_address(16 + line % 16, 1024 + (line / 16) * 8, random_below(16)), 2'(random_below(4)));
+          end else begin
+            push_check(channel, granule_address(2 + line % 4, 2048 + (line / 4) * 8, random_below(16)), 2'(random_below(4)));
+          end
+          line++;
+        end
+      end
+      @(posedge clk);
+    end
+    stream_waits(stream / 2, "uniform fills beside level-1 beats");
+    drain();
+    $display("uniform fills beside level-1 beats: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
+  endtask
+
   // Register ring
+
+  // GPT base from the ring (Elsinore-GPC interface, sections "Registers" and
+  // "GPT formats"). Two bases with alternating bits set every base bit once
+  // and clear it once. Each holds a copy of the first eight level-0 entries,
+  // and the memory model faults a level-0 read outside the current table.
+  // Only the base registers are written, so the unit must already be enabled
+  // with a protected size of 33 or more.
+  task automatic gpt_base_bits();
+    bit [51:0] bases [2] = '{52'h5_5555_5555_5000, 52'hA_AAAA_AAAA_A000};
+    bit [51:0] address;
+    longint unsigned reads;
+    foreach (bases[index]) begin
+      for (int gigabyte = 0; gigabyte < 8; gigabyte++) begin
+        poke(bases[index] + 52'(gigabyte * 8), word_now((GPT_BASE + 52'(gigabyte * 8)) >> 3));
+      end
+      ring_write(REG_GPT_BASE_LO, bases[index][43:12]);
+      ring_write(REG_GPT_BASE_HI, {24'h0, bases[index][51:44]});
+      invalidate(40'h0, '1);
+      reads = level0_reads;
+      for (int channel = 0; channel < 4; channel++) begin
+        address = granule_address(channel * 2 + index, random_below(16384), random_below(16));
+        push_check(channel, address, world_with(address, 1'b1));
+      end
+      drain();
+      if (level0_reads - reads != 4) begin
+        fail($sformatf("%0d level-0 reads from GPT base %h, expected 4", level0_reads - reads, bases[index]));
+      end
+    end
+  endtask
+
   task automatic test_ring();
     int status;
     int first;
@@ -2410,6 +2690,8 @@ module gpc_tb;
         fail($sformatf("an address at or above protected size %0d was read from the table", pps));
       end
     end
+
+    gpt_base_bits();
     configure(GPT_BASE, 33, 1'b1);
     for (int channel = 0; channel < 4; channel++) begin
       push_check(channel, granule_address(7, channel * 4, random_below(16)), 2'(channel));
@@ -2418,6 +2700,7 @@ module gpc_tb;
       push_check(channel, granule_address(9, channel, 0), 2'(channel));
     end
     drain();
+    error_fill_neighbours();
 
     // Counters
     pick_hot_set(0, 5);
@@ -2495,6 +2778,22 @@ module gpc_tb;
       u_ring.wait_quiet();
     end
     read_all_registers();
+  endtask
+
+  // A fill after an error fill carries its own error flag. With the
+  // protected size at 8 GB, a line above it and a new line of gigabyte 2
+  // (all access, in the walk cache) reach the walker 0 to 12 cycles apart,
+  // so their uniform fills leave it back to back or with idle cycles
+  // between them. The second check must be allowed, since its GPI is 0xF
+  // and its walk read no error (interface, section "Check channels").
+  task automatic error_fill_neighbours();
+    push_check(0, granule_address(2, 16, random_below(16)), 2'(random_below(4)));
+    drain();
+    for (int delay = 0; delay <= 12; delay++) begin
+      push_check(0, granule_address(8 + delay, 24, random_below(16)), 2'(random_below(4)));
+      push_check(1, granule_address(2, 24 + delay * 8, random_below(16)), 2'(random_below(4)), delay);
+      drain();
+    end
   endtask
 
   // Resets
