@@ -797,6 +797,7 @@ module gpc_tb;
     verdict_timeout = 20000;
     $display("cache sets from cycle %0d", cycle);
     cache_sets();
+    cache_clear_by_set_group();
     $display("walk-cache sets from cycle %0d", cycle);
     walk_cache_sets();
     walk_cache_high_tables();
@@ -1256,6 +1257,7 @@ module gpc_tb;
     end
 
     pending_age_order();
+    line_entry_freed_first();
 
     // Random verdict back-pressure
     for (int channel = 0; channel < 4; channel++) begin
@@ -1315,6 +1317,43 @@ module gpc_tb;
       wait_outstanding(0, 0, 500, "pending age order, line A");
     end
     drain();
+  endtask
+
+  // A slice holds LINE_ENTRIES = 7 lines (plan, section "Pending-check buffer
+  // and miss queue"), and ready is low only while it could not hold one more
+  // check (interface, section "Check channels"). Seven lines wait on held
+  // reads, the first is let go, and a check of a new line must then be
+  // accepted and read while the other six still wait.
+  task automatic line_entry_freed_first();
+    bit [51:0] lines [7];
+    bit [51:0] address;
+    memory_defaults();
+    ports_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int index = 0; index < 7; index++) begin
+        lines[index] = granule_address(58, 256 + (channel * 8 + index) * 8, random_below(16));
+        hold_reads[line_of(lines[index])] = 1'b1;
+        push_check(channel, lines[index], 2'(random_below(4)));
+      end
+      for (int wait_cycles = 0; wait_cycles < 1000 && line_reads(lines[6]) == 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+      hold_reads.delete(line_of(lines[0]));
+      wait_outstanding(channel, 6, 500, "first of seven held lines let go");
+
+      address = granule_address(58, 256 + (channel * 8 + 7) * 8, random_below(16));
+      push_check(channel, address, 2'(random_below(4)));
+      for (int wait_cycles = 0; wait_cycles < 100 && line_reads(address) == 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+      if (line_reads(address) == 0) begin
+        fail($sformatf("channel %0d: a check of a new line was not read within 100 cycles while six of seven line entries waited", channel));
+      end
+      for (int index = 1; index < 7; index++) begin
+        hold_reads.delete(line_of(lines[index]));
+      end
+      drain();
+    end
   endtask
 
   // Invalidation under traffic
@@ -1529,6 +1568,7 @@ module gpc_tb;
     ack_under_hit_stream();
     walk_around_compare();
     one_request_per_line_entry();
+    older_entry_behind_full_walker();
 
     // Empty range
     invalidate(40'h10, 40'h0F);
@@ -1644,6 +1684,125 @@ module gpc_tb;
     drain();
     push_check(3, address, 2'(random_below(4)));
     drain();
+  endtask
+
+  // The sixth pending entry of slice 1 is alone in an invalidation's range,
+  // and its line request waits at the walker's intake, because every walk
+  // slot is held on a line outside the range. No walk is marked stale, so
+  // only that entry may hold the acknowledgement, until its verdict is taken
+  // (interface, section "Invalidation channel").
+  task automatic older_entry_behind_full_walker();
+    bit [51:0] held [$];
+    bit [51:0] shared;
+    bit [51:0] address;
+    longint unsigned acked;
+    memory_defaults();
+    ports_defaults();
+    for (int gigabyte = 55; gigabyte < 58; gigabyte++) begin
+      push_check(gigabyte % 4, granule_address(gigabyte, 8, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+
+    // Fifteen walks for slices 0, 2 and 3, and one for the first five
+    // checks of slice 1, which share a line
+    for (int index = 0; index < 15; index++) begin
+      held.push_back(granule_address(55 + index % 2, 512 + index * 8, random_below(16)));
+      hold_reads[line_of(held[index])] = 1'b1;
+      push_check(index < 7 ? 0 : (index < 14 ? 2 : 3), held[index], 2'(random_below(4)));
+    end
+    shared = granule_address(56, 1024, 0);
+    hold_reads[line_of(shared)] = 1'b1;
+    for (int index = 0; index < 5; index++) begin
+      push_check(1, shared | 52'(index << 12), 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (reads_in_flight < 16) begin
+      fail($sformatf("only %0d of 16 walk reads held", reads_in_flight));
+    end
+
+    address = granule_address(57, 64, random_below(16));
+    push_check(1, address, 2'(random_below(4)));
+    for (int wait_cycles = 0; wait_cycles < 100 && outstanding[1] < 6; wait_cycles++) begin
+      @(posedge clk);
+    end
+    cycles(10);
+    new_version();
+    set_gpi(address, gpi_of(address) ^ 4'h6);
+    acked = invalidations_acked;
+    push_invalidation(address[51:12], address[51:12]);
+    cycles(150);
+    if (invalidations_acked != acked) begin
+      fail("invalidation acknowledged while the one pending check in its range waited for a walk slot");
+    end
+    foreach (held[index]) begin
+      hold_reads.delete(line_of(held[index]));
+    end
+    hold_reads.delete(line_of(shared));
+    wait_invalidations();
+    drain();
+    push_check(1, address, world_changed(address));
+    push_check(2, address, world_changed(address));
+    drain();
+  endtask
+
+  // Range clears that end in every group of 16 cache sets (plan, section
+  // "Invalidation"), and installs beside the cleared sets. Descriptor A of
+  // every set is cached in every slice and changed, and each group of sets
+  // is cleared by a range of its own. Other descriptors of the lower half of
+  // the sets are then installed in way 0 of their emptied sets, where a
+  // valid bit set for the wrong set would bring back an old A. Every A of
+  // the upper half must miss and give the new verdict on every channel. The
+  // second round swaps the halves and needs A in the lower half only.
+  task automatic cache_clear_by_set_group();
+    bit [51:0] first [$];
+    bit [51:0] other [$];
+    bit [51:0] address;
+    bit [1:0] world;
+    bit found;
+    for (int half = 0; half < 2; half++) begin
+      invalidate(40'h0, '1);
+      first.delete();
+      for (int set = 0; set < (half == 0 ? 256 : 128); set++) begin
+        first.push_back(granule_address(53, set, 0));
+      end
+      warm_list(first, "every set before the group clears");
+      new_version();
+      foreach (first[set]) begin
+        poke(descriptor_word_address(first[set]), word_now(descriptor_word_address(first[set]) >> 3) ^ 64'h7777_7777_7777_7777);
+      end
+      for (int group = 0; group < first.size() / 16; group++) begin
+        invalidate(first[group * 16][51:12], first[group * 16 + 15][51:12] | 40'hF);
+      end
+      other.delete();
+      for (int set = half * 128; set < half * 128 + 128; set++) begin
+        other.push_back(granule_address(53, 256 + set, 0));
+      end
+      warm_list(other, "sets filled again after the group clears");
+
+      // A granule and world whose verdict changed, in the half not filled
+      for (int set = 0; set < 256; set++) begin
+        if (set / 128 != half) begin
+          address = first[set];
+          world = 2'd0;
+          found = 1'b0;
+          for (int granule = 0; granule < 16 && !found; granule++) begin
+            for (int candidate = 0; candidate < 4 && !found; candidate++) begin
+              address[15:12] = 4'(granule);
+              if (verdict_at(address, 2'(candidate), version - 1) != verdict_now(address, 2'(candidate))) begin
+                world = 2'(candidate);
+                found = 1'b1;
+              end
+            end
+          end
+          for (int channel = 0; channel < 4; channel++) begin
+            push_check(channel, address, world);
+          end
+        end
+      end
+      drain();
+    end
   endtask
 
   // Waiting on one channel while other channels keep checks in flight
@@ -2078,6 +2237,7 @@ module gpc_tb;
     uniform_fill_turns(idle_latency);
     walk_rate(idle_latency);
     verdicts_under_read_stream();
+    verdicts_beside_held_walk();
     install_queue_full();
   endtask
 
@@ -2294,6 +2454,86 @@ module gpc_tb;
     memory_defaults();
     drain();
     $display("read stream: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
+  endtask
+
+  // The same rule with one walk held. Fifteen walks are held at the memory
+  // while a sixteenth starts, which then stays held for the whole stream,
+  // and axi_arready is high one cycle in every 20, so every other walk
+  // queues at the AR port between its reads. No check but the held one may
+  // still wait after half of the stream.
+  task automatic verdicts_beside_held_walk();
+    bit [51:0] filler [15];
+    bit [51:0] held;
+    longint unsigned start_cycle;
+    longint unsigned oldest;
+    int stream;
+    int ready_period;
+    int line;
+    int waiting;
+    memory_defaults();
+    ports_defaults();
+    latency_min = 2;
+    latency_max_cycles = 6;
+    for (int gigabyte = 16; gigabyte < 32; gigabyte++) begin
+      push_check(gigabyte % 4, granule_address(gigabyte, 8000, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+    for (int index = 0; index < 15; index++) begin
+      filler[index] = granule_address(16 + index, 8008, random_below(16));
+      hold_reads[line_of(filler[index])] = 1'b1;
+      push_check(index % 4, filler[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 15; wait_cycles++) begin
+      @(posedge clk);
+    end
+    held = granule_address(31, 8008, random_below(16));
+    hold_reads[line_of(held)] = 1'b1;
+    push_check(3, held, 2'(random_below(4)));
+    for (int wait_cycles = 0; wait_cycles < 200 && !read_accept_cycle.exists(line_of(held)); wait_cycles++) begin
+      @(posedge clk);
+    end
+    foreach (filler[index]) begin
+      hold_reads.delete(line_of(filler[index]));
+    end
+
+    stream = 4000;
+    ready_period = 20;
+    line = 0;
+    start_cycle = cycle;
+    window_start = cycle;
+    window_end = cycle + longint'(stream);
+    window_latency_max = 0;
+    while (cycle - start_cycle < longint'(stream)) begin
+      ar_ready_percent = (cycle - start_cycle) % longint'(ready_period) == 0 ? 100 : 0;
+      for (int channel = 0; channel < 4; channel++) begin
+        if (check_queue[channel].size() < 2) begin
+          push_check(channel, granule_address(16 + line % 16, 8192 + (line / 16) * 8 + int'(random_below(8)), random_below(16)), 2'(random_below(4)));
+          line++;
+        end
+      end
+      @(posedge clk);
+    end
+
+    // Checks still waiting at the end of the stream, the held one aside
+    waiting = 0;
+    oldest = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int id = 0; id < 1024; id++) begin
+        if (pending[channel][id] && pending_address[channel][id] != held && cycle - pending_cycle[channel][id] > longint'(stream / 2)) begin
+          waiting++;
+          if (cycle - pending_cycle[channel][id] > oldest) begin
+            oldest = cycle - pending_cycle[channel][id];
+          end
+        end
+      end
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d checks still without a verdict after %0d cycles of a read stream beside a held walk, the oldest for %0d cycles", waiting, stream / 2, oldest));
+    end
+    hold_reads.delete(line_of(held));
+    memory_defaults();
+    drain();
+    $display("read stream beside a held walk: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
   endtask
 
   // Register ring
