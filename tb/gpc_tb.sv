@@ -808,6 +808,8 @@ module gpc_tb;
     walk_cache_every_set();
     walk_cache_wide_range();
     merge_on_every_slot();
+    walk_cache_tag_bits();
+    walk_cache_wrapped_range();
   endtask
 
   // One pass over the list on every channel
@@ -1282,6 +1284,71 @@ module gpc_tb;
     drain();
   endtask
 
+  // Every tag bit in both walk-cache ways (plan, section "Walker": stage 1
+  // compares the tag PA[51:37]). For each tag bit one set gets an all-access
+  // block entry of tag 7FFF first and a no-access entry of the tag with that
+  // bit clear second, and another set gets the two in the other order. A
+  // bit of either way that reads wrongly either misses its own entry or
+  // hits the other one.
+  task automatic walk_cache_tag_bits();
+    int gigabyte [2][30];
+    int line;
+    bit [51:0] address;
+    longint unsigned reads;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      for (int order = 0; order < 2; order++) begin
+        gigabyte[0][order * 15 + bit_index] = 32'h7FFF * 128 + 16 + order * 48 + bit_index;
+        gigabyte[1][order * 15 + bit_index] = (32'h7FFF & ~(1 << bit_index)) * 128 + 16 + order * 48 + bit_index;
+      end
+    end
+    for (int index = 0; index < 30; index++) begin
+      poke(GPT_BASE + 52'(gigabyte[0][index]) * 8, block_entry(4'hF));
+      poke(GPT_BASE + 52'(gigabyte[1][index]) * 8, block_entry(4'h0));
+    end
+    invalidate(40'h0, '1);
+
+    line = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      reads = level0_reads;
+      for (int index = 0; index < 30; index++) begin
+        for (int tag = 0; tag < 2; tag++) begin
+          if (pass == 2 || tag == (pass + index / 15) % 2) begin
+            address = granule_address(gigabyte[tag][index], line * 8, random_below(16));
+            push_check((index + tag) % 4, address, 2'(random_below(4)));
+          end
+        end
+      end
+      line++;
+      drain();
+      reads = level0_reads - reads;
+      if (reads != (pass < 2 ? 30 : 0)) begin
+        fail($sformatf("tag bits, pass %0d: %0d level-0 reads, expected %0d", pass, reads, pass < 2 ? 30 : 0));
+      end
+    end
+  endtask
+
+  // A range over level-0 indices 1663 and 1664 wraps from set 127 to set 0,
+  // so sets 1 to 126 must keep their entries (plan, section "Invalidation")
+  task automatic walk_cache_wrapped_range();
+    int line;
+    bit [51:0] address;
+    for (int gigabyte = 1536; gigabyte <= 1664; gigabyte++) begin
+      poke(GPT_BASE + 52'(gigabyte * 8), block_entry(4'hF));
+    end
+    invalidate(40'h0, '1);
+    line = 0;
+    walk_sets(12, 0, 1, line, 128, "tag 12 in every set");
+
+    new_version();
+    poke(GPT_BASE + 52'(1663 * 8), block_entry(4'h0));
+    poke(GPT_BASE + 52'(1664 * 8), block_entry(4'h0));
+    invalidate({22'd1663, 18'h0}, {22'd1664, 18'h3FFFF});
+    walk_sets(12, 1, 1, line, 1, "tag 12 in sets 1 to 127 after a range over sets 127 and 0");
+    address = granule_address(1664, 0, random_below(16));
+    push_check(0, address, world_changed(address));
+    drain();
+  endtask
+
   // Verdict back-pressure, full buffers, misses in a hit stream
   task automatic test_backpressure();
     bit [51:0] warm [4][8];
@@ -1672,6 +1739,7 @@ module gpc_tb;
     end
 
     stale_walk_in_every_slot();
+    stale_wait_on_every_id();
     live_walk_on_every_id();
     line_entries_in_range();
     pending_entries_high_granule();
@@ -2126,6 +2194,66 @@ module gpc_tb;
     drain();
   endtask
 
+  // The walker's done waits for each stale walk, on every AXI ID
+  // (Elsinore-GPC interface, section "Where requests meet"). Sixteen held
+  // level-1 reads fill the walk slots, each for a check in the lower half of
+  // its line. One ID at a time, an invalidation covers the upper half of
+  // that ID's line, so no check in the slices is in range and only the
+  // stale walk can hold the acknowledgement. It must come after the walk's
+  // last beat.
+  task automatic stale_wait_on_every_id();
+    bit [51:0] checks [16];
+    bit [51:0] line_address;
+    bit [51:0] upper;
+    int target;
+    longint unsigned accepted_before;
+    memory_defaults();
+    ports_defaults();
+    for (int index = 0; index < 4; index++) begin
+      push_check(index, granule_address(28 + index, 0, random_below(16)), 2'(random_below(4)));
+    end
+    drain();
+    for (int index = 0; index < 16; index++) begin
+      checks[index] = granule_address(28 + index % 4, (300 + index) * 8 + int'(random_below(4)), random_below(16));
+      hold_reads[line_of(checks[index])] = 1'b1;
+      push_check(index % 4, checks[index], 2'(random_below(4)));
+    end
+    for (int wait_cycles = 0; wait_cycles < 1000 && reads_in_flight < 16; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (reads_in_flight < 16) begin
+      fail($sformatf("%0d of 16 level-1 reads held", reads_in_flight));
+    end
+
+    for (int id = 0; id < 16; id++) begin
+      target = -1;
+      foreach (checks[index]) begin
+        if (u_mem.slot_busy[id] && line_of(checks[index]) == u_mem.slot_address[id]) begin
+          target = index;
+        end
+      end
+      if (target < 0) begin
+        fail($sformatf("no held walk read on AXI ID %0d", id));
+        continue;
+      end
+      line_address = line_of(checks[target]);
+      upper = {checks[target][51:19], 3'd4, 16'h0};
+      accepted_before = invalidations_accepted;
+      push_invalidation(upper[51:12], {upper[51:19], 3'd7, 4'hF});
+      wait_accepted(accepted_before + 1);
+      cycles(30);
+      hold_reads.delete(line_address);
+      wait_invalidations();
+      if (!last_beat_cycle.exists(line_address) || last_beat_cycle[line_address] >= last_ack_cycle) begin
+        fail($sformatf("invalidation acknowledged before the stale walk on AXI ID %0d delivered its last beat", id));
+      end
+    end
+    foreach (checks[index]) begin
+      hold_reads.delete(line_of(checks[index]));
+    end
+    drain();
+  endtask
+
   // A live walk on every AXI ID at one invalidation (Elsinore-GPC
   // interface, section "Where requests meet"). Sixteen gigabytes hold
   // all-access block entries, and each one's level-0 read is held while the
@@ -2281,6 +2409,7 @@ module gpc_tb;
     verdicts_under_read_stream();
     install_queue_full();
     uniform_fills_beside_beats();
+    beats_beside_uniform_stream();
   endtask
 
   // Walk-cache installs back to back (plan, section "Walker": level-0
@@ -2544,6 +2673,67 @@ module gpc_tb;
     stream_waits(stream / 2, "uniform fills beside level-1 beats");
     drain();
     $display("uniform fills beside level-1 beats: %0d lines in %0d cycles, longest verdict wait %0d cycles", line, stream, window_latency_max);
+  endtask
+
+  // Level-1 beats and uniform fills take turns while both wait (plan,
+  // section "Walker"), seen from the level-1 side. All four channels send
+  // new lines of the block gigabytes 2 to 5 every cycle, which hit the walk
+  // cache and keep a uniform fill waiting in most cycles. A level-1 walk
+  // started in the stream needs its last beat for the verdict. It may lose
+  // some cycles to the stream, not the 200 cycles that the stream runs on.
+  // The bound of 100 cycles over a lone walk is the bench's own, well above
+  // the 20 cycles seen.
+  task automatic beats_beside_uniform_stream();
+    bit [51:0] address;
+    bit [37:0] key;
+    longint unsigned start_cycle;
+    int idle_latency;
+    int loaded_latency;
+    int line;
+    memory_defaults();
+    ports_defaults();
+    latency_min = 8;
+    latency_max_cycles = 8;
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(2 + channel, 16, random_below(16)), 2'(random_below(4)));
+    end
+    push_check(3, granule_address(36, 16, random_below(16)), 2'(random_below(4)));
+    drain();
+
+    start_cycle = cycle;
+    push_check(3, granule_address(36, 31, random_below(16)), 2'(random_below(4)));
+    drain();
+    idle_latency = int'(cycle - start_cycle);
+
+    // Stream, with the level-1 check queued on channel 3 after 60 cycles
+    address = granule_address(36, 39, random_below(16));
+    key = {2'd3, address[51:16]};
+    line = 0;
+    loaded_latency = -1;
+    for (int step = 0; step < 260; step++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (check_queue[channel].size() < 2) begin
+          push_check(channel, granule_address(2 + line % 4, 4096 + (line / 4) * 8, random_below(16)), 2'(random_below(4)));
+          line++;
+        end
+        if (step == 60 && channel == 3) begin
+          start_cycle = cycle;
+          push_check(3, address, 2'(random_below(4)));
+        end
+      end
+      if (step > 60 && loaded_latency < 0 && descriptor_retired.exists(key) && descriptor_retired[key] > start_cycle) begin
+        loaded_latency = int'(descriptor_retired[key] - start_cycle);
+      end
+      @(posedge clk);
+    end
+    drain();
+    if (loaded_latency < 0) begin
+      loaded_latency = int'(descriptor_retired[key] - start_cycle);
+    end
+    $display("level-1 verdict after %0d cycles alone, %0d beside %0d uniform fills", idle_latency, loaded_latency, line);
+    if (loaded_latency > idle_latency + 100) begin
+      fail($sformatf("level-1 walk waited %0d cycles beside uniform fills, %0d alone", loaded_latency, idle_latency));
+    end
   endtask
 
   // Register ring
