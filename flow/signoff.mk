@@ -59,6 +59,44 @@ signoff:
 	done; \
 	exit $$failed
 
+# Release runs of every level of both revisions. They plant every [[fault]]
+# and fail on any open item. The top's levels check reads the partitions'
+# verdicts from the full runs, so a revision's top follows its full runs;
+# 'make -j3 signoff signoff-release' runs everything once.
+RELEASE_OUT := build/signoff_release
+
+.PHONY: signoff-release $(foreach r,a0 b0,signoff-release-partitions-$(r) signoff-release-top-$(r))
+
+$(foreach r,a0 b0,signoff-release-partitions-$(r)): signoff-release-partitions-%: gds-gpc_slice gds-gpc_walker
+	@mkdir -p $(RELEASE_OUT)/$*
+	@for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.toml --release -D revision=$* -j 3 --out $(RELEASE_OUT)/$*/$$level \
+	    > $(RELEASE_OUT)/$*/$$level.txt 2>&1 & \
+	done; \
+	wait; \
+	grep -h '^SIGNOFF' $(RELEASE_OUT)/$*/gpc_slice.txt $(RELEASE_OUT)/$*/gpc_walker.txt
+
+signoff-release-partitions-b0: | signoff-release-partitions-a0
+
+signoff-release-top-a0: signoff-top signoff-release-partitions-a0
+signoff-release-top-b0: signoff-b0 signoff-release-partitions-b0
+signoff-release-top-a0 signoff-release-top-b0: signoff-release-top-%:
+	@mkdir -p $(RELEASE_OUT)/$*
+	@signoff run signoff/gpc_top.toml --release -D revision=$* -j 6 --out $(RELEASE_OUT)/$*/gpc_top \
+	  > $(RELEASE_OUT)/$*/gpc_top.txt 2>&1; \
+	grep -h '^SIGNOFF' $(RELEASE_OUT)/$*/gpc_top.txt
+
+signoff-release:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k signoff-release-top-a0 signoff-release-top-b0 || failed=1; \
+	for revision in a0 b0; do \
+	  for level in $(LEVELS); do \
+	    grep -h '^SIGNOFF' $(RELEASE_OUT)/$$revision/$$level.txt || { echo "$$revision/$$level: no verdict"; failed=1; }; \
+	    grep -q '^SIGNOFF PASS' $(RELEASE_OUT)/$$revision/$$level.txt || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
 # Hand-off views of a0: GDS, LEF, Liberty at three corners, netlist, SPEF
 # and SDC of every level, beside the b0 ECO scripts. The SDCs source the
 # sign-off command's port budget procedures.
