@@ -801,6 +801,8 @@ module gpc_tb;
     verdict_timeout = 20000;
     $display("cache sets from cycle %0d", cycle);
     cache_sets();
+    $display("cache clear bounds from cycle %0d", cycle);
+    cache_clear_bounds();
     $display("walk-cache sets from cycle %0d", cycle);
     walk_cache_sets();
     walk_cache_high_tables();
@@ -927,6 +929,142 @@ module gpc_tb;
       end
       drain();
     end
+  endtask
+
+  // Every GPI of a descriptor becomes F, or 0 where it was F, so that every
+  // granule changes its verdict for some world
+  function automatic void turn_descriptor(bit [51:0] address);
+    bit [51:0] word_address;
+    bit [63:0] descriptor;
+    word_address = descriptor_word_address(address);
+    descriptor = word_now(word_address[51:3]);
+    for (int granule = 0; granule < 16; granule++) begin
+      descriptor[granule * 4 +: 4] = descriptor[granule * 4 +: 4] == 4'hF ? 4'h0 : 4'hF;
+    end
+    poke(word_address, descriptor);
+  endfunction
+
+  // Turned descriptors on every channel, each in a world whose verdict changed
+  task automatic changed_pass(input bit [51:0] addresses [$]);
+    bit [51:0] address;
+    foreach (addresses[index]) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        address = addresses[index] | 52'(random_below(16) << 12);
+        push_check(channel, address, world_changed(address));
+      end
+    end
+    drain();
+  endtask
+
+  // Descriptor of gigabyte 21 in a set, from a tag's first descriptor
+  function automatic bit [51:0] set_descriptor(int base, int set);
+    return granule_address(21, base + set, 0);
+  endfunction
+
+  // A range over descriptors first to last of gigabyte 21, whose sets wrap
+  // round when the last set is below the first. Every set in it must give
+  // the new verdict, and the sets beside it must still hit on the cached
+  // tag. Those are every other set of a wrapping range, else the groups of
+  // 16 that hold the bounds and one group either side. With other at 0 or
+  // above, that tag is installed in the cleared sets first, so it takes way 0.
+  task automatic clear_window(int first, int last, int cached, int other);
+    bit [51:0] covered [$];
+    bit [51:0] beside [$];
+    bit [51:0] others [$];
+    bit [51:0] address;
+    longint unsigned reads;
+    int descriptor;
+    int first_set;
+    int last_set;
+    bit wrap;
+    bit touched;
+    first_set = first % 256;
+    last_set = last % 256;
+    wrap = first_set > last_set;
+    new_version();
+    for (int set = 0; set < 256; set++) begin
+      touched = wrap ? (set >= first_set || set <= last_set) : (set >= first_set && set <= last_set);
+      if (touched) begin
+        descriptor = first + (set - first_set + 256) % 256;
+        address = granule_address(21, descriptor, 0);
+        turn_descriptor(address);
+        covered.push_back(address);
+        if (other >= 0 && other + set != descriptor) begin
+          others.push_back(set_descriptor(other, set));
+        end
+      end else if (wrap || (set / 16 >= first_set / 16 - 1 && set / 16 <= last_set / 16 + 1)) begin
+        beside.push_back(set_descriptor(cached, set));
+      end
+    end
+    address = granule_address(21, last, 0);
+    invalidate(granule_address(21, first, 0) >> 12, address[51:12] | 40'hF);
+    check_pass(beside, reads);
+    if (reads != 0) begin
+      fail($sformatf("an invalidation of sets %0d to %0d cleared sets outside it (%0d reads)", first_set, last_set, reads));
+    end
+    check_pass(others, reads);
+    changed_pass(covered);
+    warm_list(covered, $sformatf("sets %0d to %0d after their invalidation", first_set, last_set));
+  endtask
+
+  // Range clears with their bounds on the ends of the groups of 16 sets by
+  // which the set compare is split (plan, section "Invalidation": the slice
+  // clears every set the range touches). Tags of gigabyte 21 start at
+  // descriptors 256, 512 (still cached from the sub-case above), 768 and
+  // 1024. A range that wraps round the sets runs from one tag into the next.
+  task automatic cache_clear_bounds();
+    bit [51:0] list [$];
+    bit [51:0] address;
+    longint unsigned reads;
+    for (int set = 0; set < 256; set++) begin
+      list.push_back(set_descriptor(512, set));
+    end
+    warm_list(list, "tag 512 in every set");
+
+    // Both ends of each group
+    for (int group = 0; group < 16; group++) begin
+      clear_window(512 + group * 16, 512 + group * 16 + 15, 512, -1);
+    end
+
+    // Wrapping range with sets 1 to 254 outside
+    clear_window(767, 768, 512, -1);
+
+    // Every set through its first bound alone. The range's tag waits in way
+    // 1, and a fresh install in way 0 must not bring back its old entry.
+    list.delete();
+    for (int set = 0; set < 256; set++) begin
+      list.push_back(set_descriptor(256, set));
+    end
+    warm_list(list, "tag 256 in every set");
+    clear_window(257, 512, 512, 512);
+
+    // Two new tags installed in a row both stay, because an install takes
+    // the LRU way of a full set (plan, section "Fills and installs"). The
+    // first pass is spread out so that no install is dropped from a full
+    // install queue, and it takes way 0 of every full set.
+    for (int step = 0; step < 256; step++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        address = set_descriptor(768, (step % 32) * 8 + step / 32) | 52'(random_below(16) << 12);
+        push_check(channel, address, 2'(random_below(4)), 4);
+      end
+    end
+    drain();
+    list.delete();
+    for (int set = 0; set < 256; set++) begin
+      list.push_back(set_descriptor(1024, set));
+    end
+    check_pass(list, reads);
+    list.delete();
+    for (int set = 0; set < 256; set++) begin
+      list.push_back(set_descriptor(768, set));
+    end
+    check_pass(list, reads);
+    if (reads != 0) begin
+      fail($sformatf("a new tag replaced the tag installed just before it (%0d reads)", reads));
+    end
+
+    // Every set through its last bound alone
+    clear_window(767, 1022, 768, -1);
   endtask
 
   // A new line in every gigabyte each pass, so that only the walker can hit

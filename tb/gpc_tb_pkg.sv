@@ -159,6 +159,10 @@ package gpc_tb_pkg;
   function automatic bit [63:0] word_at(bit [48:0] word, int at_version);
     bit [63:0] value;
     value = word_now(word);
+    // Nothing is logged after the current version, and the scan is long
+    if (at_version >= version) begin
+      return value;
+    end
     for (int index = history.size() - 1; index >= 0; index--) begin
       if (history[index].version > at_version && history[index].word == word) begin
         value = history[index].old_value;
