@@ -1404,6 +1404,8 @@ module gpc_tb;
     end
 
     pending_age_order();
+    pending_age_far_pairs();
+    second_walk_every_entry();
 
     // Random verdict back-pressure
     for (int channel = 0; channel < 4; channel++) begin
@@ -1462,6 +1464,151 @@ module gpc_tb;
       hold_reads.delete(lines[0]);
       wait_outstanding(0, 0, 500, "pending age order, line A");
     end
+    drain();
+  endtask
+
+  // Pending entries of the lower half taken after entries of the upper half,
+  // on all four slices at once. Entries below H wait on line A, except entry
+  // L on line B, and entries H and H+1 wait on line D. With B done, a third
+  // check of D takes entry L. One beat of D then resolves H, H+1 and L, whose
+  // age order is H, H+1, L, so L follows H+1 directly and H is older than L
+  // by two. Verdicts leave oldest first (plan, section "Pending-check buffer
+  // and miss queue").
+  task automatic pending_age_far_pairs();
+    int low [4] = '{1, 5, 1, 5};
+    int high [4] = '{9, 9, 10, 10};
+    bit [51:0] lines [4][3];
+    bit [51:0] shared [4];
+    int descriptor;
+    memory_defaults();
+    ports_defaults();
+    for (int round = 0; round < 4; round++) begin
+      descriptor = (16 + round * 3) * 8;
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int line = 0; line < 3; line++) begin
+          lines[channel][line] = line_of(granule_address(48 + channel, descriptor + line * 8, 0));
+          hold_reads[lines[channel][line]] = 1'b1;
+        end
+        for (int index = 0; index < high[round]; index++) begin
+          push_check(channel, granule_address(48 + channel, descriptor + (index == low[round] ? 8 : 0), random_below(16)), 2'(random_below(4)));
+        end
+        shared[channel] = granule_address(48 + channel, descriptor + 16, 0);
+        push_check(channel, shared[channel] | 52'(random_below(16) << 12), 2'(random_below(4)));
+        push_check(channel, shared[channel] | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int wait_cycles = 0; wait_cycles < 500 && line_reads(shared[channel]) == 0; wait_cycles++) begin
+          @(posedge clk);
+        end
+      end
+
+      for (int channel = 0; channel < 4; channel++) begin
+        hold_reads.delete(lines[channel][1]);
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        wait_outstanding(channel, high[round] + 1, 500, "far age pairs, line B");
+      end
+
+      for (int channel = 0; channel < 4; channel++) begin
+        push_check(channel, shared[channel] | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+      cycles(20);
+      for (int channel = 0; channel < 4; channel++) begin
+        hold_reads.delete(lines[channel][2]);
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        wait_outstanding(channel, high[round] - 1, 500, "far age pairs, line D");
+      end
+
+      for (int channel = 0; channel < 4; channel++) begin
+        hold_reads.delete(lines[channel][0]);
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        wait_outstanding(channel, 0, 500, "far age pairs, line A");
+      end
+    end
+    drain();
+  endtask
+
+  // Two walks of one line, with the waiting check in every pending entry of
+  // slice 0. The check takes entry N behind N checks of a held line, resolves
+  // from beat 0 of the first walk and waits behind a full verdict queue. The
+  // table then changes without an invalidation, and a check of slice 1 on the
+  // same line starts a second walk, whose beat 0 also reaches slice 0's line
+  // entry. The waiting check keeps the verdict of the first beat that held
+  // its descriptor (interface, section "Where requests meet").
+  task automatic second_walk_every_entry();
+    bit [51:0] address;
+    bit [51:0] filler;
+    bit [51:0] hit;
+    bit [51:0] line_address;
+    bit [1:0] world;
+    bit expected;
+    int first_id;
+    int second_id;
+    int entries;
+    entries = gpc_pkg::PENDING_ENTRIES;
+    memory_defaults();
+    ports_defaults();
+    hit = granule_address(60, 1001, 0);
+    push_check(0, hit, 2'(random_below(4)));
+    drain();
+
+    for (int entry = 0; entry < entries; entry++) begin
+      latency_min = 24;
+      latency_max_cycles = 24;
+      beat_gap = 40;
+      filler = granule_address(60, 1024 + entry * 8, 0);
+      address = granule_address(60, 64 + entry * 8, random_below(16));
+      line_address = line_of(address);
+      world = world_with(address, 1'b1);
+      expected = verdict_now(address, world);
+      hold_reads[line_of(filler)] = 1'b1;
+      for (int index = 0; index < entry; index++) begin
+        push_check(0, filler | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+      push_check(0, address, world, 0, int'(expected));
+      for (int wait_cycles = 0; wait_cycles < 500 && line_reads(address) == 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+      first_id = read_accept_id[line_address];
+
+      // Verdict queue filled by hits, or by the fillers when the buffer is full
+      verdict_hold[0] = 1'b1;
+      for (int index = 0; index < 9; index++) begin
+        push_check(0, hit | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+      hold_reads.delete(line_of(filler));
+      for (int wait_cycles = 0; wait_cycles < 500 && u_mem.slot_next[first_id] == 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+      // Hold every read until the second walk's first beat, and let the first
+      // beat pass every slice's pipeline before the second check
+      only_id = 16;
+      cycles(10);
+
+      new_version();
+      set_gpi(address, expected ? 4'h0 : 4'hF);
+      push_check(1, address, 2'(random_below(4)));
+      for (int wait_cycles = 0; wait_cycles < 500 && line_reads(address) < 2; wait_cycles++) begin
+        @(posedge clk);
+      end
+      if (line_reads(address) < 2) begin
+        fail("second walk of a line after its first beat was not started");
+      end
+      second_id = read_accept_id[line_address];
+      only_id = second_id;
+      for (int wait_cycles = 0; wait_cycles < 500 && u_mem.slot_next[second_id] == 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+      cycles(20);
+      only_id = -1;
+      memory_defaults();
+      verdict_hold[0] = 1'b0;
+      wait_outstanding(0, 0, 500, "second walk of a line");
+      wait_outstanding(1, 0, 500, "second walk of a line");
+    end
+    invalidate(granule_address(60, 64, 0) >> 12, (granule_address(60, 64 + entries * 8, 0) >> 12) - 40'h1);
     drain();
   endtask
 
@@ -1676,6 +1823,8 @@ module gpc_tb;
     line_entries_in_range();
     pending_entries_high_granule();
     ack_under_hit_stream();
+    ack_beside_held_verdicts();
+    older_marks_every_entry();
     walk_around_compare();
     one_request_per_line_entry();
 
@@ -1851,6 +2000,141 @@ module gpc_tb;
     traffic_on = 1'b0;
     traffic_percent = saved_percent;
     traffic_hot_percent = saved_hot;
+    drain();
+  endtask
+
+  // Newer verdicts held in every verdict queue slot. Every channel holds one
+  // verdict when an invalidation of an unchecked granule arrives, so that
+  // verdict is marked, and then fills its verdict queue with hits accepted
+  // after the command. Once the marked verdicts are taken only newer ones
+  // remain, and they are never marked (plan, section "Invalidation"), so the
+  // acknowledgement must come while they are still held.
+  task automatic ack_beside_held_verdicts();
+    bit [51:0] hit [4];
+    longint unsigned accepted_before;
+    longint unsigned release_cycle;
+    memory_defaults();
+    ports_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      hit[channel] = granule_address(52 + channel, 1003, 0);
+      push_check(channel, hit[channel], 2'(random_below(4)));
+    end
+    drain();
+
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_hold[channel] = 1'b1;
+      push_check(channel, hit[channel] | 52'(random_below(16) << 12), 2'(random_below(4)));
+    end
+    cycles(10);
+    accepted_before = invalidations_accepted;
+    push_invalidation({22'd57, 14'd41, 4'h0}, {22'd57, 14'd41, 4'hF});
+    wait_accepted(accepted_before + 1);
+    cycles(30);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int index = 0; index < 12; index++) begin
+        push_check(channel, hit[channel] | 52'(random_below(16) << 12), 2'(random_below(4)));
+      end
+    end
+    cycles(40);
+
+    // Marked verdicts out, exactly one a channel. Ready is sampled at the
+    // rising edge, so it is changed at the falling edge to open it for one
+    // cycle.
+    @(negedge clk);
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_hold[channel] = 1'b0;
+    end
+    @(negedge clk);
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_hold[channel] = 1'b1;
+    end
+    release_cycle = cycle;
+    for (int wait_cycles = 0; wait_cycles < 100 && invalidation_busy; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (invalidation_busy) begin
+      fail("invalidation not acknowledged within 100 cycles of its marked verdicts while newer verdicts were held");
+    end else begin
+      $display("acknowledgement %0d cycles after the marked verdicts, newer verdicts held", last_ack_cycle - release_cycle);
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      verdict_hold[channel] = 1'b0;
+    end
+    drain();
+  endtask
+
+  // A check in the range, pending at the invalidation, in every pending
+  // entry of every slice, one slice at a time because the acknowledgement
+  // waits for all four. The check takes entry N behind N checks on a held
+  // line outside the range, and its own line is held until the command has
+  // passed. Nine newer hits fill the verdict queue first, so the resolved
+  // check waits in the buffer, and once a verdict is let through it waits
+  // in the queue behind newer hits. The acknowledgement must wait for it
+  // both times. A round retires PENDING_ENTRIES + 9 checks, an odd number,
+  // so the check comes to every queue slot in turn.
+  task automatic older_marks_every_entry();
+    bit [51:0] hit;
+    bit [51:0] filler;
+    bit [51:0] address;
+    longint unsigned accepted_before;
+    longint unsigned retired_before;
+    int entries;
+    entries = gpc_pkg::PENDING_ENTRIES;
+    memory_defaults();
+    ports_defaults();
+    for (int channel = 0; channel < 4; channel++) begin
+      push_check(channel, granule_address(52 + channel, 1001, 0), 2'(random_below(4)));
+    end
+    drain();
+
+    for (int channel = 0; channel < 4; channel++) begin
+      hit = granule_address(52 + channel, 1001, 0);
+      for (int entry = 0; entry < entries; entry++) begin
+        filler = granule_address(52 + channel, entry * 8, 0);
+        address = granule_address(56, (channel * 32 + entry) * 8, random_below(16));
+        hold_reads[line_of(filler)] = 1'b1;
+        hold_reads[line_of(address)] = 1'b1;
+        for (int index = 0; index < entry; index++) begin
+          push_check(channel, filler | 52'(random_below(16) << 12), 2'(random_below(4)));
+        end
+        push_check(channel, address, 2'(random_below(4)));
+        for (int wait_cycles = 0; wait_cycles < 500 && line_reads(address) == 0; wait_cycles++) begin
+          @(posedge clk);
+        end
+        accepted_before = invalidations_accepted;
+        push_invalidation(address[51:12], address[51:12]);
+        wait_accepted(accepted_before + 1);
+        cycles(30);
+
+        // Verdict queue filled by hits newer than the command
+        verdict_hold[channel] = 1'b1;
+        for (int index = 0; index < 9; index++) begin
+          push_check(channel, hit | 52'(random_below(16) << 12), 2'(random_below(4)));
+        end
+        for (int wait_cycles = 0; wait_cycles < 60 && check_queue[channel].size() + presented[channel] > 0; wait_cycles++) begin
+          @(posedge clk);
+        end
+        hold_reads.delete(line_of(address));
+        cycles(30);
+
+        // One verdict out, and the check follows into the queue
+        retired_before = retired[channel];
+        verdict_hold[channel] = 1'b0;
+        for (int wait_cycles = 0; wait_cycles < 50 && retired[channel] == retired_before; wait_cycles++) begin
+          @(posedge clk);
+        end
+        verdict_hold[channel] = 1'b1;
+        cycles(20);
+        verdict_hold[channel] = 1'b0;
+        wait_invalidations();
+
+        hold_reads.delete(line_of(filler));
+        for (int index = entry + 1; index < entries; index++) begin
+          push_check(channel, hit | 52'(random_below(16) << 12), 2'(random_below(4)));
+        end
+        wait_outstanding(channel, 0, 500, "older marks in every entry");
+      end
+    end
     drain();
   endtask
 
