@@ -808,6 +808,7 @@ module gpc_tb;
     walk_cache_every_set();
     walk_cache_wide_range();
     merge_on_every_slot();
+    beat_in_every_stage();
   endtask
 
   // One pass over the list on every channel
@@ -1282,6 +1283,170 @@ module gpc_tb;
     drain();
   endtask
 
+  // R beats and check acceptances, logged while a sub-case asks for them
+  bit timing_log_on = 0;
+  longint unsigned beat_log [$];
+  longint unsigned accept_log [4][$];
+
+  always @(posedge clk) begin
+    if (rst_n && timing_log_on) begin
+      if (axi_rvalid && axi_rready) begin
+        beat_log.push_back(cycle);
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        if (req_valid[channel] && req_ready[channel]) begin
+          accept_log[channel].push_back(cycle);
+        end
+      end
+    end
+  end
+
+  function automatic void timing_log_clear();
+    beat_log.delete();
+    for (int channel = 0; channel < 4; channel++) begin
+      accept_log[channel].delete();
+    end
+  endfunction
+
+  // Presented at a falling edge, so the check is accepted exactly in cycle
+  // "at" while chk_req_ready is high
+  task automatic push_at(int channel, bit [51:0] address, bit [1:0] world, longint unsigned at);
+    while (cycle + 1 < at) begin
+      @(negedge clk);
+    end
+    push_check(channel, address, world);
+  endtask
+
+  // Descriptor word through the current level-0 entry, for gigabytes
+  // whose entry a sub-case has pointed at another table
+  function automatic bit [51:0] descriptor_through_level0(bit [51:0] address);
+    bit [51:0] level0;
+    bit [63:0] entry;
+    level0 = level0_address(address);
+    entry = word_now(level0[51:3]);
+    return {entry[51:12], 12'h000} + {address[29:16], 3'b000};
+  endfunction
+
+  // A check in the lookup pipeline when its beat is broadcast takes its
+  // verdict from that beat and waits for no second walk (Elsinore-GPC
+  // interface, section "Where requests meet"; plan, section "Check
+  // pipeline"). Each beat of a line meets one check per slice in S0, S1 or
+  // S2, timed from the R beat by the plan's latencies. Over 24 lines every
+  // field of a beat (half PA[16], field PA[15:12]) is probed in every stage
+  // of every slice, and each line must be read once. The lines sit in two
+  // gigabytes whose address bits are complements, so every line bit takes
+  // both values. The probed field holds F, which has every GPI bit set, and
+  // the other fields hold 0.
+  task automatic beat_in_every_stage();
+    localparam int SPACING = 8;
+    localparam int WALKS = 24;
+    bit [51:0] starter;
+    bit [51:0] address;
+    bit [51:0] line_address;
+    bit [63:0] descriptor [8];
+    bit [1:0] world;
+    int gigabyte [2];
+    int line_base [2];
+    int pattern;
+    int line;
+    int field;
+    int offset;
+    int first_beat;
+    int on_time;
+    longint unsigned read_cycle;
+    longint unsigned due;
+
+    memory_defaults();
+    ports_defaults();
+    latency_min = 6;
+    latency_max_cycles = 6;
+    beat_gap = SPACING - 1;
+    interleave = 1'b0;
+    gigabyte = '{22'h2A_AAAA, 22'h15_5555};
+    line_base = '{11'h555, 11'h2AA};
+    new_version();
+    for (pattern = 0; pattern < 2; pattern++) begin
+      poke(level0_address(granule_address(gigabyte[pattern], 0, 0)), table_entry(table_of(50 + pattern)));
+    end
+
+    // Probe fields of every line
+    for (int walk = 0; walk <= WALKS; walk++) begin
+      pattern = (walk / 3) % 2;
+      line = line_base[pattern] ^ walk;
+      for (int index = 0; index < 8; index++) begin
+        descriptor[index] = 64'h0;
+      end
+      for (int beat = 0; beat < 4 && walk < WALKS; beat++) begin
+        field = (walk / 3) * 4 + beat;
+        descriptor[beat * 2 + field / 16][(field % 16) * 4 +: 4] = 4'hF;
+      end
+      for (int index = 0; index < 8; index++) begin
+        poke(descriptor_through_level0(granule_address(gigabyte[pattern], line * 8 + index, 0)), descriptor[index]);
+      end
+    end
+    invalidate(40'h0, '1);
+
+    // Beat timing of the memory, from a line walked alone
+    timing_log_on = 1'b1;
+    timing_log_clear();
+    starter = granule_address(gigabyte[0], (line_base[0] ^ WALKS) * 8 + 7, random_below(16));
+    line_address = descriptor_through_level0(starter) & ~52'h3F;
+    push_check(0, starter, 2'(random_below(4)));
+    for (int wait_cycles = 0; wait_cycles < 1000 && !read_accept_cycle.exists(line_address); wait_cycles++) begin
+      @(negedge clk);
+    end
+    read_cycle = read_accept_cycle[line_address];
+    drain();
+    first_beat = 0;
+    foreach (beat_log[index]) begin
+      if (first_beat == 0 && beat_log[index] > read_cycle) begin
+        first_beat = int'(beat_log[index] - read_cycle);
+      end
+    end
+
+    on_time = 0;
+    for (int walk = 0; walk < WALKS; walk++) begin
+      pattern = (walk / 3) % 2;
+      line = line_base[pattern] ^ walk;
+      offset = 4 - walk % 3;
+      timing_log_clear();
+      starter = granule_address(gigabyte[pattern], line * 8 + 7, random_below(16));
+      line_address = descriptor_through_level0(starter) & ~52'h3F;
+      push_check(walk % 4, starter, 2'(random_below(4)));
+      for (int wait_cycles = 0; wait_cycles < 1000 && !read_accept_cycle.exists(line_address); wait_cycles++) begin
+        @(negedge clk);
+      end
+      read_cycle = read_accept_cycle[line_address];
+      for (int beat = 0; beat < 4; beat++) begin
+        field = (walk / 3) * 4 + beat;
+        address = granule_address(gigabyte[pattern], line * 8 + beat * 2 + field / 16, field % 16);
+        world = 2'(random_below(4));
+        due = read_cycle + longint'(first_beat + beat * SPACING + offset);
+        for (int channel = 0; channel < 4; channel++) begin
+          push_at(channel, address, world, due);
+        end
+      end
+      drain();
+
+      // Acceptance against the beats actually taken
+      for (int channel = 0; channel < 4; channel++) begin
+        foreach (accept_log[channel][index]) begin
+          foreach (beat_log[beat]) begin
+            if (beat_log[beat] > read_cycle && accept_log[channel][index] == beat_log[beat] + longint'(offset)) begin
+              on_time++;
+            end
+          end
+        end
+      end
+      if (line_reads(starter) != 1) begin
+        fail($sformatf("line %h read %0d times, its checks met its beats in S%0d", line_address, line_reads(starter), 4 - offset));
+      end
+    end
+    timing_log_on = 1'b0;
+    $display("beat probes in their stage: %0d of %0d", on_time, WALKS * 16);
+    memory_defaults();
+  endtask
+
   // Verdict back-pressure, full buffers, misses in a hit stream
   task automatic test_backpressure();
     bit [51:0] warm [4][8];
@@ -1678,6 +1843,8 @@ module gpc_tb;
     ack_under_hit_stream();
     walk_around_compare();
     one_request_per_line_entry();
+    line_entry_marks();
+    ack_beside_held_later_verdict();
 
     // Empty range
     invalidate(40'h10, 40'h0F);
@@ -1793,6 +1960,198 @@ module gpc_tb;
     drain();
     push_check(3, address, 2'(random_below(4)));
     drain();
+  endtask
+
+  // Marks and joins on every line entry (Elsinore-GPC interface, section
+  // "Where requests meet"; plan, sections "Pending-check buffer and miss
+  // queue" and "Invalidation"). Two slices at a time keep all seven line
+  // entries waiting on held reads, on lines of gigabyte 42 with PA[29],
+  // PA[31], PA[33] and PA[35] set. An invalidation just above the lines
+  // marks no entry, so later misses on those lines join their entries and
+  // send no line request (WALK_COUNT). An invalidation that starts at the
+  // lowest line must then mark every entry, so that each takes its walk's
+  // stale beats and every check gets its verdict.
+  task automatic line_entry_marks();
+    localparam int GIGABYTE = 42;
+    localparam int FIRST_LINE = 1024;
+    bit [51:0] lines [4][9];
+    bit [39:0] above_base;
+    bit [39:0] above_last;
+    int channel;
+    int read_count;
+    int requests;
+    int status;
+    bit [31:0] value;
+    memory_defaults();
+    ports_defaults();
+    above_base = {22'(GIGABYTE), 11'(FIRST_LINE + 512), 7'h00};
+    above_last = {22'(GIGABYTE), 11'(FIRST_LINE + 512), 7'h7F};
+    ring_write(REG_WALK_COUNT, 0);
+    requests = 0;
+
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int slice = 0; slice < 2; slice++) begin
+        channel = pair * 2 + slice;
+        for (int index = 0; index < 9; index++) begin
+          lines[channel][index] = granule_address(GIGABYTE, (FIRST_LINE + channel * 16 + index) * 8 + random_below(8), random_below(16));
+        end
+      end
+
+      // Seven waiting entries in each slice, one miss at a time, so that
+      // every line request leaves with the request path idle
+      for (int index = 0; index < 7; index++) begin
+        for (int slice = 0; slice < 2; slice++) begin
+          channel = pair * 2 + slice;
+          hold_reads[line_of(lines[channel][index])] = 1'b1;
+          push_check(channel, lines[channel][index], 2'(random_below(4)));
+          requests++;
+        end
+        for (int wait_cycles = 0; wait_cycles < 100 && reads_in_flight < 2 * index + 2; wait_cycles++) begin
+          @(posedge clk);
+        end
+      end
+      for (int slice = 0; slice < 2; slice++) begin
+        channel = pair * 2 + slice;
+        read_count = 0;
+        for (int index = 0; index < 7; index++) begin
+          read_count += line_reads(lines[channel][index]) > 0;
+        end
+        if (read_count < 7) begin
+          fail($sformatf("slice %0d has %0d of its 7 line entries waiting on held reads", channel, read_count));
+        end
+      end
+
+      // Entry 6 freed, then misses on the lines of entries 0 to 5
+      for (int slice = 0; slice < 2; slice++) begin
+        hold_reads.delete(line_of(lines[pair * 2 + slice][6]));
+      end
+      for (int slice = 0; slice < 2; slice++) begin
+        wait_outstanding(pair * 2 + slice, 6, 300, "check on a released line");
+      end
+      invalidate(above_base, above_last);
+      for (int slice = 0; slice < 2; slice++) begin
+        channel = pair * 2 + slice;
+        for (int index = 0; index < 6; index++) begin
+          push_check(channel, {lines[channel][index][51:19], 3'(random_below(8)), 4'(random_below(16)), 12'h0}, 2'(random_below(4)));
+        end
+      end
+      for (int wait_cycles = 0; wait_cycles < 300 && (check_queue[pair * 2].size() + check_queue[pair * 2 + 1].size() + presented[pair * 2] + presented[pair * 2 + 1]) > 0; wait_cycles++) begin
+        @(posedge clk);
+      end
+
+      // A new line takes entry 6, entry 0 is freed, and a miss on the line
+      // of entry 6 follows another invalidation above
+      for (int slice = 0; slice < 2; slice++) begin
+        channel = pair * 2 + slice;
+        hold_reads[line_of(lines[channel][7])] = 1'b1;
+        push_check(channel, lines[channel][7], 2'(random_below(4)));
+        requests++;
+      end
+      cycles(40);
+      for (int slice = 0; slice < 2; slice++) begin
+        hold_reads.delete(line_of(lines[pair * 2 + slice][0]));
+      end
+      for (int slice = 0; slice < 2; slice++) begin
+        wait_outstanding(pair * 2 + slice, 11, 300, "checks on a released line");
+      end
+      invalidate(above_base, above_last);
+      for (int slice = 0; slice < 2; slice++) begin
+        channel = pair * 2 + slice;
+        push_check(channel, {lines[channel][7][51:19], 3'(random_below(8)), 4'(random_below(16)), 12'h0}, 2'(random_below(4)));
+        hold_reads[line_of(lines[channel][8])] = 1'b1;
+        push_check(channel, lines[channel][8], 2'(random_below(4)));
+        requests++;
+      end
+      cycles(40);
+
+      // Every entry in the range, with its walk live
+      push_invalidation({22'(GIGABYTE), 11'(FIRST_LINE), 7'h00}, {22'(GIGABYTE), 11'(FIRST_LINE + 63), 7'h7F});
+      cycles(40);
+      for (int slice = 0; slice < 2; slice++) begin
+        foreach (lines[pair * 2 + slice][index]) begin
+          hold_reads.delete(line_of(lines[pair * 2 + slice][index]));
+        end
+      end
+      for (int wait_cycles = 0; wait_cycles < 600 && (invalidation_busy || invalidation_queue.size() > 0 || invalidation_presented > 0); wait_cycles++) begin
+        @(posedge clk);
+      end
+      if (invalidation_busy) begin
+        fail($sformatf("invalidation over the line entries of slices %0d and %0d not acknowledged 600 cycles after their reads were let go", pair * 2, pair * 2 + 1));
+      end
+      for (int slice = 0; slice < 2; slice++) begin
+        wait_outstanding(pair * 2 + slice, 0, 300, "checks on stale lines");
+      end
+    end
+
+    u_ring.access(1'b0, REG_WALK_COUNT, 0, ALLOW_OK, status, value);
+    if (status == STATUS_OK && value != requests) begin
+      fail($sformatf("WALK_COUNT %0d after %0d misses on new lines, later misses on waiting lines must join their entries", value, requests));
+    end
+    drain();
+  endtask
+
+  // A check accepted after an invalidation is not among the older ones
+  // (plan, section "Invalidation"), so the acknowledgement must not wait
+  // for its verdict. In slice 1, check X alone in the range and check Y,
+  // accepted after the invalidation outside the range, wait on held reads.
+  // X's line is let go first, so Y's beat follows X's and Y's verdict comes
+  // right behind X's. Y's verdict is then held at the port, and the
+  // acknowledgement must still come.
+  task automatic ack_beside_held_later_verdict();
+    bit [51:0] held;
+    bit [51:0] later;
+    int held_id;
+    longint unsigned accepted_before;
+    longint unsigned acked;
+    memory_defaults();
+    ports_defaults();
+    interleave = 1'b0;
+    held = granule_address(43, 300 * 8 + 6, random_below(16));
+    later = granule_address(43, 500 * 8, random_below(16));
+    hold_reads[line_of(held)] = 1'b1;
+    hold_reads[line_of(later)] = 1'b1;
+    push_check(1, held, 2'(random_below(4)));
+    for (int wait_cycles = 0; wait_cycles < 500 && line_reads(held) == 0; wait_cycles++) begin
+      @(posedge clk);
+    end
+    held_id = -1;
+    for (int id = 0; id < 1024; id++) begin
+      if (pending[1][id] && pending_address[1][id] == held) begin
+        held_id = id;
+      end
+    end
+    accepted_before = invalidations_accepted;
+    acked = invalidations_acked;
+    push_invalidation(held[51:12], held[51:12]);
+    wait_accepted(accepted_before + 1);
+    cycles(40);
+    push_check(1, later, 2'(random_below(4)));
+    for (int wait_cycles = 0; wait_cycles < 500 && line_reads(later) == 0; wait_cycles++) begin
+      @(posedge clk);
+    end
+    cycles(10);
+
+    // Hold the port from the cycle in which X's verdict is taken
+    hold_reads.delete(line_of(held));
+    cycles(2);
+    hold_reads.delete(line_of(later));
+    for (int wait_cycles = 0; wait_cycles < 300; wait_cycles++) begin
+      @(negedge clk);
+      if (vrd_valid[1] && vrd_ready[1] && vrd_id[1] == 10'(held_id)) begin
+        verdict_hold[1] = 1'b1;
+        break;
+      end
+    end
+    for (int wait_cycles = 0; wait_cycles < 300 && invalidations_acked == acked; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (invalidations_acked == acked) begin
+      fail("invalidation not acknowledged within 300 cycles of its last older check, while a later check's verdict is held");
+    end
+    verdict_hold[1] = 1'b0;
+    wait_invalidations();
+    drain();
+    memory_defaults();
   endtask
 
   // Waiting on one channel while other channels keep checks in flight
