@@ -113,3 +113,11 @@ name = "review_s5_response_mid_packet"
 patch = "tests/cases/review_s5_response_mid_packet.patch"
 fails = "bench:run/test=ring"
 release = true
+
+# The walk cache's install queue drops an install that meets a full queue in
+# the cycle its head is written. The axi run fills the queue on purpose.
+[[fault]]
+name = "walker_install_push_dropped"
+patch = "tests/cases/walker_install_push_dropped.patch"
+fails = "bench:run/test=axi"
+release = true
