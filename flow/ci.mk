@@ -7,7 +7,7 @@ comma := ,
 
 .PHONY: ci ci-bench ci-flow ci-early ci-layout ci-floorplan
 
-CI_STEPS := ci-bench ci-early ci-layout ci-floorplan handoff-damaged
+CI_STEPS := ci-bench proof-install-queue ci-early ci-layout ci-floorplan handoff-damaged
 
 # Every step runs, whatever failed before it
 ci:

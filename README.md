@@ -130,11 +130,13 @@ platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by CI: `signoff run --only lock,design,bench,mutants,coverage` at every level, `signoff run --early` at every level, the slice through global placement with its constraint and supply checks, the floorplan and scan check, and the hand-off check on an empty folder, which must fail |
+| `make ci` | The test command, run by CI: `signoff run --only lock,design,bench,mutants,coverage` at every level, the install-queue proof (`make proof-install-queue`), `signoff run --early` at every level, the slice through global placement with its constraint and supply checks, the floorplan and scan check, and the hand-off check on an empty folder, which must fail |
 | `make bench` | Every testbench run on the RTL |
 | `make model` | Both Murphi models (outside CI) |
+| `make proof-install-queue` | The walk cache's install-queue proof (sby): the proof, its open variant, which must fail, and its covers |
 | `make place-LEVEL` | Synthesis to detailed placement of one level |
 | `make -j3 signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own scripts on both revisions; the b0 ECO and the partitions' b0 runs go beside the a0 sign-off of the top, and each revision's own scripts follow its sign-off |
+| `make -j3 signoff signoff-release` | As `make -j3 signoff`, then `signoff run --release` at every level of both revisions, after each revision's full runs |
 | `make own-checks` | Scan shift simulation, flat timing, targets, four-state simulation and cell growth on the final databases |
 | `make own-checks-b0` | Scan shift simulation and flat timing (func_b0 and shift) of the b0 top, after its sign-off run |
 | `make eco-b0` | The b0 ECO of the top on its a0 final database, and its GDS |
