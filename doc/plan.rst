@@ -987,7 +987,8 @@ where they stand. Every accepted check must get exactly one verdict with the
 expected result and ID within a bounded time. The AXI4 memory model has random
 back-pressure, random latency, interleaving between IDs, error injection by
 address, and discards every outstanding read at ``rst_n``. All ten runs pass on
-the RTL at commit 46a052f (``make bench``).
+the frozen RTL with the bench of commit 7836fe5 (``make bench``), 32.7 s
+together on a machine running one layout job beside them.
 
 .. list-table::
    :header-rows: 1
@@ -1001,28 +1002,44 @@ the RTL at commit 46a052f (``make bench``).
    * - ``+test=miss``
      - Misses and coalescing on one line, timed against each fill beat, in one
        slice and across slices. Replacement and range clearing in every set
-       of every slice and both ways of every walk-cache set.
+       of every slice and both ways of every walk-cache set. Range clears
+       over every group of 16 slice-cache sets and through both bounds of a
+       wrapping range, LRU order, valid bits and every tag bit in every
+       walk-cache set, a range of over 2^21 gigabytes and one that wraps from
+       set 127 to set 0, a merge on every walk slot, and a check meeting each
+       fill beat in S0, S1 and S2 for every field and slice.
    * - ``+test=backpressure``
      - Verdict back-pressure with full pending buffer and miss queue, misses
        inside a hit stream, walks per descriptor, pending entries taken out of
-       index order and resolved by one beat
+       index order and resolved by one beat, age pairs far apart, a second
+       walk's beat reaching a resolved entry, and a new line taken as soon as
+       the first of seven waiting line entries is freed
    * - ``+test=inv``
      - Invalidation under traffic and under verdict back-pressure, with
        installs queued and beats in flight, an out-of-range walk with a late
        level-0 read (at four seeds), two invalidations with a stale walk
        answered late, an empty range, an invalidation under a sustained hit
        stream, a line request swept around the walker's range compare, and
-       one level-1 read per line entry with every walk slot busy
+       one level-1 read per line entry with every walk slot busy. A live and
+       a stale walk on every AXI ID, an older check in every pending entry
+       and verdict-queue slot, held later verdicts that must not hold the
+       acknowledgement, marks on all seven line entries of two slices, and
+       the only older check waiting behind a full walker
    * - ``+test=axi``
      - Level-0 and level-1 read errors, ``arready`` and ``rvalid``
        back-pressure, interleaved IDs, long latency, a uniform fill beside a
        stream of level-1 beats, the walker's rate on walk-cache hits, and
        every check answered within 1,500 cycles under a 3,000-cycle read
-       stream with ``arready`` high one cycle in five
+       stream with ``arready`` high one cycle in five, and within 2,000
+       cycles beside a walk held for a whole stream. Eight level-0 beats back
+       to back into the walk cache's install queue while lookups and other
+       beats go on, uniform fills and level-1 beats taking turns from both
+       sides
    * - ``+test=ring``
      - Every register, an unmapped address, back-to-back requests, passing
        packets while a response is sent, and a passing packet on every flit
-       of a response started on an idle ring
+       of a response started on an idle ring. Every GPT base bit set and
+       cleared, and an error fill next to a walk-cache hit
    * - ``+test=reset_core``
      - ``rst_n`` alone at its minimum length, from random start states in
        mid-traffic and in each cycle of a register transfer, requests in the

@@ -330,3 +330,357 @@ runs of a plain Verilator build of the bench on the frozen RTL took 34.7 s one
 after another, on a loaded machine with two other sets running beside them.
 No full ``signoff run`` with mutants was made in this pass, and the plan's
 run table does not yet name the new sub-case.
+
+Release 1.0.1: install queue and wider draws
+--------------------------------------------
+
+Walker mutant 16 and the install queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Walker mutant 16 of the release 1.0 draw loads the walk cache's install
+queue entry at the tail in every cycle, not only at a push
+(``tests/cases/mutant_walker_16_install_load.patch``). Sign-off set it aside
+by rule in the release run, because all it changes in the bench's runs is a
+RAM's pins while idle. No input can tell it apart, so it has no test and is
+not a ``[[fault]]``: a release fault must be caught.
+
+The queue holds two entries, so with both valid the tail is the head. The
+case where the mutant would matter, a full queue whose write is held off by
+a lookup in stage 0, cannot happen, because the intake is held while the
+queue might not take the next entry (plan, section "Walker").
+``make proof-install-queue`` proves this with abc pdr from reset, with one
+assumption taken from the walker's wiring (a lookup is issued only while
+``install_hold`` is low):
+
+- a full queue never meets a lookup in stage 0, so in every cycle with both
+  entries valid the head is written or the range clear empties the queue;
+- the tail entry is valid only when the queue is full;
+- an SRAM is enabled only for a lookup or for the head's write.
+
+An entry the mutant loads is therefore either invalid, and loaded again by
+its next push before it is read, or written to the SRAM from its old value
+in that same cycle and invalid after it. An invalid entry reaches only the
+SRAMs' address and write-data pins while they are idle. The proof's task
+``open`` drops the assumption and fails at step 3; its task ``reach``
+covers a full queue and a push into it. In a scratch bench build with the
+patch applied, all ten runs pass.
+
+The bench did fill the queue before: a scratch monitor bound into the
+walker counted 406 cycles with both entries valid in ``+test=miss``. The new
+``axi`` sub-case ``install_queue_full`` fills it on purpose. It holds the
+level-0 reads of eight gigabytes and lets their beats go together while
+walk-cache hits on block entries keep stage 0 busy and level-1 beats and a
+level-0 error beat pass through the fill path. Every verdict is checked,
+the seven gigabytes read without error must then hit the walk cache, and
+the one with the error beat must be read again. The monitor counted 7
+cycles with the queue full in this run, 3 of them with a push into it. A
+scratch RTL copy that drops a push into a full queue fails the sub-case
+("4 level-0 reads in gigabytes installed back to back, none expected"); the
+frozen RTL passes. That copy is a release fault at the walker and at the
+top (``tests/cases/walker_install_push_dropped.patch``, which must fail
+``+test=axi``), in the place of mutant 16.
+
+Wider draws
+~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants --seed N
+-j 3`` for N = 1, 2, 3 at each level, each with its own ``--out``. The first
+scores come from the bench before this release's new sub-cases (release
+1.0's bench for the walker's seeds 1 and 2, commit 09ef692 for the rest);
+the bar is 26 of 30 over all modules and 14 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, seed
+     - Before, all modules
+     - Before, control
+     - After, all modules
+     - After, control
+     - Survivors after
+   * - gpc_walker 1
+     - 24 of 30, a fail
+     - 20 of 20
+     - 29 of 30
+     - 20 of 20
+     - 9
+   * - gpc_walker 2
+     - 26 of 30
+     - 15 of 20
+     - 29 of 30
+     - 19 of 20
+     - 9, 96
+   * - gpc_walker 3
+     - 25 of 30, a fail
+     - 14 of 20
+     - 29 of 30
+     - 17 of 20
+     - 1, 102, 105, 106
+   * - gpc_slice 1
+     - 24 of 30, a fail
+     - 18 of 20
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - gpc_slice 2
+     - 23 of 30, a fail
+     - 16 of 20
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - gpc_slice 3
+     - 25 of 30, a fail
+     - 17 of 20
+     - not run again
+     - not run again
+     - 
+   * - gpc_top 1
+     - 24 of 30, a fail
+     - 19 of 20
+     - 28 of 30
+     - 20 of 20
+     - 5, 15
+   * - gpc_top 2
+     - 24 of 30, a fail
+     - 17 of 20
+     - 28 of 30
+     - 20 of 20
+     - 0, 27
+   * - gpc_top 3
+     - 23 of 30, a fail
+     - 18 of 20
+     - not run again
+     - not run again
+     - 
+
+"After" is the mutants check run again with the bench of 7836fe5 (the
+walker's with d915b79, which differs only by sub-cases for the slices).
+Hung runs count as caught. The runs again of slice seed 3 and top seed 3
+were stopped when the machine ran out of memory beside the top's layout, and
+were not made. Their survivors were each run on the draw's netlist with the
+bench that added the sub-case answering them, not with the merged bench of
+7836fe5. Every survivor left after is one of those answered below as
+equivalent, not told apart by this bench, or a power-up fault.
+
+Every survivor was run again on its draw's mutated netlist
+(``mutants/mutated.v``, one mutant chosen by ``+signoff_mutant=N``) with
+the bench built by sign-off's own command, pointed at the new bench files.
+With no mutant on, every run passes on every draw's netlist, and the ten
+runs pass on the frozen RTL (``make bench``). A survivor counts as killed
+below only where its named run fails on the netlist.
+
+Walker
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, number
+     - Mutant
+     - Answer
+   * - seed 1, 2
+     - ``stale[5]`` stuck at 0: the walk on AXI ID 5 is never marked stale
+     - Killed, ``inv``, live_walk_on_every_id: sixteen block entries change
+       while their level-0 reads are held, one on every ID, and the checks
+       after the acknowledgement must fault
+   * - seed 1, 8
+     - ``gpt_base[20]`` stuck at 0
+     - Killed, ``ring``, gpt_base_bits: two bases written by ring set and
+       clear every base bit, each with its own copy of the level-0 entries
+   * - seed 1, 9
+     - Clock inverted at the ICG of beat-buffer entry 0
+     - Not told apart in this zero-delay bench. The entry's load enable
+       comes from flops, so the gate opens in the same cycles half a cycle
+       early and captures the same posedge values, and the entry being
+       written is never the head. Reasoning, and a limit of the bench, not
+       equivalence in silicon
+   * - seed 1, 21
+     - ``index_span[21]`` stuck at 0: a range of 2^21 to 2^21 + 126
+       gigabytes clears only its own sets
+     - Killed, ``miss``, walk_cache_wide_range (plan, section
+       "Invalidation": 128 or more indices clear every set)
+   * - seed 1, 24
+     - Reset of one slot's no-install mark stuck on
+     - Killed, ``inv``, live_walk_on_every_id
+   * - seed 1, 27
+     - An install into way 0 of set 125 also sets way 1's valid bit
+     - Killed, ``miss``, walk_cache_every_set: after every set is cleared
+       with new contents, a fresh install in way 0 must not bring back way 1
+   * - seed 2, 3
+     - ``forwarded[11]`` inverted in the merge match
+     - Killed, ``miss``, merge_on_every_slot: sixteen held lines fill every
+       slot and a second slice asks for each, each line read once
+   * - seed 2, 9
+     - Bit 17 of ``fill_line`` set on invalidation commands
+     - Equivalent at the ports by reasoning: every slice reads the fill
+       line only on a valid beat that is not a command
+   * - seed 2, 15 and 97
+     - LRU bit of set 105 (or 78) follows hits in every other set
+     - Killed, ``miss``, walk_cache_every_set: LRU order in all 128 sets,
+       with hits in different ways in odd and even sets
+   * - seed 2, 22
+     - ``high_at_first[5]`` stuck at 1 (set 83 cleared when the first set is
+       96 to 99 or 112 to 115)
+     - Killed, ``miss``, a seventh window in walk_cache_sets (sets 112 round
+       to 15)
+   * - seed 2, 90
+     - ``fill_error`` keeps its value on a uniform fill
+     - Killed, ``ring``, error_fill_neighbours: a line above the protected
+       size and a walk-cache hit reach the walker 0 to 12 cycles apart
+   * - seed 2, 94
+     - Uniform-fill round-robin pointer never moves
+     - Killed, ``axi``, uniform_fills_beside_beats: no verdict may wait more
+       than 500 cycles (the bench's bound; the frozen RTL's longest is 97)
+   * - seed 2, 96
+     - ``in_range`` also written outside RANGE
+     - Equivalent at the ports: ``in_range`` is read only in APPLY and
+       written last in MASK. A scratch miter (sby, abc pdr, not kept)
+       proved the outputs equal
+   * - seed 3, 1 and 106
+     - The install queue's push condition forced to 1
+     - Equivalent, by ``make proof-install-queue``: a valid tail entry means
+       a full queue, and a full queue means ``write_now`` or ``inv_apply``,
+       which ``push`` already excludes
+   * - seed 3, 2
+     - The invalidation never waits for walk slot 14
+     - Killed, ``inv``, stale_wait_on_every_id: on every AXI ID the
+       acknowledgement must follow the stale walk's last beat
+   * - seed 3, 11
+     - Bit 8 of way 0's stored tag reads as 0
+     - Killed, ``miss``, walk_cache_tag_bits: two entries in one set whose
+       tags differ in one bit, for every bit, in both orders
+   * - seed 3, 17
+     - Set 118 always cleared in a range that wraps
+     - Killed, ``miss``, walk_cache_wrapped_range: a range over sets 127
+       and 0 must keep sets 1 to 126
+   * - seed 3, 21, 103, 104
+     - Set decode and way-0 valid writes
+     - Killed by earlier sub-cases (walk_cache_sets, walk_cache_every_set)
+   * - seed 3, 94
+     - After a uniform fill wins, uniform fills keep winning
+     - Killed, ``axi``, beats_beside_uniform_stream: a level-1 walk beside a
+       stream of uniform fills may take at most 100 cycles more than alone
+       (frozen RTL 61 against 41)
+   * - seed 3, 102
+     - The idle invalidation unit alternates between IDLE and DRAIN
+     - Equivalent at the ports: ready, hold and apply never decode DRAIN,
+       and the done flag takes the sequence bit it already has. A scratch
+       miter with the real engine (sby, abc pdr, not kept) proved it
+   * - seed 3, 105
+     - ``not_empty`` never loaded
+     - Survives under sign-off's settings, and is a real fault. The frozen
+       RTL always writes 1 there (the engine sends no empty range), and the
+       mutants check starts unreset flops at all ones, so the mutant holds
+       1. With ``+verilator+rand+reset+0`` the ``inv`` run fails on it. No
+       test can set the power-up state; listed in the README
+
+Top, seed 1
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Mutant
+     - Answer
+   * - 3
+     - Slice 1 pending entry 5's older flag inverted every cycle
+     - Killed, ``inv``, older_entry_behind_full_walker: the only older
+       check in a range waits at a full walker's intake, and the
+       acknowledgement must wait for its verdict
+   * - 5
+     - Walker ``not_empty`` stuck at 1 in the range mask
+     - Equivalent: the engine sends only non-empty ranges, so
+       ``not_empty`` is 1 in MASK. A scratch proof (sby, k-induction, not
+       kept) of engine and walker joined
+   * - 9
+     - Slice 1 never counts line entry 0 as free
+     - Killed, ``backpressure``, line_entry_freed_first: with the first of
+       seven waiting lines let go, a new line must be read within 100
+       cycles
+   * - 15
+     - Walk cache writes way 1 into an empty set
+     - Not told apart: the mutant is the frozen design with the ways
+       swapped. A scratch proof (abc pdr, not kept) shows the one state
+       where the choice differs is unreachable; the same tag in both ways
+       is covered by reasoning only
+   * - 19
+     - Bit 1 of the AR pick pointer's increment inverted
+     - Killed, ``axi``, verdicts_beside_held_walk: one walk held for a
+       4,000-cycle read stream, no other check may wait over 2,000 cycles
+       (frozen RTL 759 at most)
+   * - 28, 93
+     - Slice 2's clear of set 0xD6, slice 3's install decode of set 0x8E
+     - Killed, ``miss``, cache_clear_by_set_group: every slice set cached,
+       each group of 16 sets cleared by its own range, then checked
+
+Slice, and the slices inside the top (seeds 2 and 3 of the top)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Most of these survivors sit in one cell of an unrolled loop: one set of the
+cache's clear decode, one pending entry, one queue slot, one age pair, one
+line entry or one bit of a compare. The new sub-cases therefore sweep every
+set group, entry, slot and field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, numbers
+     - Mutants
+     - Answer
+   * - slice 1: 3, 17, 19, 103, 107; slice 2: 20, 21, 28, 97, 98, 104;
+       slice 3: 92, 103, 106; top 2: 31, 109; top 3: 30, 107
+     - The descriptor cache's clear decode (first and last bounds, wrap,
+       one set each), way-1 valid on installs, and the replacement bit
+     - Killed, ``miss``, cache_clear_bounds: a range over every group of 16
+       sets, ranges that wrap through the first and through the last bound,
+       and two installs in a row. Sets in range must give the new verdict,
+       cached sets outside must not read the table (plan, sections
+       "Invalidation" and "Fills and installs")
+   * - slice 1: 5; slice 3: 6; top 3: 14
+     - A verdict-queue slot marked older on every write, or its mark ignored
+     - Killed, ``inv``, ack_beside_held_verdicts and older_marks_every_entry:
+       only marked verdicts may hold the acknowledgement (the bench's bound
+       of 100 cycles; the frozen RTL needs 4), and a marked check in every
+       slot must hold it
+   * - slice 2: 32; slice 3: 21; top 2: 3, 108; top 3: 26, 97
+     - A pending entry re-resolved by a second walk, an age pair stuck, an
+       older mark lost or flipping, an oldest pick that ignores an older
+       entry
+     - Killed, ``backpressure``, pending_age_far_pairs and
+       second_walk_every_entry, and ``inv``, older_marks_every_entry
+   * - slice 1: 9; slice 2: 0
+     - Every slot or operation marked older
+     - Killed, ``inv``, ack_beside_held_later_verdict: a later check's held
+       verdict must not hold the acknowledgement (300 cycles after the
+       last older check retires)
+   * - slice 1: 18; slice 2: 3, 91; slice 3: 0, 29; top 2: 1; top 3: 0
+     - Line entries: one never completes, one skipped request, the stale
+       compare against the range with a bit or the whole term stuck
+     - Killed, ``inv``, line_entry_marks: all seven line entries of two
+       slices wait on held reads on lines with high bits set; ranges just
+       above must mark nothing (``WALK_COUNT`` equals the new-line misses),
+       a range from the lowest line must mark all of them
+   * - slice 2: 6; slice 3: 5; top 2: 14; top 3: 11, 13
+     - The beat match's line compare (one bit) in S0 or S1, one GPI bit of
+       one field in S2, ``s1_resolved_q`` stuck at 0
+     - Killed, ``miss``, beat_in_every_stage: a check meets each fill beat
+       in S0, S1 and S2, for every field and slice, on lines whose address
+       bits take both values; each line read once
+   * - top 2: 96
+     - A line entry never marked stale
+     - Killed by live_walk_on_every_id (``inv``)
+   * - top 2: 0
+     - Bit 29 of the tag SRAM's write data stuck at 1
+     - Equivalent at the ports by reasoning: tag bits 31:28 and 63:60 are
+       never compared and reach only the SRAM's write data
+   * - top 2: 27
+     - ``s1_older_q`` loses its reset
+     - Equivalent at the ports by reasoning: it loads reset values in the
+       second reset cycle, and is read only with a valid bit
+   * - top 3: 3
+     - Clock inverted at the ICG of slice 1's pending entry 10
+     - Not told apart in this zero-delay bench, as walker seed 1 number 9:
+       the entry captures the same posedge values half a cycle early while
+       its valid bit is 0. A limit of the bench, not equivalence in
+       silicon
