@@ -26,7 +26,10 @@ the fifth pass). The same run also lost one routing tile of the slice's b0
 release run. CI and the draw were stopped, and the top was started again
 from its routed database at 16:12 (``make -j2 final-views-gpc_top
 final-views-b0-gpc_top``; every earlier stage printed "inputs unchanged").
-The top's layout and its b0 ECO were still running at this commit.
+The top's ECO stage, started again, stopped twice on DRT-1231 and its
+driver rerouted the failing pins' nets, as in release 1.0; its GDS was
+written at 17:35 (its final summary reads setup +21 ps at SS). The b0
+ECO followed from the a0 final database.
 
 Sign-off runs
 -------------
@@ -60,11 +63,11 @@ the out-of-memory kill.
    * - gpc_slice
      - b0
      - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed, 1 of 1 faults
    * - gpc_walker
      - b0
      - SIGNOFF PASS, 30 passed
-     - running at this commit
+     - SIGNOFF PASS, 31 passed, 4 of 4 faults
    * - gpc_top
      - a0
      - running at this commit
@@ -76,7 +79,8 @@ the out-of-memory kill.
 
 Every figure line equals release 1.0's (runs/release_1.0/), so
 ``--record`` was not used and runs/signoff.csv is unchanged. Faults caught
-in the release runs so far: review case S4 in the slice, and review cases S1 to S3 and the install-queue fault in the walker.
+in the partitions' release runs: review case S4 in the slice, and review
+cases S1 to S3 and the install-queue fault in the walker, at a0 and b0.
 
 Bench time
 ----------
@@ -89,6 +93,15 @@ the walker's full sign-off runs, with three other sign-off runs and a layout
 job on the machine, they took 41.8 s and 42.0 s by Verilator's own wall
 times. The largest are ``miss`` (68,499 cycles, 6.9 to 9.4 s) and the three
 reset runs (34,000 to 37,000 cycles, about 4.2 s each).
+
+CI
+--
+
+``make ci`` passed in a fresh clone of 302aa0d with an empty HOME
+(``.ci/run``, "ci: 6 passed, 0 failed", the install-queue proof among
+them) in 31 min 32 s, from 16:42 to 17:14, with the top's ECO stage and
+two partition release runs beside it. An earlier start at 16:07 was stopped
+at the out-of-memory kill.
 
 Not run
 -------

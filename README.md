@@ -28,7 +28,7 @@ build folder in this session, and sign-off was run on them in full and with
 | `gpc_walker` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `gpc_top` | a0 | running at this commit | running at this commit |
 | `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | running at this commit |
+| `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_top` | b0 | running at this commit | running at this commit |
 
 Every figure of these runs equals release 1.0's (runs/signoff.csv is
@@ -36,6 +36,11 @@ unchanged). The ten bench runs take 31 s together on this machine
 (one after another at raised priority, with sign-off runs beside them),
 32.7 s with one layout job beside them, and 41.8 s inside a sign-off run
 with three other sign-off runs on the machine.
+
+`make ci` passed in a fresh clone with an empty HOME at 302aa0d ("ci: 6
+passed, 0 failed") in 31 min 32 s, with the top's ECO stage and two
+partition sign-off runs on the machine beside it; later commits change only
+records and the README.
 
 Release 1.0, below, is kept as it was recorded.
 
