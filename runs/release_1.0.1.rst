@@ -70,7 +70,7 @@ the out-of-memory kill.
      - SIGNOFF PASS, 31 passed, 4 of 4 faults
    * - gpc_top
      - a0
-     - running at this commit
+     - SIGNOFF PASS, 30 passed
      - running at this commit
    * - gpc_top
      - b0
