@@ -71,7 +71,7 @@ the out-of-memory kill.
    * - gpc_top
      - a0
      - SIGNOFF PASS, 30 passed
-     - running at this commit
+     - SIGNOFF PASS, 31 passed
    * - gpc_top
      - b0
      - running at this commit
@@ -79,8 +79,9 @@ the out-of-memory kill.
 
 Every figure line equals release 1.0's (runs/release_1.0/), so
 ``--record`` was not used and runs/signoff.csv is unchanged. Faults caught
-in the partitions' release runs: review case S4 in the slice, and review
-cases S1 to S3 and the install-queue fault in the walker, at a0 and b0.
+in the release runs: review case S4 in the slice, review cases S1 to S3
+and the install-queue fault in the walker, at a0 and b0, and S1 to S5 and
+the install-queue fault at the a0 top (6 of 6).
 
 Bench time
 ----------

@@ -26,7 +26,7 @@ build folder in this session, and sign-off was run on them in full and with
 | --- | --- | --- | --- |
 | `gpc_slice` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `gpc_walker` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | running at this commit |
+| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_top` | b0 | running at this commit | running at this commit |
@@ -64,7 +64,7 @@ figures, are recorded in runs/signoff.csv):
 | --- | --- | --- | --- | --- | --- | --- |
 | `gpc_slice` | a0 | SIGNOFF PASS, 29 checks | +10.7 | +6.0 | 24,948 | fourth-pass layout |
 | `gpc_walker` | a0 | SIGNOFF PASS, 29 checks | +5.0 | +6.0 | 21,518 | fourth-pass layout |
-| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | running at this commit |
+| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | +10.7 | +6.0 | 24,948 | a0 layout, 0 cells changed |
 | `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | +5.0 | +6.0 | 21,518 | a0 layout, 0 cells changed |
 | `gpc_top` | b0 | running at this commit | running at this commit |
