@@ -74,14 +74,16 @@ the out-of-memory kill.
      - SIGNOFF PASS, 31 passed
    * - gpc_top
      - b0
-     - running at this commit
-     - running at this commit
+     - not finished in this session
+     - SIGNOFF PASS, 32 passed
 
 Every figure line equals release 1.0's (runs/release_1.0/), so
 ``--record`` was not used and runs/signoff.csv is unchanged. Faults caught
 in the release runs: review case S4 in the slice, review cases S1 to S3
 and the install-queue fault in the walker, at a0 and b0, and S1 to S5 and
-the install-queue fault at the a0 top (6 of 6).
+the install-queue fault at the a0 and b0 tops (6 of 6 each). The b0 top's
+full run was still running when the session ended; its release run, which
+runs every check of the full run under the release bars, passed.
 
 Bench time
 ----------

@@ -29,10 +29,12 @@ build folder in this session, and sign-off was run on them in full and with
 | `gpc_top` | a0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `gpc_top` | b0 | running at this commit | running at this commit |
+| `gpc_top` | b0 | not finished in this session | SIGNOFF PASS, 32 checks |
 
 Every figure of these runs equals release 1.0's (runs/signoff.csv is
-unchanged). The ten bench runs take 31 s together on this machine
+unchanged). The b0 top's full run had not finished when the session ended;
+its release run, with every check of the full run, passed, and the full run
+stays open. The ten bench runs take 31 s together on this machine
 (one after another at raised priority, with sign-off runs beside them),
 32.7 s with one layout job beside them, and 41.8 s inside a sign-off run
 with three other sign-off runs on the machine.
@@ -67,7 +69,7 @@ figures, are recorded in runs/signoff.csv):
 | `gpc_top` | a0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | +10.7 | +6.0 | 24,948 | a0 layout, 0 cells changed |
 | `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | +5.0 | +6.0 | 21,518 | a0 layout, 0 cells changed |
-| `gpc_top` | b0 | running at this commit | running at this commit |
+| `gpc_top` | b0 | not finished in this session | SIGNOFF PASS, 32 checks |
 
 Own checks passed in the same run (`make own-checks`, `make
 own-checks-b0`, called by `make signoff`): the scan shift simulation at
