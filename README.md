@@ -66,10 +66,10 @@ figures, are recorded in runs/signoff.csv):
 | --- | --- | --- | --- | --- | --- | --- |
 | `gpc_slice` | a0 | SIGNOFF PASS, 29 checks | +10.7 | +6.0 | 24,948 | fourth-pass layout |
 | `gpc_walker` | a0 | SIGNOFF PASS, 29 checks | +5.0 | +6.0 | 21,518 | fourth-pass layout |
-| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | +21.1 | +13.2 | 10,163 | IR 1.84%, port skew 34.9 ps, mutants 96.7% |
 | `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | +10.7 | +6.0 | 24,948 | a0 layout, 0 cells changed |
 | `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | +5.0 | +6.0 | 21,518 | a0 layout, 0 cells changed |
-| `gpc_top` | b0 | not finished in this session | SIGNOFF PASS, 32 checks |
+| `gpc_top` | b0 | SIGNOFF PASS, 31 checks | +14.7 | +11.4 | 10,252 | 2.5% of cells changed, clock tree frozen, IR 1.84%, port skew 35.1 ps |
 
 Own checks passed in the same run (`make own-checks`, `make
 own-checks-b0`, called by `make signoff`): the scan shift simulation at
