@@ -163,8 +163,13 @@ package gpc_tb_pkg;
     if (at_version >= version) begin
       return value;
     end
+    // The log is in version order: stop at the first change that is not
+    // later than at_version. The oldest later change of the word wins.
     for (int index = history.size() - 1; index >= 0; index--) begin
-      if (history[index].version > at_version && history[index].word == word) begin
+      if (history[index].version <= at_version) begin
+        break;
+      end
+      if (history[index].word == word) begin
         value = history[index].old_value;
       end
     end
@@ -373,6 +378,7 @@ package gpc_tb_pkg;
       for (int at_version = pending_floor[channel][id]; at_version <= version; at_version++) begin
         if (verdict_at(pending_address[channel][id], pending_world[channel][id], at_version) == allow) begin
           match = 1'b1;
+          break;
         end
       end
     end
