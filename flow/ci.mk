@@ -7,14 +7,24 @@ comma := ,
 
 .PHONY: ci ci-bench ci-flow ci-early ci-layout ci-floorplan
 
-CI_STEPS := ci-bench proof-install-queue ci-early ci-layout ci-floorplan handoff-damaged
+# Two lanes side by side: the bench lane (ci-bench, twelve threads) and the
+# flow lane (the proof, synthesis and the slice's placement at NUM_THREADS,
+# and the checks on them). Every step runs, whatever failed before it; the
+# bench lane's output is printed when it ends.
+CI_BENCH_STEPS := ci-bench
+CI_FLOW_STEPS := proof-install-queue ci-early ci-layout ci-floorplan handoff-damaged
+CI_STEPS := $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 
-# Every step runs, whatever failed before it
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory $(CI_BENCH_STEPS) > $(CI_DIR)/lane_bench.log 2>&1 & bench_pid=$$!; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
+	if wait $$bench_pid; then bench_status=0; else bench_status=1; fi; \
+	echo "== bench lane: $(CI_BENCH_STEPS)"; cat $(CI_DIR)/lane_bench.log; \
+	if [ $$bench_status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$(CI_BENCH_STEPS) failed"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
