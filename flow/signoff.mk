@@ -50,19 +50,35 @@ signoff-checks-a0: signoff-top
 signoff-checks-b0: signoff-b0
 	@$(MAKE) --no-print-directory own-checks-b0
 
+SIGNOFF_FULL_TARGETS := signoff-checks-a0 signoff-checks-b0
+SIGNOFF_RELEASE_TARGETS := signoff-release-top-a0 signoff-release-top-b0
+
+# A verdict left from an earlier run must not count: each run's verdict files
+# are removed before its make starts, so that a run that did not start has none
+FULL_VERDICTS = $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l).txt $(SIGNOFF_B0_OUT)/$(l).txt)
+RELEASE_VERDICTS = $(foreach r,a0 b0,$(foreach l,$(LEVELS),$(RELEASE_OUT)/$(r)/$(l).txt))
+
+# Verdicts of every level of both revisions under one output folder
+# $(call signoff_verdicts,FOLDER OF a0,FOLDER OF b0)
+define signoff_verdicts
+	for out in $(1) $(2); do \
+	  for level in $(LEVELS); do \
+	    grep -h '^SIGNOFF' $$out/$$level.txt || { echo "$$out/$$level: no verdict"; failed=1; }; \
+	    grep -q '^SIGNOFF PASS' $$out/$$level.txt || failed=1; \
+	  done; \
+	done
+endef
+
 signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory -k signoff-checks-a0 signoff-checks-b0 || failed=1; \
-	for out in $(SIGNOFF_OUT) $(SIGNOFF_B0_OUT); do \
-	  for level in $(LEVELS); do grep -h '^SIGNOFF' $$out/$$level.txt || { echo "$$out/$$level: no verdict"; failed=1; }; done; \
-	  for level in $(LEVELS); do grep -q '^SIGNOFF PASS' $$out/$$level.txt || failed=1; done; \
-	done; \
+	@rm -f $(FULL_VERDICTS); failed=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_FULL_TARGETS) || failed=1; \
+	$(call signoff_verdicts,$(SIGNOFF_OUT),$(SIGNOFF_B0_OUT)); \
 	exit $$failed
 
 # Release runs of every level of both revisions. They plant every [[fault]]
 # and fail on any open item. The top's levels check reads the partitions'
 # verdicts from the full runs, so a revision's top follows its full runs;
-# 'make -j3 signoff signoff-release' runs everything once.
+# 'make -j3 signoff-all' runs everything once.
 RELEASE_OUT := build/signoff_release
 
 .PHONY: signoff-release $(foreach r,a0 b0,signoff-release-partitions-$(r) signoff-release-top-$(r))
@@ -87,14 +103,21 @@ signoff-release-top-a0 signoff-release-top-b0: signoff-release-top-%:
 	grep -h '^SIGNOFF' $(RELEASE_OUT)/$*/gpc_top.txt
 
 signoff-release:
-	@failed=0; \
-	$(MAKE) --no-print-directory -k signoff-release-top-a0 signoff-release-top-b0 || failed=1; \
-	for revision in a0 b0; do \
-	  for level in $(LEVELS); do \
-	    grep -h '^SIGNOFF' $(RELEASE_OUT)/$$revision/$$level.txt || { echo "$$revision/$$level: no verdict"; failed=1; }; \
-	    grep -q '^SIGNOFF PASS' $(RELEASE_OUT)/$$revision/$$level.txt || failed=1; \
-	  done; \
-	done; \
+	@rm -f $(RELEASE_VERDICTS); failed=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_RELEASE_TARGETS) || failed=1; \
+	$(call signoff_verdicts,$(RELEASE_OUT)/a0,$(RELEASE_OUT)/b0); \
+	exit $$failed
+
+# Full and release runs in one make, so that one sub-make builds the shared
+# stages: 'make -j3 signoff signoff-release' would start two, which race on
+# the same synthesis inputs (seen: a stamp file moved twice and a
+# synthesis run again, with the same netlist)
+.PHONY: signoff-all
+signoff-all:
+	@rm -f $(FULL_VERDICTS) $(RELEASE_VERDICTS); failed=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_FULL_TARGETS) $(SIGNOFF_RELEASE_TARGETS) || failed=1; \
+	$(call signoff_verdicts,$(SIGNOFF_OUT),$(SIGNOFF_B0_OUT)); \
+	$(call signoff_verdicts,$(RELEASE_OUT)/a0,$(RELEASE_OUT)/b0); \
 	exit $$failed
 
 # Hand-off views of a0: GDS, LEF, Liberty at three corners, netlist, SPEF
