@@ -431,9 +431,9 @@ the bar is 26 of 30 over all modules and 14 of 20 in control logic.
    * - gpc_slice 3
      - 25 of 30, a fail
      - 17 of 20
-     - not run again
-     - not run again
-     - 
+     - 30 of 30
+     - 20 of 20
+     - none
    * - gpc_top 1
      - 24 of 30, a fail
      - 19 of 20
@@ -449,18 +449,26 @@ the bar is 26 of 30 over all modules and 14 of 20 in control logic.
    * - gpc_top 3
      - 23 of 30, a fail
      - 18 of 20
-     - not run again
-     - not run again
-     - 
+     - 29 of 30
+     - 20 of 20
+     - 3
 
-"After" is the mutants check run again with the bench of 7836fe5 (the
-walker's with d915b79, which differs only by sub-cases for the slices).
-Hung runs count as caught. The runs again of slice seed 3 and top seed 3
-were stopped when the machine ran out of memory beside the top's layout, and
-were not made. Their survivors were each run on the draw's netlist with the
-bench that added the sub-case answering them, not with the merged bench of
-7836fe5. Every survivor left after is one of those answered below as
-equivalent, not told apart by this bench, or a power-up fault.
+"After" is the mutants check run again with the bench of 7836fe5. The
+slice's and the top's seeds 1 and 2 ran at 7836fe5 in the ninth session.
+The slice's and the top's seed 3, stopped in the ninth session when the
+machine ran out of memory, and the walker's three seeds (first run at
+d915b79, whose bench differs only by sub-cases for the slices) ran again in
+the tenth session at 0499540, whose bench is 7836fe5's: the walker's scores
+and survivors came out as at d915b79. Hung runs count as caught. Every
+survivor left after is one of those answered below as equivalent, not told
+apart by this bench, or a power-up fault.
+
+Commit d55c5a8, after these draws, changes only how the bench's table model
+looks up earlier table versions (a shorter scan, same answers): the ten
+runs' logs of a bench built from it equal those of 0499540 line for line,
+but for paths and times. The draws were not run again with it; the
+mutants check of each full sign-off run of release 1.0.1 (the default draw)
+ran with it.
 
 Every survivor was run again on its draw's mutated netlist
 (``mutants/mutated.v``, one mutant chosen by ``+signoff_mutant=N``) with
