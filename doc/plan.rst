@@ -987,8 +987,9 @@ where they stand. Every accepted check must get exactly one verdict with the
 expected result and ID within a bounded time. The AXI4 memory model has random
 back-pressure, random latency, interleaving between IDs, error injection by
 address, and discards every outstanding read at ``rst_n``. All ten runs pass on
-the frozen RTL with the bench of commit 7836fe5 (``make bench``), 32.7 s
-together on a machine running one layout job beside them.
+the frozen RTL with the bench of commit d55c5a8 (``make bench``). Built as sign-off
+builds it, they take 29 to 31 s together on a machine running nothing else
+(runs/release_1.0.1.rst).
 
 .. list-table::
    :header-rows: 1

@@ -15,33 +15,34 @@ placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 ## Status
 
 **Release 1.0.1 is release 1.0's layout with the testbench of commit
-7836fe5** (RTL, constraints, flow and figures unchanged). The bench gained
+d55c5a8** (RTL, constraints, flow and figures unchanged). The bench gained
 24 sub-cases for the survivors of three more mutant draws at every level and
 for the walk cache's install queue (runs/mutants.rst, section "Release
-1.0.1"). The release 1.0 databases were rebuilt with `make` from an empty
-build folder in this session, and sign-off was run on them in full and with
-`--release` at every level of both revisions (runs/release_1.0.1.rst).
+1.0.1"), and a faster look-up in its table model. One `make -j3
+signoff-all` at 350d24f, on the release 1.0 databases rebuilt from an empty
+build folder in the ninth session, ran sign-off in full and with
+`--release` at every level of both revisions, and the own scripts
+(runs/release_1.0.1.rst, the tenth session's runs; 2 h 22 min, exit 0):
 
 | Level | Revision | Full run | Release run |
 | --- | --- | --- | --- |
-| `gpc_slice` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `gpc_walker` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `gpc_top` | b0 | not finished in this session | SIGNOFF PASS, 32 checks |
+| `gpc_slice` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, 1 of 1 faults |
+| `gpc_walker` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, 4 of 4 faults |
+| `gpc_top` | a0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, 6 of 6 faults |
+| `gpc_slice` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, 1 of 1 faults |
+| `gpc_walker` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, 4 of 4 faults |
+| `gpc_top` | b0 | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks, 6 of 6 faults |
 
 Every figure of these runs equals release 1.0's (runs/signoff.csv is
-unchanged). The b0 top's full run had not finished when the session ended;
-its release run, with every check of the full run, passed, and the full run
-stays open. The ten bench runs take 31 s together on this machine
-(one after another at raised priority, with sign-off runs beside them),
-32.7 s with one layout job beside them, and 41.8 s inside a sign-off run
-with three other sign-off runs on the machine.
+unchanged). The ten bench runs take 29.0 to 31.0 s together on this
+machine when it runs nothing else (four rounds after the sign-off runs).
+Inside the twelve sign-off runs they took 28.8 to 32.2 s of CPU time, and
+28.9 to 34.3 s of wall time in ten of them; the b0 partitions' full runs,
+with 22 threads on the machine's 15 cores, took 46.0 and 47.0 s.
 
-`make ci` passed in a fresh clone with an empty HOME at 302aa0d ("ci: 6
-passed, 0 failed") in 31 min 32 s, with the top's ECO stage and two
-partition sign-off runs on the machine beside it; later commits change only
+`make ci` passed in a fresh clone of 350d24f with an empty HOME ("ci: 6
+passed, 0 failed") in 18 min 25 s on an otherwise idle machine; the bench
+lane and the flow lane now run side by side. Later commits change only
 records and the README.
 
 Release 1.0, below, is kept as it was recorded.
@@ -109,13 +110,14 @@ Open (weaknesses; none of them is a sign-off item):
   3 number 102 and top seed 1 numbers 5 and 15 were made in scratch folders
   and are not in the repository; top 15's proof covers one case, the rest
   is reasoning.
-- The runs again of the slice's and the top's third draws with the final
-  bench were not made (the machine ran out of memory beside the top's
-  layout); their survivors were checked on the draws' netlists one by one.
-- The ten bench runs take 31 to 33 s here when the machine is not crowded,
-  but 41.8 s inside a sign-off run with three other sign-off runs beside it.
-  A slower machine would pass 40 s, where the sign-off command warns that
-  gatesim and mutants slow down.
+- The ten bench runs take about 30 s of CPU time here. With more threads
+  than cores on the machine their wall time passed 40 s (46 and 47 s in two
+  sign-off runs of release 1.0.1), where the sign-off command warns that
+  gatesim and mutants slow down; a slower machine would pass it too. Half
+  of the time is the slices' RTL model, which the bench cannot shorten.
+- The wider draws' scores after the new tests were measured with the bench
+  of 7836fe5 and 0499540; the bench of d55c5a8 gives the same run logs,
+  and only each full sign-off run's default draw ran with it.
 - The top's hold margin of 18 ps, which flat timing needs, cost 1,611 hold
   buffers, most of them where flat timing had room already. A trial with
   the margin on the partitions' inputs alone (runs/partition_hold_trial.rst,
