@@ -466,9 +466,10 @@ apart by this bench, or a power-up fault.
 Commit d55c5a8, after these draws, changes only how the bench's table model
 looks up earlier table versions (a shorter scan, same answers): the ten
 runs' logs of a bench built from it equal those of 0499540 line for line,
-but for paths and times. The draws were not run again with it; the
-mutants check of each full sign-off run of release 1.0.1 (the default draw)
-ran with it.
+but for paths and times. All nine draws were run again with it in the
+tenth session, at 6e96fab (four side by side, ``-j 3`` each, 23:06 to
+23:41): every score and every survivor number equals the "After" columns
+above, at every level and seed.
 
 Every survivor was run again on its draw's mutated netlist
 (``mutants/mutated.v``, one mutant chosen by ``+signoff_mutant=N``) with

@@ -115,9 +115,6 @@ Open (weaknesses; none of them is a sign-off item):
   sign-off runs of release 1.0.1), where the sign-off command warns that
   gatesim and mutants slow down; a slower machine would pass it too. Half
   of the time is the slices' RTL model, which the bench cannot shorten.
-- The wider draws' scores after the new tests were measured with the bench
-  of 7836fe5 and 0499540; the bench of d55c5a8 gives the same run logs,
-  and only each full sign-off run's default draw ran with it.
 - The top's hold margin of 18 ps, which flat timing needs, cost 1,611 hold
   buffers, most of them where flat timing had room already. A trial with
   the margin on the partitions' inputs alone (runs/partition_hold_trial.rst,
