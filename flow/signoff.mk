@@ -23,6 +23,12 @@ HANDOFF_DIR := build/handoff/a0
 #   both tops                           signoff-top, signoff-b0, release b0 pair   14
 #   release runs of the tops            release top a0 and b0, an own check        14
 SIGNOFF_THREADS ?= $(shell nproc)
+
+# SIGNOFF_RECORD=--record makes the full runs write their figures to
+# runs/signoff.csv, whose record check the release runs that follow them
+# compare against; commit the file after such a run. Empty by default,
+# so that the full runs compare against the committed figures.
+SIGNOFF_RECORD ?=
 SIGNOFF_JOBS = $(if $(filter -j,$(MAKEFLAGS)),$(error make -j needs a job count for the sign-off thread budget), \
   $(or $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS))),1))
 SIGNOFF_CORES = $(call at_least_one,$(SIGNOFF_THREADS) / $(SIGNOFF_JOBS))
@@ -41,13 +47,13 @@ endif
 # Partitions first, side by side, because the top's levels check needs their runs
 signoff-partitions: gds-gpc_slice gds-gpc_walker
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/gpc_slice.toml -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_OUT)/gpc_slice > $(SIGNOFF_OUT)/gpc_slice.txt 2>&1 & \
-	signoff run signoff/gpc_walker.toml -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_OUT)/gpc_walker > $(SIGNOFF_OUT)/gpc_walker.txt 2>&1 & \
+	@signoff run signoff/gpc_slice.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_OUT)/gpc_slice > $(SIGNOFF_OUT)/gpc_slice.txt 2>&1 & \
+	signoff run signoff/gpc_walker.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_OUT)/gpc_walker > $(SIGNOFF_OUT)/gpc_walker.txt 2>&1 & \
 	wait; \
 	tail -1 $(SIGNOFF_OUT)/gpc_slice.txt; tail -1 $(SIGNOFF_OUT)/gpc_walker.txt
 
 signoff-top: signoff-partitions gds-gpc_top
-	@signoff run signoff/gpc_top.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gpc_top > $(SIGNOFF_OUT)/gpc_top.txt 2>&1; \
+	@signoff run signoff/gpc_top.toml $(SIGNOFF_RECORD) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gpc_top > $(SIGNOFF_OUT)/gpc_top.txt 2>&1; \
 	tail -1 $(SIGNOFF_OUT)/gpc_top.txt
 
 # Revision b0 after a0. The partitions' b0 layouts are their a0 layouts,
@@ -58,13 +64,13 @@ SIGNOFF_B0_OUT := $(SIGNOFF_OUT)/b0
 
 signoff-b0-partitions: gds-gpc_slice gds-gpc_walker | signoff-partitions
 	@mkdir -p $(SIGNOFF_B0_OUT)
-	@signoff run signoff/gpc_slice.toml -D revision=b0 -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_B0_OUT)/gpc_slice > $(SIGNOFF_B0_OUT)/gpc_slice.txt 2>&1 & \
-	signoff run signoff/gpc_walker.toml -D revision=b0 -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_B0_OUT)/gpc_walker > $(SIGNOFF_B0_OUT)/gpc_walker.txt 2>&1 & \
+	@signoff run signoff/gpc_slice.toml $(SIGNOFF_RECORD) -D revision=b0 -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_B0_OUT)/gpc_slice > $(SIGNOFF_B0_OUT)/gpc_slice.txt 2>&1 & \
+	signoff run signoff/gpc_walker.toml $(SIGNOFF_RECORD) -D revision=b0 -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_B0_OUT)/gpc_walker > $(SIGNOFF_B0_OUT)/gpc_walker.txt 2>&1 & \
 	wait; \
 	tail -1 $(SIGNOFF_B0_OUT)/gpc_slice.txt; tail -1 $(SIGNOFF_B0_OUT)/gpc_walker.txt
 
 signoff-b0: signoff-b0-partitions gds-b0-gpc_top
-	@signoff run signoff/gpc_top.toml -D revision=b0 -j $(SIGNOFF_CORES) --out $(SIGNOFF_B0_OUT)/gpc_top > $(SIGNOFF_B0_OUT)/gpc_top.txt 2>&1; \
+	@signoff run signoff/gpc_top.toml $(SIGNOFF_RECORD) -D revision=b0 -j $(SIGNOFF_CORES) --out $(SIGNOFF_B0_OUT)/gpc_top > $(SIGNOFF_B0_OUT)/gpc_top.txt 2>&1; \
 	tail -1 $(SIGNOFF_B0_OUT)/gpc_top.txt
 
 # Every level of both revisions and every own check runs, whatever failed
@@ -121,7 +127,10 @@ $(foreach r,a0 b0,signoff-release-partitions-$(r)): signoff-release-partitions-%
 	wait; \
 	grep -h '^SIGNOFF' $(RELEASE_OUT)/$*/gpc_slice.txt $(RELEASE_OUT)/$*/gpc_walker.txt
 
-signoff-release-partitions-b0: | signoff-release-partitions-a0
+# Each release run follows its level's full run, which writes the figures
+# that its record check compares against when SIGNOFF_RECORD is set
+signoff-release-partitions-a0: | signoff-partitions
+signoff-release-partitions-b0: | signoff-release-partitions-a0 signoff-b0-partitions
 
 signoff-release-top-a0: signoff-top signoff-release-partitions-a0
 signoff-release-top-b0: signoff-b0 signoff-release-partitions-b0

@@ -239,7 +239,7 @@ platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 | `make image-gds-gpc_top` | The routed top drawn from its merged GDS, with the partitions' cells (build/gpc_top/reports/6_final_gds.png) |
 | `make place-LEVEL` | Synthesis to detailed placement of one level |
 | `make -j3 signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own scripts on both revisions; the b0 ECO and the partitions' b0 runs go beside the a0 sign-off of the top, and each revision's own scripts follow its sign-off |
-| `make -j3 signoff-all` | As `make -j3 signoff`, and `signoff run --release` at every level of both revisions after each revision's full runs, in one make |
+| `make -j3 signoff-all` | As `make -j3 signoff`, and `signoff run --release` at every level of both revisions after each revision's full runs, in one make; with `SIGNOFF_RECORD=--record` the full runs write their figures to runs/signoff.csv, against which the release runs that follow compare |
 | `make own-checks` | Scan shift simulation, flat timing, targets, four-state simulation and cell growth on the final databases |
 | `make own-checks-b0` | Scan shift simulation and flat timing (func_b0 and shift) of the b0 top, after its sign-off run |
 | `make eco-b0` | The b0 ECO of the top on its a0 final database, and its GDS |
