@@ -414,6 +414,28 @@ each moved input matched only BUF cells, and the a0 top now has hold cells
 release 1.0's run removed most of them. The rule now matches both; the b0
 ECO has not run again.
 
+b0, second run
+--------------
+
+The b0 ECO again with the corrected rule (main's build, 2026-12-27, flow of
+155b12a, started 07:55, 35 min 32 s at 4 threads, two rounds): it took
+out 135 hold cells and buffers behind the moved AXI4 inputs
+(``axi inputs: 135 hold buffers removed``), upsized 29 input buffers to
+BUFx4, put 7 repeaters on the longest ``axi_rdata`` inputs in its second
+round, and changed 2.16% of the a0 top's cells (145 added, 29 resized, 135
+removed, none moved; limit 5%), no clock cell, with no router violation.
+Its summary reads setup +17 ps at SS and hold +6 ps at FF, and its port
+report::
+
+   group        slack a0   slack b0    top ps a0    top ps b0    allowed
+   axi in          123.8       31.9        120.4        234.3      235.8
+   axi out         244.0       38.0         42.4        251.9      273.5
+
+Both AXI4 directions now close on the top's own share of the walker's
+budgets: the inputs with 1.5 ps to spare, the outputs with 21.6 ps. The
+inputs' margin is small: their pins at the east end lie 374 to 422 um
+along the edge, against 187 to 235 um in a0 (port report).
+
 Not run yet
 -----------
 
