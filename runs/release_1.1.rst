@@ -436,6 +436,16 @@ budgets: the inputs with 1.5 ps to spare, the outputs with 21.6 ps. The
 inputs' margin is small: their pins at the east end lie 374 to 422 um
 along the edge, against 187 to 235 um in a0 (port report).
 
+Sign-off of this b0 top, full run with ``--record`` (started 08:31, 56 min
+at ``-j 4`` beside the clean build's layout runs): SIGNOFF PASS, 30 checks,
+setup +14.9 ps at SS, hold +6.1 ps at FF, clock skew 50.2 ps, port skew
+41.2 ps, IR drop 1.81%, power 108.88 mW (release 1.0's b0: 110.68 mW), and
+2.41% of cells changed by sign-off's own count (the ECO's log: 2.16%)::
+
+   PASS  frozen       3 of 3 items passed, 42 s
+   PASS  drc          3 of 3 items passed, 3282 s
+   SIGNOFF PASS gpc_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Not run yet
 -----------
 
