@@ -580,8 +580,16 @@ proc repeat_long_inputs {} {
 }
 
 # Further rounds as in the a0 ECO stage: sizing and hold buffers on the
-# extracted parasitics, while func_b0 still fails
-while {[failing] && $rounds < $::env(B0_ROUNDS)} {
+# extracted parasitics, at least one after the pin move and more while
+# func_b0 still fails. Setup is repaired to the a0 top's ECO margin of
+# 40 ps (flow/route.mk, final-gpc_top), for the same reason: flat timing
+# counts the port budgets from the mean clock arrival over every register,
+# the partitions' included, which lies later than the top's own registers.
+# With the flow's 5 ps, one b0 input path into a top register
+# (chk1_vrd_ready into u_regs.check_taken_q[1]) met by 16.5 ps here and
+# missed by 6.0 ps in flat timing (runs/release_1.1.rst, "b0, second run").
+set b0_setup_margin 40
+while {($rounds == 1 || [failing]) && $rounds < $::env(B0_ROUNDS)} {
   incr rounds
   set cells_before [cell_state]
   set nets_before [net_pins]
@@ -592,7 +600,7 @@ while {[failing] && $rounds < $::env(B0_ROUNDS)} {
       puts "eco round 2: repeaters on long inputs: [repeat_long_inputs]"
     }
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    repair_timing -setup -setup_margin $b0_setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
     repair_hold $::env(HOLD_MARGIN)
   } message]} {
