@@ -446,6 +446,52 @@ setup +14.9 ps at SS, hold +6.1 ps at FF, clock skew 50.2 ps, port skew
    PASS  drc          3 of 3 items passed, 3282 s
    SIGNOFF PASS gpc_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The project's own b0 scripts on this top (``make -k -j2 own-checks-b0``,
+09:36) passed the scan shift simulation through the b0 top and flat timing
+in shift mode and at FF, but flat timing of func_b0 at SS missed setup by
+6.0 ps at one endpoint::
+
+   FAIL  setup                      WNS -6.0 ps, TNS -6.0 ps
+
+   Startpoint: chk1_vrd_ready (input port clocked by clk)
+   Endpoint: u_regs.check_taken_q[1]$_SDFF_PN0_
+     u_slice1/u_install.data_q[195]$_DFF_P_/CLK    497.00   (port reference)
+                        471.50  968.50 ^ input external delay
+     hold2815/Y (HB4xp67_ASAP7_75t_L)      57.68 1027.70
+     long_drive_182309/Y (BUFx12f_ASAP7_75t_L)     1206.13
+     u_regs.check_taken_q[1]$_SDFF_PN0_/D  82.02 1288.16
+     u_regs.check_taken_q[1]$_SDFF_PN0_/CLK        1358.04
+                                 -6.00   slack (VIOLATED)
+
+The same path met by 16.5 ps in the ECO's own reading on the partitions'
+models (port report, ``chk1 in``). Flat timing counts the port budgets from
+the mean clock arrival over all 18,166 registers, four slices' included,
+and the flat reference register here is clocked at 497 ps, while the top's
+own register at the end of the path is clocked at 415 ps. The a0 top's ECO
+stage repairs setup to 40 ps for this reason (flow/route.mk), but the b0
+ECO repaired at the flow's 5 ps and ran no repair round once func_b0 met.
+The b0 ECO now repairs to the same 40 ps and runs at least one repair
+round after the pin move (43c1ba3).
+
+b0, third run
+-------------
+
+The b0 ECO at 43c1ba3 (main's build, started 09:50, 37 min 30 s, two
+rounds): 2.48% of cells changed (145 added, 54 resized, 135 removed, none
+moved), no clock cell, no router violation, setup +11 ps at SS and hold +6
+ps at FF by its summary. Its port report::
+
+   group        slack a0   slack b0    top ps a0    top ps b0    allowed
+   axi in          123.8       32.9        120.4        234.0      235.8
+   axi out         244.0       42.6         42.4        252.0      273.5
+   chk1 in          16.5      110.5        123.7        123.7      188.6
+
+Flat timing of this b0 top (``make -k -j2 flat-timing-b0``, on the export
+of a ``--only parasitics`` sign-off run, 10:30): every check met, func_b0
+setup +5.4 ps at SS and hold +3.7 ps at FF, core skew 75.7 ps, shift mode
+met at SS and FF. No full sign-off of this b0 top ran in the work's build;
+the clean build below runs it.
+
 Not run yet
 -----------
 
