@@ -449,7 +449,7 @@ setup +14.9 ps at SS, hold +6.1 ps at FF, clock skew 50.2 ps, port skew
 The project's own b0 scripts on this top (``make -k -j2 own-checks-b0``,
 09:36) passed the scan shift simulation through the b0 top and flat timing
 in shift mode and at FF, but flat timing of func_b0 at SS missed setup by
-6.0 ps at one endpoint::
+6.0 ps at one endpoint (report lines shortened to the delay and time columns)::
 
    FAIL  setup                      WNS -6.0 ps, TNS -6.0 ps
 
