@@ -10,16 +10,28 @@ integration needs beyond that.
 
 The block comes in two revisions, a0 and b0 (the next stepping). b0 is made
 from the a0 databases by an ECO that keeps the outline, the logic and the
-clock tree. Both revisions have passed sign-off at every level, as recorded
-in *Fifth pass: flat timing closed, revision b0 of record*. The a0 top is the
-fifth-pass layout, and the partitions keep their fourth-pass layouts in both
-revisions. The b0 top is the b0 ECO on that a0 top.
+clock tree.
+
+The a0 figures on this page are those of release 1.1, which lays out every
+level again. Its a0 top is the second layout of the top in the release's
+work build of 2026-12-27, made with the flow of 316ad96 on partitions laid
+out again in the same build, and every a0 level of that build passed
+sign-off (*Release 1.1: hold and scan shift buffers recovered at their
+causes*, sections "Partitions" and "Top, second run (double spacing on the
+clock runs)").
+
+The b0 figures are still those of release 1.0 until the b0 sign-off run of
+release 1.1 has been read. Release 1.0's b0 top is the b0 ECO on release
+1.0's a0 top, with the fourth-pass partitions, and every b0 level passed
+sign-off, as recorded in *Fifth pass: flat timing closed, revision b0 of
+record*.
 
 The pin positions, port budgets, clock arrivals and IR drops below are
 printed by ``make integration-figures``, which reads the final layout, the
-sign-off runs, the bump file and the constraints of each revision. The
-figures on this page come from its run on these databases, and the few
-others name their source where they appear:
+sign-off runs, the bump file and the constraints of each revision. The a0
+figures on this page come from its a0 run on the work build of 2026-12-27,
+the b0 figures from its run on release 1.0's databases, and the few others
+name their source where they appear:
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +40,13 @@ others name their source where they appear:
      - Final layout of the top
      - Sign-off run, every level
    * - a0
-     - ``build/gpc_top/6_final.def`` (fifth pass)
-     - ``build/signoff``, SIGNOFF PASS
+     - ``build/gpc_top/6_final.def`` (release 1.1, work build of
+       2026-12-27, flow of 316ad96, written 06:47 UTC)
+     - ``build/signoff``, SIGNOFF PASS (slice 04:30, walker 04:56, top
+       07:26 UTC)
    * - b0
-     - ``build/gpc_top/b0/6_final.odb`` (b0 ECO)
-     - ``build/signoff/b0``, SIGNOFF PASS
+     - ``build/gpc_top/b0/6_final.odb`` (release 1.0, b0 ECO)
+     - ``build/signoff/b0``, SIGNOFF PASS (release 1.0)
 
 In both revisions the layout read is byte for byte the one that the top's
 sign-off run judged. The target fails when an input is missing or a figure
@@ -49,7 +63,7 @@ signal pins. The south pins are on M5 and the west pins on M6. Positions are
 pin centres, x from the west edge of the die on the south edge and y from the
 south edge on the west edge.
 
-.. list-table:: a0 pins, from the fifth-pass final DEF
+.. list-table:: a0 pins, from the final DEF of release 1.1
    :header-rows: 1
 
    * - Edge
@@ -113,7 +127,7 @@ follow *Elsinore-GPC interface*, section "South pin order", with bit 0 of
 every bus at the west. For example ``chk0`` starts with ``chk0_req_valid``
 at 25.068 um and ``chk0_req_addr[0]`` to ``[51]`` take 25.500 to 35.820 um.
 The east end keeps 48.564 um free in a0, from the last ``chk3`` pin to the
-corner.
+corner. The a0 pin figures on this page are the same as release 1.0's.
 
 The west pins are 0.384 um apart, starting 1.582 um below the north-west
 corner. Read from the north end down, they are ``ring_in_valid``,
@@ -172,10 +186,12 @@ Each port is budgeted as a share of its clock's period outside the block. The
 share is counted from the mean clock arrival at the registers, and the
 neighbour has it for its own logic and wires. The top's sign-off run reads
 the partitions through their timing models, so it takes that mean over the
-top's own registers. It reads 563.5 ps at SS in a0 and 563.7 ps in b0, about
-9 ps later than the flat mean over every register given below. Inputs are
-assumed driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. The delays
-are those of the top's constraints, rounded up to 0.1 ps.
+top's own registers. In release 1.0 it read 563.5 ps at SS in a0 and
+563.7 ps in b0, about 9 ps later than that release's flat mean of 554.6 ps
+over every register (the a0 figures are also given in *Fifth pass: flat
+timing closed, revision b0 of record*, section "Flat timing at the top").
+Inputs are assumed driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
+The delays are those of the top's constraints, rounded up to 0.1 ps.
 
 .. list-table:: Outside delay, in and out, from the top's constraints of each mode
    :header-rows: 1
@@ -265,63 +281,87 @@ early and late arrival (5% OCV), as the port budgets count it. The mean is
 the figure to balance on, and the earliest and latest show the spread
 across the block.
 
-.. list-table:: Register clock arrival from the clock pin, flat, in ps
+.. list-table:: Register clock arrival from the clock pin, flat, in ps (a0 of release 1.1, b0 of release 1.0)
    :header-rows: 1
 
    * - Clock
      - Registers
      - Corner
-     - Mean, a0
-     - Mean, b0
-     - Earliest
-     - Latest
+     - a0 mean
+     - a0 earliest
+     - a0 latest
+     - b0 mean
+     - b0 earliest
+     - b0 latest
    * - ``clk``
      - 18,166
      - SS
-     - 554.6
+     - 464.9
+     - 422.4
+     - 497.9
      - 554.6
      - 506.5
      - 601.4
    * - ``clk``
      - 18,166
      - TT
-     - 425.8
+     - 359.6
+     - 317.6
+     - 387.5
      - 425.8
      - 382.3
      - 465.8
    * - ``clk``
      - 18,166
      - FF
-     - 352.1
+     - 298.8
+     - 258.0
+     - 323.0
      - 352.1
      - 312.1
      - 387.2
    * - ``ring_clk``
      - 165
      - SS
-     - 204.3
+     - 199.1
+     - 190.2
+     - 240.4
      - 204.3
      - 196.3
      - 238.0
    * - ``ring_clk``
      - 165
      - TT
-     - 156.7
+     - 153.2
+     - 147.0
+     - 187.3
      - 156.7
      - 148.7
      - 184.5
    * - ``ring_clk``
      - 165
      - FF
-     - 129.6
+     - 127.0
+     - 120.3
+     - 156.6
      - 129.6
      - 121.3
      - 154.0
 
+The top's clock tree is new in release 1.1. It drives the partitions' clock runs
+through 41 BUFx12 pads where release 1.0 needed 260, and its hand-built
+clock nets are routed at double spacing (*Release 1.1: hold and scan shift
+buffers recovered at their causes*, section "Top, second run (double spacing
+on the clock runs)"). Its mean ``clk`` arrival at SS is 89.7 ps earlier
+than release 1.0's, and the spread from the earliest to the latest register
+is 75.5 ps against 94.9 ps. The ``ring_clk`` figures moved by 6.1 ps at
+most.
+
 The b0 ECO keeps the clock tree's cells and their placement and reroutes
-only the signal nets it touches. The b0 means are about 0.02 ps above those
-of a0, and the earliest and latest arrivals are the same in both revisions, so
-the chip's tree can balance either revision on the same figure.
+only the signal nets it touches. In release 1.0 the b0 means were about
+0.02 ps above those of a0, and the earliest and latest arrivals were the same
+in both revisions. The b0 columns above are release 1.0's, so they do not
+describe a b0 made from release 1.1's a0 top.
 
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted asynchronously,
 and are synchronized inside. Their minimum lengths, their delays through the
@@ -368,9 +408,17 @@ The block has twelve scan chains, each in one clock domain. Chains 0 to 10 are
 in ``clk`` and chain 11 in ``ring_clk``. The assignment is given in
 *Elsinore-GPC interface*, section "Test ports". ``scan_en`` is 0 in function and
 1 in shift, where it also forces every clock gate open. Shift runs at 100 MHz.
-The chain lengths are listed in *Elsinore-GPC plan*, section "Scan". The
-scan shift simulations of the final a0 and b0 layouts, run in the fifth
-pass, traced the same lengths.
+The chain lengths are listed in *Elsinore-GPC plan*, section "Scan".
+
+In release 1.1 the tree stage links every chain again in the order of the
+clock tree, so the order of the flops along each chain is new, but every
+chain keeps its domain, its length and its last flop. The scan shift
+simulation passed through every chain of the a0 layouts of the work build
+of 2026-12-27, at every level and through the top (*Release 1.1: hold and scan
+shift buffers recovered at their causes*, sections "Scan chains by clock
+leaf" and "Top, second run (double spacing on the clock runs)"). The
+simulations of release 1.0's b0 layouts ran in the fifth pass and traced
+the same lengths.
 
 Power
 -----
@@ -395,7 +443,7 @@ current first through the top's mesh and then through the partition's own
 grid, so the two drops add. The chip's grid down to the M9 pins needs a
 budget of its own.
 
-.. list-table:: Worst static IR drop at 0.70 V, from the sign-off runs of each revision
+.. list-table:: Worst static IR drop at 0.70 V, from the sign-off runs (a0 of release 1.1, b0 of release 1.0)
    :header-rows: 1
 
    * - Level
@@ -406,8 +454,8 @@ budget of its own.
      - b0 ``VSS``
    * - ``gpc_top``
      - 2.0%
-     - 1.64% (11.5 mV)
-     - 1.84% (12.9 mV)
+     - 1.61% (11.3 mV)
+     - 1.81% (12.6 mV)
      - 1.64% (11.5 mV)
      - 1.84% (12.9 mV)
    * - ``gpc_slice``
@@ -423,19 +471,21 @@ budget of its own.
      - 0.26% (1.8 mV)
      - 0.26% (1.8 mV)
 
-Adding the top's worst drop to the worst partition's gives 1.97% on ``VDD``
-and 2.14% on ``VSS`` in both revisions, against 3%. The two worst points
-are not the same cell, so a real cell sees less. The top's worst point is
-in slice 1, near (134.6, 78.0) um, in both revisions. The b0 ECO adds
-buffers and resizes cells on the grid of a0, and its worst drop is within
-0.001% of the a0 figure.
+Adding the top's worst drop to the worst partition's gives 1.94% on ``VDD``
+and 2.11% on ``VSS`` in a0 (1.97% and 2.14% in release 1.0's b0), against
+3%. The two worst points are not the same cell, so a real cell sees less.
+The a0 top's worst points are in slice 1, at (134.6, 78.4) um on ``VDD``
+and (134.6, 78.0) um on ``VSS``, and release 1.0's b0 had its worst point
+near the same place. The b0 ECO adds buffers and resizes cells on the grid
+of a0, and in release 1.0 its worst drop was within 0.001% of the a0
+figure.
 
 The drop is analysed with the power of the sign-off runs at the sustained
-hit workload, 110.6 mW for the block in a0 and 110.7 mW in b0, of which
-each slice takes 23.1 mW and the walker 13.9 mW. Note that it counts every
-SRAM with the power of its model (about 3 mW) and, on top of that, the
-specification's allowance for IR analysis (3 mW for each 256x64 and 2 mW
-for each 128x64 SRAM, 40 mW for the 14). As an estimate of the supply
+hit workload, 108.9 mW for the block in a0 and 110.7 mW in release 1.0's
+b0, of which each slice takes 23.1 mW and the walker 13.9 mW. Note that it
+counts every SRAM with the power of its model (about 3 mW) and, on top of
+that, the specification's allowance for IR analysis (3 mW for each 256x64
+and 2 mW for each 128x64 SRAM, 40 mW for the 14). As an estimate of the supply
 current it is therefore high by up to 40 mW. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
@@ -444,10 +494,14 @@ Hand-off views
 
 Both revisions are delivered with the same set of views, for the top and for
 each partition. ``make views`` writes a0 to ``build/handoff/a0`` and ``make
-views-b0`` writes b0 to ``build/handoff/b0``. Both folders are built from
-the databases named at the top of this page and pass the target's own
-check of the folder. Each holds 29 view files and the two ECO scripts. The
-partitions have no ECO, so their b0 views are byte for byte their a0 views.
+views-b0`` writes b0 to ``build/handoff/b0``. Each folder holds 29 view
+files and the two ECO scripts. The partitions have no ECO, so their b0 views
+are byte for byte their a0 views. Release 1.0's folders of both revisions
+were built from its databases and passed the target's own check of the
+folder (*Release 1.0: one make signoff from an empty build folder, every
+check passing*, section "Hand-off views"). The release 1.1 record has no
+run of these targets yet, so the views of release 1.1's a0 have not been
+checked.
 
 .. list-table::
    :header-rows: 1
@@ -488,12 +542,13 @@ channels' budget rises to 50% (471.5 ps). The function, registers, clocks,
 resets, scan chains, supply pins and every other pin are unchanged, and b0 is
 proved equivalent to the a0 RTL.
 
-The b0 sign-off run of the top found the logic, the clock tree and the
-outline unchanged. It counted 210 cells added, 23 resized and 21 moved,
-which is 2.5% of the a0 top's 10,163 cells against the limit of 5%, and 121
-hold buffers removed. It met setup by 14.7 ps in ``func_b0`` at SS and hold
-by 11.4 ps at FF. Compared with the a0 hand-off views, the b0 LEF differs in
-the 220 AXI4 pins and in obstructions that now reach the east end. The b0
-Liberty differs in the AXI4 ports and, because the ECO rerouted nets along
-the south edge, also in the capacitance or timing of 255 other ports, most
-of them ``inv_*``, ``chk2_*`` and ``chk3_*``.
+Release 1.0's b0 sign-off run of the top found the logic, the clock tree
+and the outline unchanged. It counted 210 cells added, 23 resized and 21
+moved, which is 2.5% of release 1.0's a0 top of 10,163 cells against the
+limit of 5%, and 121 hold buffers removed. It met setup by 14.7 ps in
+``func_b0`` at SS and hold by 11.4 ps at FF. Compared with release 1.0's a0
+hand-off views, the b0 LEF differs in the 220 AXI4 pins and in obstructions
+that now reach the east end. The b0 Liberty differs in the AXI4 ports and,
+because the ECO rerouted nets along the south edge, also in the capacitance
+or timing of 255 other ports, most of them ``inv_*``, ``chk2_*`` and
+``chk3_*``.
