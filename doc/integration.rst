@@ -12,41 +12,39 @@ The block comes in two revisions, a0 and b0 (the next stepping). b0 is made
 from the a0 databases by an ECO that keeps the outline, the logic and the
 clock tree.
 
-The a0 figures on this page are those of release 1.1, which lays out every
-level again. Its a0 top is the second layout of the top in the release's
-work build of 2026-12-27, made with the flow of 316ad96 on partitions laid
-out again in the same build, and every a0 level of that build passed
-sign-off (*Release 1.1: hold and scan shift buffers recovered at their
-causes*, sections "Partitions" and "Top, second run (double spacing on the
-clock runs)").
-
-The b0 figures are still those of release 1.0 until the b0 sign-off run of
-release 1.1 has been read. Release 1.0's b0 top is the b0 ECO on release
-1.0's a0 top, with the fourth-pass partitions, and every b0 level passed
-sign-off, as recorded in *Fifth pass: flat timing closed, revision b0 of
-record*.
+Unless a figure names another release, the figures on this page are those
+of release 1.1, which lays out every level again. They come from the release's clean build of 2026-12-27, made
+from an empty build folder with the build inputs of 43c1ba3, in which every
+level of both revisions passed sign-off (*Release 1.1: hold and scan shift
+buffers recovered at their causes*, section "Clean build of release 1.1").
+Its a0 levels are the partitions laid out again and the top's second
+layout, and their final layouts equal those of the release's work build
+byte for byte (same record, sections "Partitions" and "Top, second run
+(double spacing on the clock runs)"). Its b0 top is the b0 ECO of 43c1ba3
+on that a0 top (same record, sections "b0, second run" and "b0, third
+run").
 
 The pin positions, port budgets, clock arrivals and IR drops below are
 printed by ``make integration-figures``, which reads the final layout, the
-sign-off runs, the bump file and the constraints of each revision. The a0
-figures on this page come from its a0 run on the work build of 2026-12-27,
-the b0 figures from its run on release 1.0's databases, and the few others
-name their source where they appear:
+sign-off runs, the bump file and the constraints of each revision. The
+figures of both revisions on this page come from its run on the clean
+build, and the few others name their source where they appear:
 
-.. list-table::
+.. list-table:: Inputs of the figures, clean build of release 1.1 (2026-12-27, 43c1ba3)
    :header-rows: 1
 
    * - Revision
      - Final layout of the top
      - Sign-off run, every level
    * - a0
-     - ``build/gpc_top/6_final.def`` (release 1.1, work build of
-       2026-12-27, flow of 316ad96, written 06:47 UTC)
-     - ``build/signoff``, SIGNOFF PASS (slice 04:30, walker 04:56, top
-       07:26 UTC)
+     - ``build/gpc_top/6_final.def`` (written 11:00 UTC)
+     - ``build/signoff``, SIGNOFF PASS (slice and walker 10:38, top
+       12:06 UTC)
    * - b0
-     - ``build/gpc_top/b0/6_final.odb`` (release 1.0, b0 ECO)
-     - ``build/signoff/b0``, SIGNOFF PASS (release 1.0)
+     - ``build/gpc_top/b0/6_final.odb`` (b0 ECO), read as the DEF that the
+       target writes from it
+     - ``build/signoff/b0``, SIGNOFF PASS (slice and walker 11:20, top
+       12:22 UTC)
 
 In both revisions the layout read is byte for byte the one that the top's
 sign-off run judged. The target fails when an input is missing or a figure
@@ -63,7 +61,7 @@ signal pins. The south pins are on M5 and the west pins on M6. Positions are
 pin centres, x from the west edge of the die on the south edge and y from the
 south edge on the west edge.
 
-.. list-table:: a0 pins, from the final DEF of release 1.1
+.. list-table:: a0 pins, from the final DEF
    :header-rows: 1
 
    * - Edge
@@ -174,7 +172,8 @@ The stretch between ``inv_*`` and ``chk2_*`` is then free of pins.
 
 The AXI4 group starts 0.144 um east of the last ``chk3`` pin and ends
 0.132 um from the south-east corner. Inside the group the order is that of
-a0, given in *Elsinore-GPC interface*, section "South pin order".
+a0, given in *Elsinore-GPC interface*, section "South pin order". These b0
+positions are also the same as release 1.0's.
 
 The block routes signals on M1 to M7 and power up to M9, so nothing may be
 routed over it.
@@ -281,7 +280,7 @@ early and late arrival (5% OCV), as the port budgets count it. The mean is
 the figure to balance on, and the earliest and latest show the spread
 across the block.
 
-.. list-table:: Register clock arrival from the clock pin, flat, in ps (a0 of release 1.1, b0 of release 1.0)
+.. list-table:: Register clock arrival from the clock pin, flat, in ps
    :header-rows: 1
 
    * - Clock
@@ -299,54 +298,54 @@ across the block.
      - 464.9
      - 422.4
      - 497.9
-     - 554.6
-     - 506.5
-     - 601.4
+     - 465.0
+     - 422.4
+     - 498.1
    * - ``clk``
      - 18,166
      - TT
      - 359.6
      - 317.6
      - 387.5
-     - 425.8
-     - 382.3
-     - 465.8
+     - 359.7
+     - 320.0
+     - 387.6
    * - ``clk``
      - 18,166
      - FF
      - 298.8
      - 258.0
      - 323.0
-     - 352.1
-     - 312.1
-     - 387.2
+     - 298.8
+     - 260.0
+     - 323.1
    * - ``ring_clk``
      - 165
      - SS
      - 199.1
      - 190.2
      - 240.4
-     - 204.3
-     - 196.3
-     - 238.0
+     - 199.1
+     - 190.2
+     - 240.4
    * - ``ring_clk``
      - 165
      - TT
      - 153.2
      - 147.0
      - 187.3
-     - 156.7
-     - 148.7
-     - 184.5
+     - 153.2
+     - 147.0
+     - 187.3
    * - ``ring_clk``
      - 165
      - FF
      - 127.0
      - 120.3
      - 156.6
-     - 129.6
-     - 121.3
-     - 154.0
+     - 127.0
+     - 120.3
+     - 156.6
 
 The top's clock tree is new in release 1.1. It drives the partitions' clock runs
 through 41 BUFx12 pads where release 1.0 needed 260, and its hand-built
@@ -358,10 +357,10 @@ is 75.5 ps against 94.9 ps. The ``ring_clk`` figures moved by 6.1 ps at
 most.
 
 The b0 ECO keeps the clock tree's cells and their placement and reroutes
-only the signal nets it touches. In release 1.0 the b0 means were about
-0.02 ps above those of a0, and the earliest and latest arrivals were the same
-in both revisions. The b0 columns above are release 1.0's, so they do not
-describe a b0 made from release 1.1's a0 top.
+only the signal nets it touches. The b0 means are within 0.1 ps of those of
+a0 and the latest arrivals within 0.2 ps. The earliest ``clk`` arrival is
+the same at SS and later by 2.4 ps at TT and 2.0 ps at FF in b0. The
+``ring_clk`` figures are the same in both revisions.
 
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted asynchronously,
 and are synchronized inside. Their minimum lengths, their delays through the
@@ -413,12 +412,10 @@ The chain lengths are listed in *Elsinore-GPC plan*, section "Scan".
 In release 1.1 the tree stage links every chain again in the order of the
 clock tree, so the order of the flops along each chain is new, but every
 chain keeps its domain, its length and its last flop. The scan shift
-simulation passed through every chain of the a0 layouts of the work build
-of 2026-12-27, at every level and through the top (*Release 1.1: hold and scan
-shift buffers recovered at their causes*, sections "Scan chains by clock
-leaf" and "Top, second run (double spacing on the clock runs)"). The
-simulations of release 1.0's b0 layouts ran in the fifth pass and traced
-the same lengths.
+simulation passed through every chain of the layouts of the clean build of
+2026-12-27, at every level and through the a0 and b0 tops (*Release 1.1:
+hold and scan shift buffers recovered at their causes*, sections "Scan
+chains by clock leaf" and "Clean build of release 1.1").
 
 Power
 -----
@@ -443,7 +440,7 @@ current first through the top's mesh and then through the partition's own
 grid, so the two drops add. The chip's grid down to the M9 pins needs a
 budget of its own.
 
-.. list-table:: Worst static IR drop at 0.70 V, from the sign-off runs (a0 of release 1.1, b0 of release 1.0)
+.. list-table:: Worst static IR drop at 0.70 V, from the sign-off runs
    :header-rows: 1
 
    * - Level
@@ -456,8 +453,8 @@ budget of its own.
      - 2.0%
      - 1.61% (11.3 mV)
      - 1.81% (12.6 mV)
-     - 1.64% (11.5 mV)
-     - 1.84% (12.9 mV)
+     - 1.61% (11.3 mV)
+     - 1.81% (12.6 mV)
    * - ``gpc_slice``
      - 1.0%
      - 0.33% (2.3 mV)
@@ -472,17 +469,15 @@ budget of its own.
      - 0.26% (1.8 mV)
 
 Adding the top's worst drop to the worst partition's gives 1.94% on ``VDD``
-and 2.11% on ``VSS`` in a0 (1.97% and 2.14% in release 1.0's b0), against
-3%. The two worst points are not the same cell, so a real cell sees less.
-The a0 top's worst points are in slice 1, at (134.6, 78.4) um on ``VDD``
-and (134.6, 78.0) um on ``VSS``, and release 1.0's b0 had its worst point
-near the same place. The b0 ECO adds buffers and resizes cells on the grid
-of a0, and in release 1.0 its worst drop was within 0.001% of the a0
-figure.
+and 2.11% on ``VSS`` in both revisions, against 3%. The two worst points
+are not the same cell, so a real cell sees less. The top's worst points
+are in slice 1 in both revisions, at (134.6, 78.4) um on ``VDD`` and
+(134.6, 78.0) um on ``VSS``. The b0 ECO adds buffers and resizes cells on
+the grid of a0, and its worst drop is within 0.001% of the a0 figure.
 
 The drop is analysed with the power of the sign-off runs at the sustained
-hit workload, 108.9 mW for the block in a0 and 110.7 mW in release 1.0's
-b0, of which each slice takes 23.1 mW and the walker 13.9 mW. Note that it
+hit workload, 108.9 mW for the block in both revisions, of which each
+slice takes 23.1 mW and the walker 13.9 mW. Note that it
 counts every SRAM with the power of its model (about 3 mW) and, on top of
 that, the specification's allowance for IR analysis (3 mW for each 256x64
 and 2 mW for each 128x64 SRAM, 40 mW for the 14). As an estimate of the supply
@@ -542,13 +537,20 @@ channels' budget rises to 50% (471.5 ps). The function, registers, clocks,
 resets, scan chains, supply pins and every other pin are unchanged, and b0 is
 proved equivalent to the a0 RTL.
 
-Release 1.0's b0 sign-off run of the top found the logic, the clock tree
-and the outline unchanged. It counted 210 cells added, 23 resized and 21
-moved, which is 2.5% of release 1.0's a0 top of 10,163 cells against the
-limit of 5%, and 121 hold buffers removed. It met setup by 14.7 ps in
-``func_b0`` at SS and hold by 11.4 ps at FF. Compared with release 1.0's a0
-hand-off views, the b0 LEF differs in the 220 AXI4 pins and in obstructions
-that now reach the east end. The b0 Liberty differs in the AXI4 ports and,
-because the ECO rerouted nets along the south edge, also in the capacitance
-or timing of 255 other ports, most of them ``inv_*``, ``chk2_*`` and
-``chk3_*``.
+The b0 ECO leaves the logic, the clock tree and the outline of the a0 top
+unchanged. Its log counts 145 cells added, 54 resized and 135 removed,
+which is 2.48% of the a0 top's 8,040 cells, and the b0 sign-off run of the
+top counts 2.79% changed, both against the limit of 5%. The removed cells
+are the a0 hold cells and buffers behind the moved AXI4 inputs. The ECO
+repairs setup to a margin of 40 ps, as the a0 top's layout does, because
+flat timing across the hierarchy counts the port budgets from another
+clock reference than the top's sign-off run. The b0 top met setup by
+12.4 ps in ``func_b0`` at SS and hold by 6.3 ps at FF (*Release 1.1: hold
+and scan shift buffers recovered at their causes*, sections "b0, second
+run", "b0, third run" and "Clean build of release 1.1").
+
+In release 1.0's hand-off views the b0 LEF differed from that of a0 in the
+220 AXI4 pins and in obstructions that reached the east end. The b0
+Liberty differed in the AXI4 ports and, because the ECO rerouted nets
+along the south edge, also in the capacitance or timing of 255 other
+ports, most of them ``inv_*``, ``chk2_*`` and ``chk3_*``.
