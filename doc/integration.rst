@@ -494,9 +494,9 @@ files and the two ECO scripts. The partitions have no ECO, so their b0 views
 are byte for byte their a0 views. Release 1.0's folders of both revisions
 were built from its databases and passed the target's own check of the
 folder (*Release 1.0: one make signoff from an empty build folder, every
-check passing*, section "Hand-off views"). The release 1.1 record has no
-run of these targets yet, so the views of release 1.1's a0 have not been
-checked.
+check passing*, section "Hand-off views"), and so did release 1.1's from
+its clean build (*Release 1.1: hold and scan shift buffers recovered at
+their causes*, section "Clean build of release 1.1").
 
 .. list-table::
    :header-rows: 1

@@ -935,9 +935,8 @@ would miss the estimate by more at placement and the routed figure follows
 the placed one.
 
 From placement to the routed database (``scripts/cell_growth.tcl``, run by
-``make own-checks``), release 1.0 against the release 1.1 work's build of
-2026-12-27 (flow of 316ad96, partitions and the a0 top; not yet a clean
-build):
+``make own-checks``), release 1.0 against release 1.1 (clean build of
+2026-12-27 at 43c1ba3):
 
 .. list-table::
    :header-rows: 1
@@ -954,7 +953,7 @@ build):
      - 469
      - 715
      - 617
-   * - gpc_slice, 1.1 work
+   * - gpc_slice, 1.1
      - 23,010
      - 23,882
      - 469
@@ -966,7 +965,7 @@ build):
      - 617
      - 1,236
      - 971
-   * - gpc_walker, 1.1 work
+   * - gpc_walker, 1.1
      - 18,403
      - 20,058
      - 599
@@ -978,7 +977,7 @@ build):
      - 694
      - 959
      - 1,638
-   * - gpc_top, 1.1 work
+   * - gpc_top, 1.1
      - 6,030
      - 8,040
      - 463
@@ -998,10 +997,13 @@ than flat timing.
 The release 1.1 flow links the chains again in the clock tree's order once
 the tree is built (section "Scan"), repairs hold with the hold cells before
 BUFx2, and writes partition models with the derate and the clock pin's
-slew, so the top repairs to the flow's 6 ps. Its build routes 123,626 cells
+slew, so the top repairs to the flow's 6 ps. Release 1.1 routes 123,626 cells
 (4.9% under the plan of 130,000, inside the targets script's 5%) with
 2,478 hold buffers in all, against 10,132 in release 1.0 (run record
-"Release 1.1"). The remaining hold buffers mostly serve input ports, whose
+"Release 1.1: hold and scan shift buffers recovered at their causes",
+section "Clean build of release 1.1"). The plan's figure of 130,000 is
+kept as the sizing figure, so a further recovery of about 500 cells would
+need it revised. The remaining hold buffers mostly serve input ports, whose
 budgets allow a minimum input delay of 0, and links between registers on
 different leaves.
 

@@ -492,11 +492,241 @@ setup +5.4 ps at SS and hold +3.7 ps at FF, core skew 75.7 ps, shift mode
 met at SS and FF. No full sign-off of this b0 top ran in the work's build;
 the clean build below runs it.
 
-Not run yet
------------
+Clean build of release 1.1
+--------------------------
 
-Not run: the b0 ECO with the corrected rule and the b0 top's sign-off, every release run, the own scripts
-on the final databases (the scan shift simulation passed on both
-partitions' final databases), flat timing across the hierarchy, the block's
-power against release 1.0's 110.64 mW, and the clean ``make -j3
-signoff-all`` that release 1.1 needs.
+``make -j3 signoff-all SIGNOFF_RECORD=--record`` ran in a fresh clone of
+main at 10cd4bb with an empty build folder, from 07:55 on 2026-12-27, at
+the default threads (``NUM_THREADS`` 4, ``ROUTE_THREADS`` 7, sign-off runs
+at ``-j 5`` for the tops and ``-j 2`` for each partition of a pair). At
+10:20, before its b0 stage began, the clone was moved to 43c1ba3, whose
+only change to a build input is the b0 ECO's setup margin
+(``eco/b0_top.tcl``). Every stage before the b0 ECO read files that are
+equal in both commits, and every later stage read 43c1ba3's, so the build
+is that of 43c1ba3. The final DEFs of all three a0 levels and of the b0
+top equal, byte for byte, those of the work's build (second top, b0 third
+run); the GDS files differ only in their time stamps' bytes, which were
+not read further.
+
+The full runs wrote their figures with ``--record``; runs/signoff.csv
+changes only in the b0 top's rows against the work's second b0 run. The
+release runs followed their levels' full runs and compared against those
+figures.
+
+.. list-table:: Verdicts of the clean build
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Full run (``--record``)
+     - Release run (``--release``)
+   * - gpc_slice
+     - a0
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks, 1 of 1 faults
+   * - gpc_walker
+     - a0
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks, 4 of 4 faults
+   * - gpc_top
+     - a0
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks, 6 of 6 faults
+   * - gpc_slice
+     - b0
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks, 1 of 1 faults
+   * - gpc_walker
+     - b0
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks, 4 of 4 faults
+   * - gpc_top
+     - b0
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks, 6 of 6 faults
+
+The make took 5 h 21 min and exited 0; its last lines::
+
+   SIGNOFF PASS gpc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS gpc_top-b0: 32 passed; not applicable: antenna, rebuilt
+   real	321m6.695s
+   EXIT 0
+
+After it, ``make integration-figures`` (every figure read, both revisions)
+and ``make views views-b0`` (``PASS  handoff-b0: 31 files, every view of
+every level and the ECO scripts``, and the same for a0) ran on this build.
+
+Release 1.0 (its build of 2026-12-26 at 350d24f for release 1.0.1, whose
+figures equal release 1.0's) against this build, by sign-off's figures,
+the cell growth script and the own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 1.0
+     - Slice 1.1
+     - Walker 1.0
+     - Walker 1.1
+     - Top a0 1.0
+     - Top a0 1.1
+     - Top b0 1.0
+     - Top b0 1.1
+   * - Placed cells
+     - 23,010
+     - 23,010
+     - 18,417
+     - 18,403
+     - 6,043
+     - 6,030
+     - 
+     - 
+   * - Routed cells
+     - 24,948
+     - 23,882
+     - 21,518
+     - 20,058
+     - 10,163
+     - 8,040
+     - 10,252
+     - 8,050
+   * - Clock tree cells
+     - 469
+     - 469
+     - 617
+     - 599
+     - 694
+     - 463
+     - 
+     - 
+   * - Hold buffers, functional
+     - 715
+     - 253
+     - 1,236
+     - 774
+     - 959
+     - 669
+     - 
+     - 
+   * - Hold buffers, scan shift
+     - 617
+     - 3
+     - 971
+     - 7
+     - 1,638
+     - 4
+     - 
+     - 
+   * - Cell area (um2)
+     - 3,418.7
+     - 3,348.8
+     - 3,109.9
+     - 3,016.6
+     - 1,438.0
+     - 1,272.6
+     - 1,485.1
+     - 1,298.2
+   * - Power (mW)
+     - 23.088
+     - 23.084
+     - 13.913
+     - 13.901
+     - 110.64
+     - 108.86
+     - 110.68
+     - 108.88
+   * - Setup SS / hold FF (ps)
+     - +10.7 / +6.0
+     - +7.4 / +6.1
+     - +5.0 / +6.0
+     - +5.2 / +6.0
+     - +21.1 / +13.2
+     - +28.0 / +6.1
+     - +14.7 / +11.4
+     - +12.4 / +6.3
+   * - Static IR drop
+     - 0.33%
+     - 0.33%
+     - 0.26%
+     - 0.26%
+     - 1.84%
+     - 1.81%
+     - 1.84%
+     - 1.81%
+   * - Clock skew, sign-off (ps)
+     - 48.3
+     - 49.1
+     - 46.3
+     - 37.7
+     - 78.9
+     - 50.2
+     - 78.9
+     - 50.2
+   * - Cells changed by the b0 ECO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.5%
+     - 2.79%
+
+The top's power figure counts each partition with the power of its own
+run. For b0 the ECO's log gives 2.48% of cells changed (145 added, 54
+resized, 135 removed); sign-off's frozen check counts 2.79%. Both stay
+under the 5% of the specification.
+
+The own scripts of both revisions ran in the same make and passed: the
+scan shift simulation of every level and through the a0 and b0 tops, flat
+timing across the hierarchy (func and func_b0 at SS setup +5.4 ps, at FF
+hold +3.7 ps, core skew 75.5 ps at SS and 75.7 ps on the b0 top against
+the 100 ps limit; shift met at SS and FF), the four-state simulation, the
+cell growth script and the targets script::
+
+   PASS  placed-cells               123626 routed (8040 top + 4 x 23882 gpc_slice + 1 x 20058 gpc_walker), -6374 (-4.9%) against the planned 130000 (limit 5%); the requirements' estimate was 116000 (+6.6%)
+   PASS  slvt/block                 1.6% SLVT (1951 of 123626 cells, each partition copy counted), limit 28%
+
+Targets of this work
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - Release 1.1
+     - Met
+   * - Hold buffers in the block (four slices counted), at most 5,000
+     - 10,132
+     - 2,478 (4 x 256 + 781 + 673)
+     - yes
+   * - Routed cells in the block, at most 126,500
+     - 131,473
+     - 123,626 (4 x 23,882 + 20,058 + 8,040)
+     - yes
+   * - Top power by sign-off, below release 1.0's
+     - 110.64 mW
+     - 108.86 mW (b0 108.88 mW)
+     - yes
+   * - Flat timing in every mode at SS and FF, core skew within 100 ps
+     - +3.9 / +3.4 ps, 95.0 ps
+     - +5.4 / +3.7 ps, 75.5 ps
+     - yes
+
+The power falls mostly at the top's clock pads (41 BUFx12 ahead of the
+partitions' runs against 260); the hold buffers drew little at the
+workload's activity. Uncertainty, derates, the locked limits and the port
+budgets are unchanged, except the walker's AXI4 outputs, whose budget
+inside the walker went from 20% to 16% of the period.
+
+Not run, and weaknesses
+-----------------------
+
+- The clean build began at 10cd4bb and read the b0 ECO of 43c1ba3, as
+  said above; no second clean build at one commit was run.
+- The b0 top's earliest ``clk`` arrival in flat timing is 2.4 ps later at
+  TT and 2.0 ps later at FF than the a0 top's, though the ECO changed no
+  clock cell (integration figures). The cause was not looked into.
+- ``make ci`` was not run on this session's commits on this machine; the
+  last CI run passed on the landed commit fbe9b6a in 770 s.

@@ -49,20 +49,20 @@ gpc_top,wire_length_um,156630
 gpc_top-b0,bench_cycles,3416
 gpc_top-b0,bench_hit_checks_per_kcycle,4000
 gpc_top-b0,bench_hit_latency_cycles,4
-gpc_top-b0,cell_area_um2,1297.65
+gpc_top-b0,cell_area_um2,1298.23
 gpc_top-b0,core_area_um2,69115.8
 gpc_top-b0,die_area_um2,70311.6
-gpc_top-b0,eco_cells_changed,0.0241294
+gpc_top-b0,eco_cells_changed,0.0278607
 gpc_top-b0,excepted_endpoints,1484
 gpc_top-b0,exceptions,8
-gpc_top-b0,hold_slack_ns,0.00608
+gpc_top-b0,hold_slack_ns,0.006305
 gpc_top-b0,max_delays_ns,0.943
 gpc_top-b0,period_ns,0.943
 gpc_top-b0,power_mw,108.885
-gpc_top-b0,setup_slack_ns,0.014895
+gpc_top-b0,setup_slack_ns,0.012389
 gpc_top-b0,synth_cells,5472
 gpc_top-b0,timed_endpoints,9388
-gpc_top-b0,wire_length_um,200221
+gpc_top-b0,wire_length_um,200196
 gpc_walker,bench_cycles,3416
 gpc_walker,bench_hit_checks_per_kcycle,4000
 gpc_walker,bench_hit_latency_cycles,4

@@ -10,46 +10,58 @@ block is built in ASAP7 as a top level with two hardened partitions (the slice,
 placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 0.63 V, 100 C.
 
-![Routed top level from its merged GDS, with the partitions' cells: the second top of the release 1.1 work (2026-12-27, flow of 316ad96, not yet signed off), drawn by make image-gds-gpc_top. Cells tan, SRAMs blue, the top's routing on M4 (green), M5 (blue), M6 (magenta) and M7 (gold), the M8/M9 grid in grey outline, two details at four times the scale below](runs/release_1.1/gpc_top_6_final_gds.png)
+![Routed top level from its merged GDS, with the partitions' cells: release 1.1's a0 top (clean build of 2026-12-27 at 43c1ba3, signed off), drawn by make image-gds-gpc_top. Cells tan, SRAMs blue, the top's routing on M4 (green), M5 (blue), M6 (magenta) and M7 (gold), the M8/M9 grid in grey outline, two details at four times the scale below](runs/release_1.1/gpc_top_6_final_gds.png)
 
 Release 1.0's picture, drawn from the top's database alone, is
 runs/gpc_top/6_final.png.
 
 ## Status
 
-**Release 1.1 is in progress** (runs/release_1.1.rst). It recovers the hold
-and scan shift buffers of release 1.0 at their causes, with the RTL still
-frozen at b6bbf48 and the testbench at d55c5a8: the scan chains are linked
-again in the clock tree's order once the tree is built, hold repair takes
-the kit's hold cells (HB4xp67 to HB2xp67) before BUFx2, the partitions'
-timing models carry the derate and the clock pin's slew so that the top
-repairs hold to 6 ps instead of 18 (runs/top_hold_model.rst), the
-partitions buffer every input that meets logic, and the walker's AXI4
-outputs are budgeted at 84% outside for the b0 run to the east end. In the
-work's own build of 2026-12-27 (not a clean one), both partitions are laid
-out again and signed off under a0 and b0 with `--record` (SIGNOFF PASS; the
-slice routes 23,882 cells with 256 hold buffers, release 1.0 24,948 and
-1,332; the walker 20,058 with 781, release 1.0 21,518 and 2,207). The first
-top on them routes 9,101 cells with 1,735 hold buffers (10,163 and 2,597)
-but misses setup at SS by 49 ps at `scan_out[7]`, because the partitions'
-clock trunk runs on M7 beside two strong data nets (33 fF of coupling, 7 fF
-in release 1.0) and slice 3's clock came about 55 ps later than the tree
-stage balanced it. The top's hand-built clock nets now take double spacing
-(316ad96); with it the second top routes 8,040 cells with 673 hold buffers
-and meets setup (+27 ps at SS) and hold (+6 ps at FF) by its final summary.
-This build routes 123,626 cells in the block (target of the work 126,500)
-with 2,478 hold buffers (target 5,000), figures of the work's own build at
-the flow of 316ad96. The top's a0 sign-off run on it passed (SIGNOFF PASS,
-29 checks, `--record`; setup +28.0 ps, hold +6.1 ps, power 108.86 mW
-against release 1.0's 110.64 mW). The own scripts
-pass on this build (flat timing setup +5.4 ps at SS, hold +3.7 ps at FF,
-core skew 75.5 ps). The first b0 ECO on it missed setup by 6 ps on the
-AXI4 inputs, because its rule for the a0 hold buffers on the moved inputs
-did not know the hold cells; the rule is fixed and the b0 ECO has not run
-again. The b0 top's sign-off, the release runs and the clean `make -j3
-signoff-all` have not run, so release 1.1 is not released. Releases 1.0
-and 1.0.1 below stay as recorded and build from their commits (a20f419 and
-f36b6a9).
+**Release 1.1 is the design at commit RELEASE_COMMIT** (runs/release_1.1.rst).
+It recovers the hold and scan shift buffers of release 1.0 at their causes,
+with the RTL still frozen at b6bbf48 and the testbench at d55c5a8: the
+scan chains are linked again in the clock tree's order once the tree is
+built, hold repair takes the kit's hold cells (HB4xp67 to HB2xp67) before
+BUFx2, the partitions' timing models carry the derate and the clock pin's
+slew so that the top repairs hold to 6 ps instead of 18
+(runs/top_hold_model.rst), the top's hand-built clock nets take double
+spacing, the partitions buffer every input that meets logic, the walker's
+AXI4 outputs are budgeted at 84% outside for the b0 run to the east end,
+and the b0 ECO repairs setup to the a0 top's 40 ps margin.
+
+One `make -j3 signoff-all SIGNOFF_RECORD=--record` in a fresh clone with
+an empty build folder, started on 2026-12-27 at 07:55 at 10cd4bb and moved
+to 43c1ba3 before its b0 stage (the b0 ECO's margin is the only build
+input that differs; runs/release_1.1.rst, section "Clean build of release
+1.1"), laid out every level of both revisions and ran sign-off in full and
+with `--release` at every level, and the own scripts, at the default
+threads (layout at 4, detailed routing and ECOs at 7, sign-off at `-j 5`
+for a top and `-j 2` for each partition of a pair; 5 h 21 min, exit
+0):
+
+| Level | Revision | Full run (`--record`) | Release run (`--release`) |
+| --- | --- | --- | --- |
+| `gpc_slice` | a0 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks, 1 of 1 faults |
+| `gpc_walker` | a0 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks, 4 of 4 faults |
+| `gpc_top` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks, 6 of 6 faults |
+| `gpc_slice` | b0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks, 1 of 1 faults |
+| `gpc_walker` | b0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks, 4 of 4 faults |
+| `gpc_top` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 32 checks, 6 of 6 faults |
+
+| Figure | Release 1.0 | Release 1.1 | Target of this work |
+| --- | --- | --- | --- |
+| Routed cells in the block | 131,473 | 123,626 (8,040 top + 4 x 23,882 + 20,058) | at most 126,500 |
+| Hold buffers in the block | 10,132 | 2,478 (673 top + 4 x 256 + 781) | at most 5,000 |
+| Scan shift hold buffers (slice, walker, top) | 617, 971, 1,638 | 3, 7, 4 | |
+| Top power, sign-off (a0, b0) | 110.64, 110.68 mW | 108.86, 108.88 mW | below 110.64 mW |
+| Flat timing, func and func_b0: SS setup, FF hold, core skew | +3.9, +3.4 ps, 95.0 ps | +5.4, +3.7 ps, 75.5 ps | closed, skew within 100 ps |
+| b0 ECO, cells changed (sign-off's count) | 2.50% | 2.79% | at most 5% |
+
+Every target of the work is met. runs/signoff.csv holds this build's
+figures; a full run with `--record` writes them rather than comparing, so
+its record check is not counted, and the release runs compared against them. The picture above is drawn from this build's merged GDS of the a0
+top. Releases 1.0 and 1.0.1 below stay as recorded and build from their
+commits (a20f419 and f36b6a9).
 
 **Release 1.0.1 is release 1.0's layout with the testbench of commit
 d55c5a8** (RTL, constraints, flow and figures unchanged). The bench gained
@@ -158,17 +170,26 @@ Open (weaknesses; none of them is a sign-off item):
   sign-off runs of release 1.0.1), where the sign-off command warns that
   gatesim and mutants slow down; a slower machine would pass it too. Half
   of the time is the slices' RTL model, which the bench cannot shorten.
-- In release 1.0 the top's hold margin of 18 ps, which flat timing needed,
-  cost 1,611 hold buffers, most of them where flat timing had room already.
-  The flow of release 1.1 repairs the top to 6 ps on models that read hold
-  within 3 ps of flat timing (runs/top_hold_model.rst); no top has been laid
-  out with it yet.
-- In release 1.0's b0 the AXI4 outputs take 22 ps more of their run than
-  the walker's budget leaves to the top, and close on the walker's internal
-  slack. Release 1.1 budgets them at 84%; its b0 has not run yet.
+- Release 1.1's b0 AXI4 inputs take 234.0 ps of the 235.8 ps that the
+  walker's 80% input budget and the b0 budget of 55% leave to the top (the
+  ECO's port report), so 1.8 ps to spare. The outputs take 252.0 of 273.5 ps
+  under the walker's new 84% budget.
+- Flat timing counts the port budgets from the mean clock arrival over every
+  register, the slices' included, which lies about 80 ps later than the
+  top's own registers at SS. Top paths from and to ports therefore read up
+  to 23 ps worse flat than at the top. Both ECO stages cover this with a
+  40 ps setup margin; the tree itself was not changed to bring the top's
+  registers later.
+- The walker's and slice's hold groups on input ports, SRAM inputs and the
+  walker's beat entries across gated leaves are repaired with the kit's
+  hold cells, not by a tree change; no tree change was tried for them
+  (runs/release_1.1.rst, "Functional hold in the partitions").
+- The plan's routed figure of 130,000 cells (doc/plan.rst, "Sizing
+  parameter") stays, and release 1.1's 123,626 lie 4.9% under it, inside
+  the targets script's 5% but near its edge.
 - Sign-off's IR power adds the specification's SRAM power to each SRAM
-  model's own, so the top's 1.84% counts up to 40 mW more than the block
-  draws.
+  model's own, so the top's 1.81% (release 1.0 1.84%) counts up to 40 mW
+  more than the block draws.
 - The clock slew own script has nothing to judge (above).
 
 Closed:
@@ -178,30 +199,34 @@ Closed:
   Murphi models (`make model`, both pass, fourth pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
   which pass on RTL and in sign-off's gate-level runs of every level.
-- Every level of both revisions signed off from one `make signoff` on an
-  empty build folder (table above), flat timing across the hierarchy, and
-  the hand-off views of both revisions (`make views`, `make views-b0`, each
-  checked for every view of every level).
+- Every level of both revisions of release 1.1 signed off, in full and
+  with `--release`, from one `make -j3 signoff-all` on an empty build
+  folder (table above), with flat timing across the hierarchy, every own
+  script, and the hand-off views of both revisions (`make views`, `make
+  views-b0`, each checked for every view of every level). Release 1.0 did
+  the same from one `make signoff`.
 
 `signoff/pending` is empty: no sign-off item is open.
 
 ## Targets and results
 
+Release 1.1's figures, from the clean build of 2026-12-27 (clean build (43c1ba3)); release 1.0's are in runs/release_1.0.rst.
+
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +10.7, walker +5.0, top +21.1 ps; flat across the hierarchy +3.9 ps | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
-| Hold | met at FF | sign-off: slice +6.0, walker +6.0, top +13.2 ps; flat +3.4 ps | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +7.4, walker +5.2, top +28.0 ps; flat across the hierarchy +5.4 ps | runs/release_1.1.rst, clean build (43c1ba3) |
+| Hold | met at FF | sign-off: slice +6.1, walker +6.0, top +6.1 ps; flat +3.7 ps | runs/release_1.1.rst, clean build (43c1ba3) |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 (plan: 130,000 routed) | 131,473 routed (10,163 top + 4 x 24,948 + 21,518), +13.3% on 116,000 | runs/release_1.0.rst (a20f419), runs/fifth_pass.rst, doc/plan.rst |
-| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| Placed cells | about 116,000 (plan: 130,000 routed) | 116,473 placed (6,030 top + 4 x 23,010 + 18,403), +0.4% on 116,000; 123,626 routed (8,040 top + 4 x 23,882 + 20,058) | runs/release_1.1.rst, clean build (43c1ba3), doc/plan.rst |
+| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/release_1.1.rst, clean build (43c1ba3) |
 | Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.2% of the block, routed | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
-| Core skew across the hierarchy | 100 ps | 95.0 ps flat at SS | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
-| Static IR drop | 2.0% top, 1.0% each partition | top 1.84% (sign-off, bump plan feed points) | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
-| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +14.7 ps (AXI4 inputs +14.5, chk3 inputs +14.3 by the ECO's reading) | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
-| b0 ECO disturbance | 5% of each level's cells | top 2.50% by sign-off's frozen check (210 added, 23 resized, 21 moved, 121 removed), partitions 0 | runs/release_1.0.rst (a20f419), as runs/fifth_pass.rst |
+| SLVT share | 28% at most | 1.6% of the block, routed | runs/release_1.1.rst, clean build (43c1ba3) |
+| Core skew across the hierarchy | 100 ps | 75.5 ps flat at SS (b0 top 75.7 ps) | runs/release_1.1.rst, clean build (43c1ba3) |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.81%, slice 0.33%, walker 0.26% (sign-off, bump plan feed points) | runs/release_1.1.rst, clean build (43c1ba3) |
+| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +12.4 ps; AXI4 inputs 234.0 of 235.8 ps and outputs 252.0 of 273.5 ps of the top's share (ECO port report) | runs/release_1.1.rst, clean build (43c1ba3) |
+| b0 ECO disturbance | 5% of each level's cells | top 2.79% by sign-off's frozen check (ECO log: 145 added, 54 resized, 135 removed), partitions 0 | runs/release_1.1.rst, clean build (43c1ba3) |
 
 ## Layout of the repository
 
