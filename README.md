@@ -17,7 +17,9 @@ runs/gpc_top/6_final.png.
 
 ## Status
 
-**Release 1.1 is the design at commit RELEASE_COMMIT** (runs/release_1.1.rst).
+**Release 1.1 is the design at commit fb29f3c** (runs/release_1.1.rst; its
+build inputs equal those of 43c1ba3, and later commits change only the README
+and records).
 It recovers the hold and scan shift buffers of release 1.0 at their causes,
 with the RTL still frozen at b6bbf48 and the testbench at d55c5a8: the
 scan chains are linked again in the clock tree's order once the tree is
