@@ -361,10 +361,40 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - 0 router violations
      - not read
+   * - Release 1.1 work, second top (double spacing on the clock runs), a0
+     - 316ad96
+     - gpc_top
+     - signed off (SIGNOFF PASS, ``--record``), not a clean build
+     - +28.0
+     - 0
+     - +6.1
+     - 0
+     - passed (sign-off)
+     - 1,273
+   * - Release 1.1 work, b0 ECO, third run (40 ps margin)
+     - 43c1ba3
+     - gpc_top
+     - ECO summary and flat timing (func_b0 met); no full sign-off in this build
+     - +11
+     - 0
+     - +6
+     - 0
+     - 0 router violations
+     - not read
+   * - Release 1.1, make -j3 signoff-all from an empty build folder
+     - fb29f3c (inputs of 43c1ba3)
+     - all six level runs, full and release
+     - signed off (SIGNOFF PASS, twelve runs), every own check passes, exit 0
+     - +7.4, +5.2, +28.0; b0 top +12.4
+     - 0
+     - +6.1, +6.0, +6.1; b0 top +6.3
+     - 0
+     - passed (sign-off)
+     - 3,349, 3,017, 1,273; b0 top 1,298
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*, *Trial: the top's hold margin on partition inputs only*, *Clean build: one make signoff from an empty build folder*, *Release 1.0: one make signoff from an empty build folder, every check passing*, *Release 1.1: hold and scan shift buffers recovered at their causes* (in progress), *Top hold through the partitions' timing models*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*, *Trial: the top's hold margin on partition inputs only*, *Clean build: one make signoff from an empty build folder*, *Release 1.0: one make signoff from an empty build folder, every check passing*, *Release 1.1: hold and scan shift buffers recovered at their causes*, *Top hold through the partitions' timing models*. The layout pictures and report excerpts of each level are in the
 folder of its name.
 
 Each pass is named by the date and the commits of its record:
