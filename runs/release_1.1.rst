@@ -728,5 +728,7 @@ Not run, and weaknesses
 - The b0 top's earliest ``clk`` arrival in flat timing is 2.4 ps later at
   TT and 2.0 ps later at FF than the a0 top's, though the ECO changed no
   clock cell (integration figures). The cause was not looked into.
-- ``make ci`` was not run on this session's commits on this machine; the
-  last CI run passed on the landed commit fbe9b6a in 770 s.
+- ``make ci`` ran once on release 1.1's records (fresh clone of 695cf63,
+  empty HOME, nothing else running): ``ci: 6 passed, 0 failed`` in 13 min
+  57 s. It was not run again on the later commits, which change only
+  records.

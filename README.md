@@ -62,7 +62,9 @@ for a top and `-j 2` for each partition of a pair; 5 h 21 min, exit
 Every target of the work is met. runs/signoff.csv holds this build's
 figures; a full run with `--record` writes them rather than comparing, so
 its record check is not counted, and the release runs compared against them. The picture above is drawn from this build's merged GDS of the a0
-top. Releases 1.0 and 1.0.1 below stay as recorded and build from their
+top. `make ci` passed in a fresh clone of 695cf63 with an empty HOME ("ci:
+6 passed, 0 failed") in 13 min 57 s on an otherwise idle machine.
+Releases 1.0 and 1.0.1 below stay as recorded and build from their
 commits (a20f419 and f36b6a9).
 
 **Release 1.0.1 is release 1.0's layout with the testbench of commit
