@@ -51,6 +51,26 @@ output_pct = [0, 45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# Next stepping budgets, in its own mode, func_b0. The a0 runs have no such
+# mode, so these are optional there.
+[[timing.port]]
+name = ["chk*"]
+modes = ["func_b0"]
+optional = true
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func_b0"]
+optional = true
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = ["inv_*"]
 modes = ["func*"]
