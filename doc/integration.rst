@@ -376,7 +376,9 @@ At ``rst_n`` the fabric must do the following:
   because checks and invalidations accepted before the reset get no answer
 - make the memory system discard every AXI4 read that is outstanding at the
   assertion, and return no beat for any of them after release, because the
-  walker reuses AXI IDs from zero after reset
+  walker reuses AXI IDs from zero after reset. The block issues no read while
+  ``rst_n`` is low, and a read accepted at a ``clk`` edge less than one period
+  after the fall counts as outstanding at the assertion.
 
 ``ring_rst_n`` resets only the ring node. A register request cut by it gets no
 response, so the ring's controller must time it out. Its timeout must also

@@ -51,11 +51,17 @@ because the walker reuses AXI IDs from zero after reset. A check or
 invalidation that was accepted before the reset gets no answer.
 
 While the logic behind a port is in reset, the port accepts nothing:
-``chkN_req_ready``, ``inv_req_ready`` and ``axi_arvalid`` are low, and no
-verdict, acknowledgement or ring response from before the reset is delivered.
-Because the resets act through synchronisers, a port can still accept a
-transfer in the 4 to 5 ``clk`` cycles after ``rst_n`` falls. Such a transfer
-is dropped with the rest. The core ports come out of reset at most 8 ``clk``
+``chkN_req_ready`` and ``inv_req_ready`` are low, and no verdict,
+acknowledgement or ring response from before the reset is delivered. Because
+the resets act through synchronisers, a check or invalidation channel can
+still accept a transfer in the 4 to 5 ``clk`` cycles after ``rst_n`` falls.
+Such a transfer is dropped with the rest.
+
+``axi_arvalid`` is gated by ``rst_n`` itself, so it is low at every ``clk``
+edge at which ``rst_n`` is low, and no AR transfer completes while the AXI4
+port is in reset. Since ``rst_n`` is asynchronous, an edge less than one
+``clk`` period after its fall may still see ``axi_arvalid`` high. A read
+accepted at that edge counts as outstanding at the assertion. The core ports come out of reset at most 8 ``clk``
 cycles after ``rst_n`` rises. A request presented in the first cycle after
 release simply waits for its ready.
 

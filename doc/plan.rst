@@ -416,7 +416,13 @@ core reset needs about 22 ``clk`` cycles of those 32. In ``shift`` mode both
 clocks run at 10 ns, so the 32 ``clk`` cycles bind (320 ns).
 
 While the logic behind a port is in reset, the port accepts nothing:
-``chkN_req_ready``, ``inv_req_ready`` and ``axi_arvalid`` are low.
+``chkN_req_ready`` and ``inv_req_ready`` are low. The walker's reset comes
+through the synchronizer and the pipeline, 4 to 5 cycles after ``rst_n``
+falls, and a read issued in that window could be answered after release on
+an ID that the walker has reused. The top therefore gates ``axi_arvalid``
+with ``rst_n`` itself, so the AXI4 port issues nothing while ``rst_n`` is low.
+The path from ``rst_n`` to ``axi_arvalid`` keeps the one-period bound of the
+reset ports, less the AXI4 output budget.
 
 Back-pressure and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~

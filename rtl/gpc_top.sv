@@ -129,6 +129,7 @@ module gpc_top (
   logic [39:0]       inv_cmd_last;
   logic              inv_cmd_seq;
   logic              walker_inv_done;
+  logic              walker_arvalid;
   logic [51:0]       walker_araddr;
   logic [7:0]        walker_arlen;
   logic [1:0]        walker_arburst;
@@ -285,7 +286,7 @@ module gpc_top (
     .inv_cmd_last(inv_cmd_last),
     .inv_cmd_seq(inv_cmd_seq),
     .inv_done(walker_inv_done),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(walker_arvalid),
     .axi_arready(axi_arready),
     .axi_araddr(walker_araddr),
     .axi_arid(axi_arid),
@@ -305,6 +306,11 @@ module gpc_top (
     .cfg_gpt_base(cfg_gpt_base),
     .cfg_pps(cfg_pps)
   );
+
+  // AR valid is gated by rst_n itself. The walker's own reset comes through
+  // the synchroniser and lags rst_n by 4 to 5 cycles, and a read issued in
+  // that window would be answered after release on a reused ID.
+  assign axi_arvalid = walker_arvalid & rst_n;
 
   // Fixed AR fields. The walker drives each constant value from one tie
   // cell, so its pins of one value are joined inside it, and taking them to

@@ -13,9 +13,12 @@ if {$level ne "gpc_top"} {
   buffer_ports -inputs -outputs
 }
 
-# The walker's AXI4 ports keep about 85 ps inside, less than a flop and a
-# port buffer take, so their buffers come out again. remove_buffers with an
-# empty list would strip every buffer, hence the guard.
+# The walker's AXI4 inputs are 80% and its outputs 84% outside, which leaves
+# 160 ps and 123 ps inside after the uncertainty, so that the b0 top can reach
+# the east end. Their flops sit at the pins, so the port buffers come out
+# again and leave that time to the flops and the inputs' hold delay. The
+# partitions' ECO stage puts a buffer back on an input that meets logic.
+# remove_buffers with an empty list would strip every buffer, hence the guard.
 if {$level eq "gpc_walker"} {
   set axi_buffers {}
   foreach port [[ord::get_db_block] getBTerms] {

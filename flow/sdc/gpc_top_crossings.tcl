@@ -1,9 +1,12 @@
 # Resets and the ring crossing, the same in every mode of the top
 
 # Reset ports
-# Both resets are asserted asynchronously and feed only the first stage of a
-# reset synchroniser in each clock, which takes any arrival. The one-core-period
-# bound keeps their wires short, and no hold check applies.
+# Both resets are asserted asynchronously and feed the first stage of a reset
+# synchroniser in each clock, which takes any arrival. rst_n also gates
+# axi_arvalid, where the one-core-period bound, less the AXI4 output budget,
+# has the fabric see the port low at every clk edge a period or more after
+# rst_n falls. The bound also keeps the wires short, and no hold check
+# applies.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
