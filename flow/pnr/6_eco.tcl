@@ -229,7 +229,12 @@ proc port_path_registers {} {
   }
   foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
       -endpoint_path_count 100000] {
-    dict set cells [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] 1
+    set start [get_property $path_end startpoint]
+    # rst_n into axi_arvalid starts at a port, not at a register
+    if {[get_property $start is_port]} {
+      continue
+    }
+    dict set cells [get_full_name [get_cells -of_objects $start]] 1
   }
   return $cells
 }
