@@ -382,9 +382,9 @@ At ``rst_n`` the fabric must do the following:
 
 ``ring_rst_n`` resets only the ring node. A register request cut by it gets no
 response, so the ring's controller must time it out. Its timeout must also
-allow for a response held back by passing traffic. The response times seen in
-simulation are given in *Elsinore-GPC plan*, section "Register ring and
-crossing".
+allow for a response held back by passing traffic. When a response starts, on
+an idle ring and behind passing traffic, is given in *Elsinore-GPC interface*,
+section "Register ring".
 
 These rules are the same in both revisions.
 

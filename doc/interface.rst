@@ -69,9 +69,11 @@ The ring has no ready. The ring node leaves reset 2 to 3 ``ring_clk`` cycles
 after ``ring_rst_n`` rises, and a packet whose first flit arrives before that
 is dropped whole, up to the next idle cycle. The ring's controller, which is
 reset by the same ``ring_rst_n``, must send nothing for 4 ``ring_clk`` cycles
-after release. The ring side sees the core leave reset about 4 ``clk`` plus 3
-``ring_clk`` cycles after ``rst_n`` rises (about 19 ns), and until then it
-answers requests for this node with status ``reset``.
+after release. The ring side sees the core leave reset between about 8 and 20
+ns after ``rst_n`` rises (at least 3 ``clk`` plus 1 ``ring_clk`` cycle, and at
+most 5 ``clk`` plus 3 ``ring_clk`` cycles when both synchronisers resolve
+late), and until then it answers requests for this node with status
+``reset``. A request that arrives between those times may get either status.
 
 A reset of one domain alone leaves the other running:
 
@@ -201,8 +203,10 @@ The acknowledgement means two things. Every check that was accepted before the
 invalidation was accepted, and whose granule lies in the range, has had its
 verdict taken. And every check accepted after the acknowledgement was taken
 uses GPT contents read after the invalidation was accepted, for every granule
-in the range. Checks accepted between the two may see either old or new
-contents. Software changes the table, then invalidates the changed range.
+in the range. A table read counts as made at its AR transfer, so a read whose
+AR transfer is in the cycle of the acceptance or later is after it. Checks
+accepted between the two may see either old or new contents. Software changes
+the table, then invalidates the changed range.
 
 Checks outside the range are not ordered by an invalidation. The engine may
 wait for some of them anyway (for example every check that was in a slice's
@@ -400,16 +404,22 @@ with the hop count decreased by one. Responses pass every node unchanged, so
 they reach the ring's controller at its input.
 
 Status: 0 OK, 1 busy (a request of this node was still outstanding), 2 reset
-(the core was in reset, or a reset cut the request), 3 no such register.
+(the core was in reset, or a reset cut the request), 3 no such register. A
+request that meets both busy and reset is answered reset.
 
 The node has one request outstanding at a time. A request for it that arrives
 while one is outstanding, or while the core is in reset, is turned into a busy
-or reset response in place, in the same ring slots. A completed request's
-response is sent later, when no packet is partly forwarded and the node's
-six-flit through-buffer is empty. Packets that arrive while the node is sending
-wait in that buffer, so passing traffic is delayed by up to six cycles and
-never lost or mixed. Flits are never reordered within the ring, but a response
-may overtake nothing: it leaves after every flit that was already in the node.
+or reset response in place, in the same ring slots. A request stays
+outstanding until the last flit of its response is on ``ring_out_data``.
+
+On an idle ring a response starts 7 or 8 ``ring_clk`` cycles after the last
+flit of its request. Otherwise it starts at the first cycle after that in which
+no packet is partly forwarded and the node's six-flit through-buffer is empty.
+The buffer empties by one flit in each cycle without a passing flit. Packets
+that arrive while the node is sending wait in that buffer, so passing traffic
+is delayed by up to six cycles and never lost or mixed. Flits are never
+reordered within the ring, but a response may overtake nothing: it leaves
+after every flit that was already in the node.
 
 A write takes effect in the core clock domain before its response leaves the
 node. A read returns the register's value at one core clock edge between the
@@ -481,14 +491,17 @@ register numbers, not byte offsets. Reserved bits read 0 and ignore writes.
      - ``INV_COUNT``
      - RO, write clears
      - 0
-     - Invalidations acknowledged, saturating
+     - Acknowledgements taken, saturating
 
-Any other address answers status 3 and changes nothing.
+Any other address answers status 3 and changes nothing. A counter or
+``FAULT_LAST`` includes a handshake from the second ``clk`` edge after it.
 
 ``CTRL``, ``PPS`` and the GPT base are static configuration. Software changes
 them only while no check is in flight, and then invalidates the whole range
 (``base`` 0, ``last`` all ones) before the next check. A check in flight across
-such a change may see the old or the new setting.
+such a change may see the old or the new setting, and across a change of
+``GPT_BASE_LO`` and ``GPT_BASE_HI`` it may use the old or the new value of
+each.
 
 Test ports
 ----------
@@ -534,10 +547,19 @@ The walker joins the second request to the first walk while that walk has
 forwarded no beat. Every slice sees every fill beat, so either walk can answer
 either slice.
 
-A check and a fill of its line. A check that is in the lookup pipeline, or
-waiting in the pending-check buffer, when the beat holding its descriptor is
-broadcast takes its verdict from that beat. A check whose cache read came
-after the beat was installed hits. Neither waits for a second walk.
+A check and a fill of its line. Counting the cycle of a level-1 beat's R
+transfer as cycle 0, the beat is broadcast to the slices (``bcast_valid``) in
+cycle 4 when nothing else waits in the walker. It is broadcast in cycle 10 at
+the latest, behind at most three beats ahead of it in the walker's beat buffer,
+uniform fills taking turns with those beats, and an invalidation command. The
+time of a uniform fill's broadcast is free. A check accepted in the cycle of
+the broadcast or earlier, and not answered by a cache hit, takes its verdict
+from the beat holding its descriptor. Only descriptors that resolved a check
+are installed, at most two from each beat, and an install can be dropped. A
+later check hits if its cache read came after its own descriptor was installed
+in its slice. Any other later check misses, as if the beat had not come, and
+waits for another walk of the line. This includes a check whose cache read
+falls between the broadcast and the install.
 
 A fill and an invalidation. A walk that covers the range and was live in the
 walker when the invalidation reached it delivers its fill marked stale. A stale
@@ -559,9 +581,12 @@ request and its response.
 Two register requests to this node back to back. The first is taken. The second
 arrives while the first is outstanding and is answered busy in place.
 
-An AXI4 error. An error on a level-0 read faults every granule of the line.
-An error on a level-1 beat faults the checks of the two descriptors in that
-beat only, and the beat is not installed. Other beats of the burst are used.
+An AXI4 error. An error on a level-1 beat faults the checks that take their
+verdict from that beat, which covers its two descriptors only, and the beat is
+not installed. Other beats of the burst are used. An error on a level-0 read
+gives one uniform fill of the line marked error, which faults every check that
+takes its verdict from it. In both cases a check of those granules accepted
+after the broadcast misses and walks again.
 
 Partition ports
 ---------------

@@ -294,9 +294,14 @@ toggle change that it causes.
 The response is sent from a six-flit through-buffer. The node starts a response
 only when the buffer is empty and no packet is partly forwarded, and packets
 arriving meanwhile wait in the buffer. Passing traffic is delayed by at most six
-cycles and never lost or mixed. In the testbench the response starts 7
-``ring_clk`` cycles after the last flit of its request on an idle ring, and at
-most 10 cycles later with passing traffic (``+test=ring``).
+cycles and never lost or mixed. On an idle ring the response starts 7
+``ring_clk`` cycles after the last flit of its request: two cycles to the
+toggle change, the core's synchronizer and access (four ``clk`` cycles, less
+than one ``ring_clk`` cycle), three cycles of the acknowledge synchronizer, one
+to mark the response pending and one in the output register. A late
+resolution in the acknowledge synchronizer's first stage makes it 8. The rule
+for a response behind passing traffic is given in *Elsinore-GPC interface*,
+section "Register ring".
 
 Special cases
 -------------
@@ -847,13 +852,19 @@ The slices' check ports use the same 70%. In b0 this covers the 472 ps outside
 and leaves 660 - 472 = 188 ps for the wire through the corridor, because each
 slice sits right above its pins.
 
-The walker's AXI4 ports take the flop's setup or clock-to-output inside, with
-a buffer and the hold delay that a flop at the pin needs, 20% in all. Their
-outside delay is 80% (755 ps), which leaves 943 - 755 - 28 = 160 ps inside. In
-b0 the top then has 943 - 519 - 28 - 160 = 236 ps for the corridor run, which
-the architecture estimates at about 125 ps for 170 um (about 185 um on the
-measured die, see "The b0 reservation"). In ``shift`` every partition port
-takes 40% of 10 ns, as at the top.
+The walker's AXI4 inputs take the flop's setup inside, with a buffer and the
+hold delay that a flop at the pin needs, 20% in all. Their outside delay is 80%
+(755 ps), which leaves 943 - 755 - 28 = 160 ps inside. In b0 the top then has
+943 - 519 - 28 - 160 = 236 ps for the corridor run, which the architecture
+estimates at about 125 ps for 170 um (about 185 um on the measured die, see
+"The b0 reservation"). The AXI4 outputs take 84% outside (792 ps), which
+leaves 943 - 792 - 28 = 123 ps inside and 943 - 519 - 28 - 123 = 273 ps for
+the top's run. They keep less inside than the inputs because they need no
+hold delay, and the top's b0 run from them to the east end took 258 ps, more
+than the 236 ps that 80% would leave it (run record "Release 1.1: hold and
+scan shift buffers recovered at their causes", section "The walker's AXI4
+output budget"). In ``shift`` every partition port takes 40% of 10 ns, as at
+the top.
 
 ``rst_n`` of each partition comes from the copy of the top's last reset stage
 that the top keeps for that partition alone (interface, "Clocks and resets").
