@@ -318,6 +318,10 @@ module gpc_tb;
 
     // Port state around a core reset
     if (!rst_n) begin
+      // A master drives ARVALID low during reset (AMBA AXI4, section A3.1.2)
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        fail($sformatf("AXI read at %h ID %0d taken with rst_n low", axi_araddr, axi_arid));
+      end
       core_low_edges++;
       core_high_edges = 0;
       for (int channel = 0; channel < 4; channel++) begin
@@ -4185,6 +4189,9 @@ module gpc_tb;
     if (core) begin
       burst_cut_by_reset(ring);
     end
+    if (core && !ring) begin
+      reads_taken_in_reset();
+    end
   endtask
 
   // A level-1 burst is held at the memory across a core reset, and the first
@@ -4246,6 +4253,60 @@ module gpc_tb;
     end
     hold_reads.delete(old_line);
     drain();
+  endtask
+
+  // Core resets in a stream of misses, with axi_arready held high through
+  // each reset. The memory discards the reads outstanding at the fall but
+  // keeps any read taken at a later edge and answers it after the release,
+  // ahead of the next read on its ID. The walker would take its beats as the
+  // later read's data, so axi_arvalid must be low at every edge with rst_n
+  // low.
+  task automatic reads_taken_in_reset();
+    int resets;
+    int status;
+    bit [31:0] value;
+    resets = 16;
+    memory_defaults();
+    latency_min = 10;
+    latency_max_cycles = 40;
+    drain();
+
+    // Level-0 table copied to base 0, the reset value of the GPT base, so
+    // that only CTRL has to be written after each reset
+    for (int gigabyte = 0; gigabyte < TABLE_COUNT; gigabyte++) begin
+      poke(52'(gigabyte * 8), word_now(GPT_BASE[51:3] + 49'(gigabyte)));
+    end
+    traffic_gb_low = 0;
+    traffic_gb_high = 31;
+    traffic_hot_percent = 0;
+    reads_in_reset = 0;
+    accept_in_reset = 1'b1;
+
+    for (int trial = 0; trial < resets; trial++) begin
+      traffic_on = 1'b1;
+      cycles(int'(random_range(60, 160)));
+      off_edge();
+      traffic_on = 1'b0;
+      pulse_reset(1'b1, 1'b0);
+
+      // Enable once the ring side sees the core out of reset
+      cycles(20);
+      status = STATUS_RESET;
+      for (int attempt = 0; attempt < 20 && status == STATUS_RESET; attempt++) begin
+        u_ring.access(1'b1, REG_CTRL, 32'h1, ALLOW_OK | ALLOW_RESET, status, value);
+      end
+      if (status != STATUS_OK) begin
+        fail($sformatf("CTRL write after a core reset answered with status %0d", status));
+      end
+      model_write(REG_CTRL, 32'h1);
+      invalidate(40'h0, '1);
+    end
+    traffic_on = 1'b1;
+    cycles(160);
+    traffic_on = 1'b0;
+    drain();
+    accept_in_reset = 1'b0;
+    $display("%0d core resets in a miss stream, %0d reads taken with rst_n low", resets, reads_in_reset);
   endtask
 
   // Checks from the model's generated case

@@ -37,11 +37,13 @@ module gpc_tb_axi_mem
   longint unsigned slot_due [16];
   bit [127:0] slot_data [16][4];
   bit [1:0] slot_resp [16][4];
+  bit slot_kept [16];
   int current_id = -1;
   bit trace = 0;
   bit keep_at_reset = KEEP_AT_RESET;
+  bit in_reset = 0;
 
-  // Reads queued behind a busy ID, kept mode only
+  // Reads queued behind a busy ID, in kept mode or behind a read taken in reset
   bit [51:0] queued_address [16][$];
   int queued_beats [16][$];
 
@@ -66,6 +68,7 @@ module gpc_tb_axi_mem
     rlast = 1'b0;
     for (int id = 0; id < 16; id++) begin
       slot_busy[id] = 1'b0;
+      slot_kept[id] = 1'b0;
     end
   end
 
@@ -73,6 +76,7 @@ module gpc_tb_axi_mem
     bit [51:0] beat_address;
     bit [48:0] word;
     slot_busy[id] = 1'b1;
+    slot_kept[id] = 1'b0;
     slot_address[id] = address;
     slot_beats[id] = beats;
     slot_next[id] = 0;
@@ -104,8 +108,10 @@ module gpc_tb_axi_mem
     end
   endfunction
 
+  // A read taken in reset is held until the next read on its ID arrives
   function automatic bit slot_ready(int id);
-    return slot_busy[id] && cycle >= slot_due[id] && !hold_reads.exists(slot_address[id]) && (only_id < 0 || id == only_id);
+    return slot_busy[id] && cycle >= slot_due[id] && !hold_reads.exists(slot_address[id]) && (only_id < 0 || id == only_id)
+           && (!slot_kept[id] || queued_address[id].size() > 0);
   endfunction
 
   function automatic int pick_slot();
@@ -128,18 +134,35 @@ module gpc_tb_axi_mem
     int id;
     if (!rst_n) begin
       // Reads in flight are discarded at a core reset
-      if (!keep_at_reset) begin
+      if (!keep_at_reset && !in_reset) begin
         for (id = 0; id < 16; id++) begin
           slot_busy[id] = 1'b0;
+          slot_kept[id] = 1'b0;
+          queued_address[id].delete();
+          queued_beats[id].delete();
         end
         reads_in_flight = 0;
       end
+      in_reset = 1'b1;
       current_id = -1;
       ar_waiting = 1'b0;
-      arready <= 1'b0;
+
+      // Reads taken after the fall were not outstanding at it, so they are
+      // kept and answered after the release
+      if (accept_in_reset && arvalid && arready) begin
+        if (trace) begin
+          $display("cycle %0d: read %h id %0d length %0d in reset", cycle, araddr, arid, arlen);
+        end
+        start_read(arid, araddr, arlen == 8'd0 ? 1 : 4);
+        slot_kept[arid] = 1'b1;
+        reads_in_flight++;
+        reads_in_reset++;
+      end
+      arready <= accept_in_reset;
       rvalid <= 1'b0;
       rlast <= 1'b0;
     end else begin
+      in_reset = 1'b0;
 
       // AR channel
       if (ar_waiting && (!arvalid || araddr != ar_held_address || arid != ar_held_id)) begin
@@ -152,7 +175,7 @@ module gpc_tb_axi_mem
         if (trace) begin
           $display("cycle %0d: read %h id %0d length %0d", cycle, araddr, arid, arlen);
         end
-        if (slot_busy[arid] && !keep_at_reset) begin
+        if (slot_busy[arid] && !keep_at_reset && !slot_kept[arid]) begin
           fail($sformatf("AXI read with ID %0d while that ID has a read outstanding", arid));
         end
         if (arburst != 2'b01 || arlock != 1'b0 || arcache != 4'b0010 || arprot != 3'b001 || arqos != 4'h0) begin

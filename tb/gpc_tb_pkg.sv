@@ -568,6 +568,7 @@ package gpc_tb_pkg;
   int long_latency_percent = 0;
   int beat_gap = 0;
   bit interleave = 1'b1;
+  bit accept_in_reset = 0;
   bit hold_reads [bit [51:0]];
   int only_id = -1;
   longint unsigned level0_reads = 0;
@@ -578,6 +579,7 @@ package gpc_tb_pkg;
   longint unsigned last_beat_cycle [bit [51:0]];
   int reads_in_flight = 0;
   int reads_in_flight_max = 0;
+  int reads_in_reset = 0;
 
   // Level-1 bursts read so far for the table line that holds the descriptor
   function automatic int line_reads(bit [51:0] address);
