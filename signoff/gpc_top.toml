@@ -121,3 +121,11 @@ name = "walker_install_push_dropped"
 patch = "tests/cases/walker_install_push_dropped.patch"
 fails = "bench:run/test=axi"
 release = true
+
+# The AXI4 port's valid without its rst_n gate. Reads are then taken in the
+# cycles after rst_n falls, which the reset_core run's checker forbids.
+[[fault]]
+name = "axi_arvalid_ungated"
+patch = "tests/cases/axi_arvalid_ungated.patch"
+fails = "bench:run/test=reset_core"
+release = true
