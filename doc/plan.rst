@@ -1036,10 +1036,14 @@ The self-checking testbench works at the top level and tests the partitions
 where they stand. Every accepted check must get exactly one verdict with the
 expected result and ID within a bounded time. The AXI4 memory model has random
 back-pressure, random latency, interleaving between IDs, error injection by
-address, and discards every outstanding read at ``rst_n``. All ten runs pass on
-the frozen RTL with the bench of commit d55c5a8 (``make bench``). Built as sign-off
-builds it, they take 29 to 31 s together on a machine running nothing else
-(runs/release_1.0.1.rst).
+address, and discards every outstanding read at ``rst_n``. In ``+test=reset_core``
+it also keeps ``axi_arready`` high through a run of core resets, and answers
+any read that it takes with ``rst_n`` low after the release, ahead of the next
+read on its ID. The port monitor fails every AR transfer at a ``clk`` edge at
+which ``rst_n`` is low. All ten runs pass (``make bench``). Built as sign-off
+builds it, they took 29 to 31 s together on a machine running nothing else
+with the bench of release 1.0.1 (runs/release_1.0.1.rst); ``reset_core`` has
+since grown from 35,129 to 40,051 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1095,7 +1099,10 @@ builds it, they take 29 to 31 s together on a machine running nothing else
      - ``rst_n`` alone at its minimum length, from random start states in
        mid-traffic and in each cycle of a register transfer, requests in the
        first cycle after, and a level-1 burst held across ``rst_n`` (with the
-       memory that keeps its reads, a release fault)
+       memory that keeps its reads, a release fault). Sixteen core resets in
+       a stream of misses with ``axi_arready`` held high, where a read taken
+       with ``rst_n`` low would be answered after the release (with
+       ``axi_arvalid`` ungated, a release fault)
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone, the same cases
    * - ``+test=reset_both``
@@ -1127,8 +1134,11 @@ ECO plan for b0
 ---------------
 
 The RTL of all three levels was frozen at commit b6bbf48, after the slice's
-pipeline checks were made to wait for the first reset. The b0 ECO starts
-from that RTL and the a0 databases that make builds from it.
+pipeline checks were made to wait for the first reset. The top's RTL changed
+once since, at fa6c047, where ``axi_arvalid`` is gated by ``rst_n`` (section
+"Resets"), and every level was laid out again from it. The b0 ECO
+starts from the RTL as it stands and the a0 databases that make builds from
+it.
 
 In b0 the AXI4 group moves to the east end of the south edge in the same order,
 its budgets rise to 55% and the check channels' to 50%. The a0 RTL and scripts
