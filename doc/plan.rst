@@ -873,16 +873,16 @@ pin, so the partition input takes only 30% (283 ps) outside, and the
 partition's fanout to all of its registers takes the other 70%. The top's
 flat timing checks the copies' wires.
 
-At the first placement the AXI4 outputs met the 88% then set (85 ps inside)
-only once the port buffers were taken off ``axi_*`` and the port registers
-were placed at their pins (run record "First placement of every level"). After
-the clock tree the R inputs could not meet setup and hold together at SS,
-because the flop's setup and hold times, both uncertainties and the derate on
-the clock insertion took the whole window, and ``rst_n`` missed the 70% input
-budget then set by up to 26 ps (run record "Clock tree and routing of the
-partitions"). Both budgets were changed to the figures above, which the b0
-arithmetic allows. The b0 port paths were timed in ``func_b0`` at the trial
-placement (run record "b0 AXI4 pin move on the a0 placement").
+The AXI4 ports have no port buffer (the ECO stage gives one to
+``axi_arready``, which meets logic), and their registers are placed at the
+pins, so that the flops get the whole inside share (run record "First
+placement of every level"). The R inputs need their 20% at SS, because the
+flop's setup and hold times, both uncertainties and the derate on the clock
+insertion take most of a smaller window, and ``rst_n`` of a partition needs
+its 70% inside for the fanout to every register (run record "Clock tree and
+routing of the partitions"). The b0 port paths were first timed in
+``func_b0`` at the trial placement (run record "b0 AXI4 pin move on the a0
+placement").
 
 Critical paths
 ~~~~~~~~~~~~~~
