@@ -1,0 +1,95 @@
+Release 1.2: the AXI4 port issues no read while rst_n is low
+==============================================================
+
+Release 1.1 let the walker issue AXI4 reads in the clk cycles after
+``rst_n`` fell. Release 1.2 gates ``axi_arvalid`` with ``rst_n`` at the top,
+adds a testbench case and a release fault for it, lays out every level of
+a0 again from the changed RTL, takes b0 again by its ECO from the new a0
+final databases, and signs off every level of both revisions against the
+locked limits as they now stand, which give the top's ``func_b0`` mode its
+own port entries (check channels 50%, AXI4 55%).
+
+The work started on 2026-12-27 from c017b9b (release 1.1's records).
+
+Cause
+-----
+
+The walker's AR register is cleared by the walker's own reset, which is
+``rst_n`` through the two-stage synchroniser and the two pipeline stages of
+``gpc_reset``, 4 to 5 clk cycles after ``rst_n`` falls. Until then
+``axi_arvalid <= address_valid`` kept loading new reads, and a memory that
+holds ``axi_arready`` high took them at clk edges with ``rst_n`` already
+low. The interface asks the memory to discard the reads outstanding at the
+assertion, and such a read was not one of them, so the memory may answer it
+after release. Reads of one ID return in order and the walker reuses IDs
+from zero after reset, so that beat came ahead of the next read's own and
+was taken as its data.
+
+The testbench now shows this (commit 765de21). The port monitor fails any
+AR transfer at a clk edge at which ``rst_n`` is low, in every run, and
+``+test=reset_core`` ends with 16 minimum-length core resets in a stream of
+misses on all four channels, where the memory model keeps ``axi_arready``
+high through the reset, discards the reads outstanding at the fall, keeps
+any read that it takes later and answers it after release ahead of the next
+read on its ID. Every verdict after each release is checked against the
+reference model. On the RTL of release 1.1::
+
+   BENCH FAIL at cycle 35217 (33210000): AXI read at 8123456789000 ID 2 taken with rst_n low
+   BENCH FAIL at cycle 35505 (33482000): channel 3 ID 515 address 00007c001329d world 2: verdict fault, expected allow (table versions 1 to 1)
+   BENCH FAIL at cycle 35516 (33492000): channel 2 ID 450 address 00007c0032c00 world 1: verdict allow, expected fault (table versions 1 to 1)
+   reset_core: failed, see build/bench/reset_core.log
+
+In a development build of the case with 40 resets, 34 to 38 of the 40
+resets had a read taken with ``rst_n`` low (57 to 74 reads a run, ten
+seeds). ``reset_both`` also failed, once, on the port check alone (cycle
+3,483, in its random-start part). The other eight runs passed.
+
+Fix
+---
+
+The top drives ``axi_arvalid`` as the walker's valid AND ``rst_n``
+(fa6c047). The walker is unchanged: in the window it may still take a
+handshake that the port did not make, and its own reset clears that state
+4 to 5 cycles later. After the fix, ``make bench`` passes all ten runs, and
+``reset_core`` prints ``16 core resets in a miss stream, 0 reads taken with
+rst_n low``; it grew from 35,129 to 40,051 cycles. Every release run of the
+top plants the ungated valid again (``tests/cases/axi_arvalid_ungated.patch``,
+fault ``axi_arvalid_ungated``) and expects ``reset_core`` to fail.
+
+The path from ``rst_n`` to ``axi_arvalid`` keeps the reset ports' bound of
+one core period (``set_max_delay -ignore_clock_latency 943``, no hold
+check). OpenSTA reads it less the port's output delay, so on the
+synthesized a0 top::
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: axi_arvalid (output port clocked by clk)
+   Path Group: path delay
+     35.33   37.13 ^ _7967_/Y (AND2x2_ASAP7_75t_L)
+    943.00  943.00   max_delay
+   -424.40  518.60   output external delay
+            481.47   slack (MET)
+
+So the fabric sees the port low at every clk edge a period or more after
+``rst_n`` falls; an edge within a period of the fall may still see it high,
+and the interface counts a read taken there as outstanding at the
+assertion. The crossings check, run on the synthesized top with stub
+partition views, finds ``rst_n`` only at its synchroniser (``rst_n
+asynchronous u_reset.u_core_sync.stage[0] clk reset/rst_n``); the path to
+the output port ends at no register.
+
+Two flow scripts needed a change. The top's ECO stage collects the
+registers on output paths from ``find_timing_paths -to [all_outputs]``,
+and the new path starts at the ``rst_n`` port, where ``get_cells
+-of_objects`` fails (``STA-2204``); such a start is now skipped (93c705d).
+The walker's placement comment on its AXI4 port buffers gave the 88%
+budget of an earlier release; it now gives the present 80% and 84%
+(160 ps and 123 ps inside) and keeps the buffers out, so the walker's
+layout does not change.
+
+Early sign-off of the synthesized top passes at both revisions with the
+copied limits (``sdc 21 of 21``), and the top's mutants check on the
+changed RTL passes with the same two listed survivors as before (numbers
+19 and 104, runs/mutants.rst).
+
+No ECO script or metal patch of release 1.1 is left unused by the new
+layout: the b0 ECO runs again as it is.

@@ -17,6 +17,41 @@ runs/gpc_top/6_final.png.
 
 ## Status
 
+**Release 1.2 is not signed off yet.** Release 1.1's RTL let the walker
+issue AXI4 reads in the 4 to 5 clk cycles after `rst_n` fell, and a memory
+that follows the interface's reset rule could answer such a read after the
+release on a reused ID (wrong verdicts after a core reset). The top now
+gates `axi_arvalid` with `rst_n` (fa6c047), the testbench checks that no AR
+transfer happens with `rst_n` low and has a `reset_core` sub-case that fails
+on release 1.1's RTL and passes now (765de21), and every release run of the
+top plants the ungated valid as a fault (1f13c07). The locked limits now
+hold the top's `func_b0` port budgets (check channels 50%, AXI4 55%). The
+record is runs/release_1.2.rst.
+
+Every level must be laid out again from the changed RTL and both revisions
+signed off. One `make -j3 signoff-all SIGNOFF_RECORD=--record` in a fresh
+clone with an empty build folder started on 2026-12-27 at 21:47 at 93c705d
+and was moved to 1f13c07 at 23:43, before any sign-off run began (the later
+commits change only the testbench, the top's release faults and the
+documents, which no layout stage reads). Its results are in the table below
+as far as they came in; a level without a verdict has not been signed off.
+
+| Level | Revision | Full run (`--record`) | Release run (`--release`) |
+| --- | --- | --- | --- |
+| `gpc_slice` | a0 | not run yet (layout done, 23,882 routed cells as in release 1.1) | not run yet |
+| `gpc_walker` | a0 | not run yet (detailed routing) | not run yet |
+| `gpc_top` | a0 | not run yet (layout waits for the walker) | not run yet |
+| `gpc_slice` | b0 | not run yet | not run yet |
+| `gpc_walker` | b0 | not run yet | not run yet |
+| `gpc_top` | b0 | not run yet (ECO waits for the a0 top) | not run yet |
+
+`make ci` passed in a fresh clone of 003e7ec with an empty HOME ("ci: 6
+passed, 0 failed") in 22 min 33 s, at low priority beside the walker's
+detailed routing.
+
+Releases 1.1, 1.0.1 and 1.0 below build from their commits. Their RTL has
+the AXI4 reset fault above.
+
 **Release 1.1 is the design at commit fb29f3c** (runs/release_1.1.rst; its
 build inputs equal those of 43c1ba3, and later commits change only the README
 and records).
@@ -141,6 +176,13 @@ configurations have not changed since. It was not run again on the release
 build. The hand-off views of both revisions from the release build pass the
 hand-off check (`make views views-b0`).
 
+Open:
+
+- Release 1.2 (above): the layout of every level from the changed RTL, the
+  b0 ECO on it, and sign-off of both revisions, in full and with
+  `--release`, with the own scripts. Until they pass, no release carries
+  the AXI4 reset fix.
+
 Open (weaknesses; none of them is a sign-off item):
 
 - One mutant survives without a test (the walker's invalidation command
@@ -203,7 +245,8 @@ Closed:
   Murphi models (`make model`, both pass, fourth pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
   which pass on RTL and in sign-off's gate-level runs of every level.
-- Every level of both revisions of release 1.1 signed off, in full and
+- Every level of both revisions of release 1.1 (RTL before the AXI4 reset
+  fix) signed off, in full and
   with `--release`, from one `make -j3 signoff-all` on an empty build
   folder (table above), with flat timing across the hierarchy, every own
   script, and the hand-off views of both revisions (`make views`, `make
