@@ -87,9 +87,11 @@ budget of an earlier release; it now gives the present 80% and 84%
 layout does not change.
 
 Early sign-off of the synthesized top passes at both revisions with the
-copied limits (``sdc 21 of 21``), and the top's mutants check on the
-changed RTL passes with the same two listed survivors as before (numbers
-19 and 104, runs/mutants.rst).
+copied limits (``sdc 21 of 21``). The top's bench, coverage and mutants
+checks (``signoff run --only lock,design,bench,mutants,coverage``) on the
+changed RTL with release 1.1's testbench passed, with the same two listed
+survivors as before (numbers 19 and 104, runs/mutants.rst); with the new
+testbench they run in ``make ci`` and in every sign-off run.
 
 No ECO script or metal patch of release 1.1 is left unused by the new
 layout: the b0 ECO runs again as it is.
