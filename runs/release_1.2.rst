@@ -95,3 +95,53 @@ testbench they run in ``make ci`` and in every sign-off run.
 
 No ECO script or metal patch of release 1.1 is left unused by the new
 layout: the b0 ECO runs again as it is.
+
+Interface and plan corrections
+------------------------------
+
+Twelve places where the interface, the plan or the integration notes said
+something false or left an outcome open were corrected (39ce388), without a
+change to the RTL. How each new figure was checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - How it was checked
+   * - A level-1 beat reaches the slices 4 to 10 clk cycles after its R
+       transfer
+     - Counted from ``gpc_walker_beats``, ``gpc_walker_fill`` and
+       ``gpc_walker_pick``: a grant in cycle 2 at the earliest, and in
+       cycle 8 at the latest behind three buffered beats, uniform fills
+       taking turns and one invalidation command, then two register
+       stages. A scratch sby proof (abc pdr) over those three modules with
+       free slot inputs gave the same bounds and a cover reached cycle 8;
+       it was not kept in the repository and was not run on the whole
+       walker. A bench trace showed cycle 4. A uniform fill's broadcast
+       time is left free in the text.
+   * - Only descriptors that resolved a check are installed; a check
+       between broadcast and install misses
+     - A scratch bench probe, not committed: after a miss of one
+       descriptor and 60 quiet cycles, the other descriptor of its beat
+       read the line again and the first one hit; a second check of the
+       same descriptor accepted 5 or 6 cycles after the beat's R transfer
+       caused a second read.
+   * - A counter or FAULT_LAST includes a handshake from the second clk
+       edge after it
+     - Read from ``gpc_regs`` (a tap register, then the counter), and a
+       short scratch simulation of that module.
+   * - A ring response starts 7 or 8 ring_clk cycles after its request on
+       an idle ring
+     - Counted from the ring node and the crossing's stages; a traced
+       ``+test=ring`` run gave 7.
+   * - The ring side sees the core leave reset 8 to 20 ns after ``rst_n``
+       rises
+     - A scratch simulation of ``gpc_reset`` over 4,000 random release
+       times gave 7.87 to 13.73 ns without metastability. One late
+       synchroniser stage adds a ring_clk cycle (18.8 ns), both late give
+       5 clk plus 3 ring_clk cycles (19.7 ns), so the text says 20 ns
+       where 19 had been asked.
+   * - The walker's AXI4 budgets, 80% in and 84% out (160 and 123 ps
+       inside, 236 and 273 ps for the top's b0 run)
+     - The walker's SDC and sign-off configuration (754.4 and 792.2 ps
+       outside) and the b0 ECO's port report (273.5 ps allowed).
