@@ -391,10 +391,20 @@ records beside this table give the tool's lines, the diagnosis and the fix.
      - 0
      - passed (sign-off)
      - 3,349, 3,017, 1,273; b0 top 1,298
+   * - Release 1.2 clean build (in progress), partitions
+     - 93c705d, moved to 1f13c07 before any sign-off run
+     - gpc_slice, gpc_walker
+     - final layout (flow summary); 23,882 and 20,058 routed cells, as in release 1.1
+     - +7, +5
+     - 0
+     - +6, +6
+     - 0
+     - 0 router violations
+     - not read
 
 Records: *Sizing run* (PENDING_ENTRIES), *First placement of every level*,
 *Clock tree and routing of the partitions*, *b0 AXI4 pin move on the a0
-placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*, *Trial: the top's hold margin on partition inputs only*, *Clean build: one make signoff from an empty build folder*, *Release 1.0: one make signoff from an empty build folder, every check passing*, *Release 1.1: hold and scan shift buffers recovered at their causes*, *Top hold through the partitions' timing models*. The layout pictures and report excerpts of each level are in the
+placement*, *First full pass of the partitions, and the top's clock tree*, *Second pass: the top's first sign-off runs, the slice laid out again*, *Third pass: review cases, the slice's clock leaves, nets across the row*, *b0 ECO trial on the third-pass databases*, *Fourth pass: every level laid out again for sign-off*, *Fifth pass: flat timing closed, revision b0 of record*, *Trial: the top's hold margin on partition inputs only*, *Clean build: one make signoff from an empty build folder*, *Release 1.0: one make signoff from an empty build folder, every check passing*, *Release 1.1: hold and scan shift buffers recovered at their causes*, *Top hold through the partitions' timing models*, *Release 1.2: the AXI4 port issues no read while rst_n is low*. The layout pictures and report excerpts of each level are in the
 folder of its name.
 
 Each pass is named by the date and the commits of its record:

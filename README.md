@@ -39,7 +39,7 @@ as far as they came in; a level without a verdict has not been signed off.
 | Level | Revision | Full run (`--record`) | Release run (`--release`) |
 | --- | --- | --- | --- |
 | `gpc_slice` | a0 | not run yet (layout done, 23,882 routed cells as in release 1.1) | not run yet |
-| `gpc_walker` | a0 | not run yet (detailed routing) | not run yet |
+| `gpc_walker` | a0 | not run yet (layout done, 20,058 routed cells as in release 1.1) | not run yet |
 | `gpc_top` | a0 | not run yet (layout waits for the walker) | not run yet |
 | `gpc_slice` | b0 | not run yet | not run yet |
 | `gpc_walker` | b0 | not run yet | not run yet |
