@@ -185,7 +185,14 @@ Open:
 - Release 1.2 (above): the layout of every level from the changed RTL, the
   b0 ECO on it, and sign-off of both revisions, in full and with
   `--release`, with the own scripts. Until they pass, no release carries
-  the AXI4 reset fix.
+  the AXI4 reset fix. The clean build runs slowly on this machine: the
+  walker's detailed routing took 3 h 37 min at 7 threads (release 1.1: 1 h
+  45 min), its first two hours beside testbench builds and CI, so one
+  `make -j3 signoff-all` from an empty folder takes longer than a working
+  session here.
+- The ten bench runs took 51 s (slice) and 46 s (walker) in release 1.2's
+  partition runs, past the 40 s at which sign-off warns that gatesim and
+  mutants slow down; `reset_core` grew by 4,922 cycles for the new case.
 
 Open (weaknesses; none of them is a sign-off item):
 
