@@ -268,7 +268,7 @@ Closed:
 
 ## Targets and results
 
-Release 1.1's figures, from the clean build of 2026-12-27 (clean build (43c1ba3)); release 1.0's are in runs/release_1.0.rst.
+Release 1.1's figures, from the clean build of 2026-12-27 (clean build (43c1ba3)); release 1.0's are in runs/release_1.0.rst. Release 1.2's partitions give the same figures in its clean build; its top is not signed off yet (Status).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
