@@ -145,3 +145,37 @@ change to the RTL. How each new figure was checked:
        inside, 236 and 273 ps for the top's b0 run)
      - The walker's SDC and sign-off configuration (754.4 and 792.2 ps
        outside) and the b0 ECO's port report (273.5 ps allowed).
+
+Clean build
+-----------
+
+``make -j3 signoff-all SIGNOFF_RECORD=--record`` started in a fresh clone
+with an empty build folder on 2026-12-27 at 21:47, at 93c705d and the
+default threads. At 23:43 the clone was moved to 1f13c07, before any
+sign-off run had begun; the commits between change only the testbench, the
+top's release faults and the documents, which no layout stage reads.
+
+The partitions' layouts equal release 1.1's: 23,882 and 20,058 routed
+cells, 0 router violations, and the same sign-off figures (the full runs
+with ``--record`` left runs/signoff.csv unchanged). Their detailed routing
+took 2 h 3 min (slice) and 3 h 37 min (walker) at 7 threads, against the
+walker's 1 h 45 min in release 1.1, the first two hours beside testbench
+builds and CI. Both a0 full runs gave SIGNOFF PASS with 28 checks
+(slice setup +7.4 ps, hold +6.1 ps, mutants 100%; walker +5.2 ps, +6.0 ps,
+96.7%). Their bench runs took 51 s and 46 s, past the 40 s at which
+sign-off warns.
+
+The new a0 top placed 5,788 cells (setup +41 ps at placement), built its
+tree with setup +20 ps at SS and hold +6 ps at FF (7,848 cells), and routed
+with no router violations. Before its ECO stage::
+
+   setup wns ns, SS           0.002
+   hold wns ns, FF            -0.002
+   hold tns ns, FF            -0.002
+   placed cells               7918
+
+At 04:30 on 2026-12-28 the top's ECO stage was running, and the partitions'
+a0 release runs and b0 full runs had passed 24 to 26 checks each with none
+failed. The build did not finish in this session; the top's a0 and b0
+sign-off, the b0 ECO, the release runs and the own scripts on release 1.2
+have not run.
