@@ -394,10 +394,20 @@ records beside this table give the tool's lines, the diagnosis and the fix.
    * - Release 1.2 clean build (in progress), partitions
      - 93c705d, moved to 1f13c07 before any sign-off run
      - gpc_slice, gpc_walker
-     - final layout (flow summary); 23,882 and 20,058 routed cells, as in release 1.1
+     - a0 full sign-off (SIGNOFF PASS, 28 checks each); 23,882 and 20,058 routed cells, as in release 1.1
      - +7, +5
      - 0
      - +6, +6
+     - 0
+     - 0 router violations
+     - not read
+   * - Release 1.2 clean build (in progress), a0 top
+     - 93c705d (layout inputs equal 1f13c07's)
+     - gpc_top
+     - detailed route, before the ECO stage (flow summary); 7,918 cells
+     - +2
+     - 0
+     - -2 (FF)
      - 0
      - 0 router violations
      - not read
