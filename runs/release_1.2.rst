@@ -174,8 +174,9 @@ with no router violations. Before its ECO stage::
    hold tns ns, FF            -0.002
    placed cells               7918
 
-At 04:30 on 2026-12-28 the top's ECO stage was running, and the partitions'
-a0 release runs and b0 full runs had passed 24 to 26 checks each with none
+At 04:47 on 2026-12-28 the top's ECO stage was running, the slice's b0 full
+run had given SIGNOFF PASS with 29 checks, and the partitions' a0 release
+runs and the walker's b0 full run had passed 26 to 28 checks each with none
 failed. The build did not finish in this session; the top's a0 and b0
 sign-off, the b0 ECO, the release runs and the own scripts on release 1.2
 have not run.

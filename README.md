@@ -34,7 +34,7 @@ clone with an empty build folder started on 2026-12-27 at 21:47 at 93c705d
 and was moved to 1f13c07 at 23:43, before any sign-off run began (the later
 commits change only the testbench, the top's release faults and the
 documents, which no layout stage reads). Its results are in the table below
-as far as they came in by 04:30 on 2026-12-28, when the top's ECO stage was
+as far as they came in by 04:47 on 2026-12-28, when the top's ECO stage was
 running; a level without a verdict has not been signed off.
 The partitions' layouts equal release 1.1's (same routed cells and
 figures; their full runs with `--record` left runs/signoff.csv unchanged).
@@ -43,11 +43,11 @@ sign-off warns.
 
 | Level | Revision | Full run (`--record`) | Release run (`--release`) |
 | --- | --- | --- | --- |
-| `gpc_slice` | a0 | SIGNOFF PASS, 28 checks (setup +7.4 ps, hold +6.1 ps, mutants 100%) | running at the stop (24 checks passed, none failed) |
-| `gpc_walker` | a0 | SIGNOFF PASS, 28 checks (setup +5.2 ps, hold +6.0 ps, mutants 96.7%) | running at the stop (24 checks passed, none failed) |
+| `gpc_slice` | a0 | SIGNOFF PASS, 28 checks (setup +7.4 ps, hold +6.1 ps, mutants 100%) | running at the stop (28 checks passed, none failed) |
+| `gpc_walker` | a0 | SIGNOFF PASS, 28 checks (setup +5.2 ps, hold +6.0 ps, mutants 96.7%) | running at the stop (26 checks passed, none failed) |
 | `gpc_top` | a0 | not run (routed with 0 router violations; before its ECO stage setup +2 ps at SS, hold -2 ps at FF) | not run |
-| `gpc_slice` | b0 | running at the stop (25 checks passed, none failed) | not run |
-| `gpc_walker` | b0 | running at the stop (26 checks passed, none failed) | not run |
+| `gpc_slice` | b0 | SIGNOFF PASS, 29 checks | not run |
+| `gpc_walker` | b0 | running at the stop (27 checks passed, none failed) | not run |
 | `gpc_top` | b0 | not run (its ECO waits for the a0 top) | not run |
 
 `make ci` passed in a fresh clone of 003e7ec with an empty HOME ("ci: 6
