@@ -2,15 +2,20 @@
 
 # Reset ports
 # Both resets are asserted asynchronously and feed the first stage of a reset
-# synchroniser in each clock, which takes any arrival. rst_n also gates
-# axi_arvalid, where the one-core-period bound, less the AXI4 output budget,
-# has the fabric see the port low at every clk edge a period or more after
-# rst_n falls. The bound also keeps the wires short, and no hold check
-# applies.
+# synchroniser in each clock, which takes any arrival. The one-core-period
+# bound keeps those wires short, and no hold check applies.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# rst_n also gates axi_arvalid. One period of this mode's clk, less the AXI4
+# output budget, has the fabric see the port low at every clk edge a period
+# or more after rst_n falls. In the functional modes that is the 943 ps
+# above; in shift, whose clk period is 10 ns and whose output budget is 4 ns,
+# a 943 ps bound would leave the path a negative requirement.
+set_max_delay -ignore_clock_latency [get_property [get_clocks clk] period] \
+  -from [get_ports rst_n] -to [get_ports axi_arvalid]
 
 # Ring crossing
 # Register requests and responses cross by a toggle through three-flop
