@@ -13,16 +13,42 @@ from the a0 databases by an ECO that keeps the outline, the logic and the
 clock tree.
 
 Unless a figure names another release, the figures on this page are those
-of release 1.1, which lays out every level again. They come from the release's clean build of 2026-12-27, made
-from an empty build folder with the build inputs of 43c1ba3, in which every
-level of both revisions passed sign-off (*Release 1.1: hold and scan shift
-buffers recovered at their causes*, section "Clean build of release 1.1").
-Its a0 levels are the partitions laid out again and the top's second
-layout, and their final layouts equal those of the release's work build
-byte for byte (same record, sections "Partitions" and "Top, second run
-(double spacing on the clock runs)"). Its b0 top is the b0 ECO of 43c1ba3
-on that a0 top (same record, sections "b0, second run" and "b0, third
-run").
+of release 1.2, which gates ``axi_arvalid`` with ``rst_n`` at the top and
+lays out every level again. The partitions' layouts came out the same as
+release 1.1's (23,882 and 20,058 routed cells, and the same figures), and
+the top's layout is new.
+
+The figures come from the release's clean build. ``make -j3 signoff-all
+SIGNOFF_RECORD=--record`` was started from an empty build folder on
+2026-12-27 at 21:47 at 93c705d, and moved to 1f13c07 before any sign-off
+run began. It was interrupted and resumed in the same build folder on
+2026-12-28 at 6cac9bf, where content stamps skip the stages that had
+finished, and the commits in between change only documents. The top's a0
+full run then failed on scan shift slack, because of the constraint on the
+path from ``rst_n`` to ``axi_arvalid``. The constraint was corrected in
+a7dfcd4 without a change to the layout. The top's a0 and b0 sign-off runs,
+their release runs and the project's own checks ran at a7dfcd4, and the
+release is the design at a7dfcd4 (*Release 1.2: the AXI4 port issues no
+read while rst_n is low*, sections "Clean build", "Second session: the
+build resumed" and "Sign-off at a7dfcd4"). Every level of both revisions
+passed sign-off. Flat timing, one of the project's own checks, reads the
+whole block with its five partition copies.
+
+.. list-table:: Sign-off and flat timing of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - a0
+     - b0
+   * - ``gpc_slice``, ``gpc_walker``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``gpc_top``
+     - SIGNOFF PASS, 29 checks, setup +17.8 ps at SS, hold +8.0 ps at FF
+     - SIGNOFF PASS, 30 checks, setup +32.5 ps at SS, hold +6.1 ps at FF
+   * - Flat timing (``func``, ``func_b0``)
+     - setup +5.4 ps at SS, hold +3.8 ps at FF
+     - setup +5.4 ps at SS, hold +10.4 ps at FF
 
 The pin positions, port budgets, clock arrivals and IR drops below are
 printed by ``make integration-figures``, which reads the final layout, the
@@ -30,21 +56,21 @@ sign-off runs, the bump file and the constraints of each revision. The
 figures of both revisions on this page come from its run on the clean
 build, and the few others name their source where they appear:
 
-.. list-table:: Inputs of the figures, clean build of release 1.1 (2026-12-27, 43c1ba3)
+.. list-table:: Inputs of the figures, clean build of release 1.2 (2026-12-28, a7dfcd4)
    :header-rows: 1
 
    * - Revision
      - Final layout of the top
      - Sign-off run, every level
    * - a0
-     - ``build/gpc_top/6_final.def`` (written 11:00 UTC)
-     - ``build/signoff``, SIGNOFF PASS (slice and walker 10:38, top
-       12:06 UTC)
+     - ``build/gpc_top/6_final.def`` (written 05:34 UTC)
+     - ``build/signoff``, SIGNOFF PASS (slice 06:14, walker 06:16, top
+       09:08 UTC)
    * - b0
      - ``build/gpc_top/b0/6_final.odb`` (b0 ECO), read as the DEF that the
        target writes from it
-     - ``build/signoff/b0``, SIGNOFF PASS (slice and walker 11:20, top
-       12:22 UTC)
+     - ``build/signoff/b0``, SIGNOFF PASS (slice 07:22, walker 07:23, top
+       09:08 UTC)
 
 In both revisions the layout read is byte for byte the one that the top's
 sign-off run judged. The target fails when an input is missing or a figure
@@ -235,7 +261,10 @@ In scan shift (mode ``shift``, the same for both revisions) both clocks run
 at 10 ns and every port has 40%, which is 4000.0 ps. ``rst_n`` and
 ``ring_rst_n`` have no budget against a clock edge. Their wires inside the
 block are bounded to 943 ps from the port in every mode, and no hold check
-applies, because each feeds only the first stage of a reset synchroniser.
+applies, because each feeds the first stage of a reset synchroniser.
+``rst_n`` also gates ``axi_arvalid``, and that path is bounded by one
+``clk`` period of the mode instead (943 ps in ``func`` and ``func_b0``,
+10 ns in ``shift``).
 
 Clocks and resets
 -----------------
@@ -295,72 +324,73 @@ across the block.
    * - ``clk``
      - 18,166
      - SS
-     - 464.9
-     - 422.4
-     - 497.9
-     - 465.0
-     - 422.4
-     - 498.1
+     - 538.2
+     - 486.5
+     - 567.4
+     - 538.1
+     - 492.0
+     - 567.5
    * - ``clk``
      - 18,166
      - TT
-     - 359.6
-     - 317.6
-     - 387.5
-     - 359.7
-     - 320.0
-     - 387.6
+     - 412.7
+     - 366.3
+     - 435.6
+     - 412.6
+     - 368.4
+     - 435.7
    * - ``clk``
      - 18,166
      - FF
-     - 298.8
-     - 258.0
-     - 323.0
-     - 298.8
-     - 260.0
-     - 323.1
+     - 340.9
+     - 297.2
+     - 360.0
+     - 340.8
+     - 298.7
+     - 360.0
    * - ``ring_clk``
      - 165
      - SS
-     - 199.1
-     - 190.2
-     - 240.4
-     - 199.1
-     - 190.2
-     - 240.4
+     - 203.0
+     - 194.6
+     - 221.0
+     - 203.0
+     - 194.6
+     - 221.0
    * - ``ring_clk``
      - 165
      - TT
-     - 153.2
-     - 147.0
-     - 187.3
-     - 153.2
-     - 147.0
-     - 187.3
+     - 156.1
+     - 146.8
+     - 168.9
+     - 156.1
+     - 146.8
+     - 168.9
    * - ``ring_clk``
      - 165
      - FF
-     - 127.0
-     - 120.3
-     - 156.6
-     - 127.0
-     - 120.3
-     - 156.6
+     - 129.3
+     - 119.9
+     - 140.2
+     - 129.3
+     - 119.9
+     - 140.2
 
-The top's clock tree is new in release 1.1. It drives the partitions' clock runs
-through 41 BUFx12 pads where release 1.0 needed 260, and its hand-built
-clock nets are routed at double spacing (*Release 1.1: hold and scan shift
-buffers recovered at their causes*, section "Top, second run (double spacing
-on the clock runs)"). Its mean ``clk`` arrival at SS is 89.7 ps earlier
-than release 1.0's, and the spread from the earliest to the latest register
-is 75.5 ps against 94.9 ps. The ``ring_clk`` figures moved by 6.1 ps at
-most.
+The top's clock tree is built again with release 1.2's new top layout. It
+has 230 buffers ahead of its clock runs, where release 1.1 had 41 BUFx12
+pads and release 1.0 needed 260, and its hand-built clock nets are routed at
+double spacing (*Release 1.1: hold and scan shift buffers recovered at their
+causes*, section "Top, second run (double spacing on the clock runs)"). The
+spread of ``clk`` from the earliest to the latest register at SS is 80.9 ps
+in a0, which is also the core skew that flat timing reports, against the
+limit of 100 ps.
 
 The b0 ECO keeps the clock tree's cells and their placement and reroutes
-only the signal nets it touches. The b0 means are within 0.1 ps of those of
-a0 and the latest arrivals within 0.2 ps. The earliest ``clk`` arrival is
-the same at SS and later by 2.4 ps at TT and 2.0 ps at FF in b0. The
-``ring_clk`` figures are the same in both revisions.
+only the signal nets it touches. The b0 means and latest arrivals are
+within 0.1 ps of those of a0. The earliest ``clk`` arrival is later in b0,
+by 5.5 ps at SS, 2.1 ps at TT and 1.5 ps at FF, so flat timing reports a
+core skew of 75.6 ps in ``func_b0``. The ``ring_clk`` figures are the same
+in both revisions.
 
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted asynchronously,
 and are synchronized inside. Their minimum lengths, their delays through the
@@ -414,10 +444,10 @@ The chain lengths are listed in *Elsinore-GPC plan*, section "Scan".
 In release 1.1 the tree stage links every chain again in the order of the
 clock tree, so the order of the flops along each chain is new, but every
 chain keeps its domain, its length and its last flop. The scan shift
-simulation passed through every chain of the layouts of the clean build of
-2026-12-27, at every level and through the a0 and b0 tops (*Release 1.1:
-hold and scan shift buffers recovered at their causes*, sections "Scan
-chains by clock leaf" and "Clean build of release 1.1").
+simulation passed through every chain of the layouts of release 1.1's
+clean build of 2026-12-27, at every level and through the a0 and b0 tops
+(*Release 1.1: hold and scan shift buffers recovered at their causes*,
+sections "Scan chains by clock leaf" and "Clean build of release 1.1").
 
 Power
 -----
@@ -453,10 +483,10 @@ budget of its own.
      - b0 ``VSS``
    * - ``gpc_top``
      - 2.0%
-     - 1.61% (11.3 mV)
-     - 1.81% (12.6 mV)
-     - 1.61% (11.3 mV)
-     - 1.81% (12.6 mV)
+     - 1.64% (11.4 mV)
+     - 1.83% (12.8 mV)
+     - 1.64% (11.4 mV)
+     - 1.83% (12.8 mV)
    * - ``gpc_slice``
      - 1.0%
      - 0.33% (2.3 mV)
@@ -470,15 +500,15 @@ budget of its own.
      - 0.26% (1.8 mV)
      - 0.26% (1.8 mV)
 
-Adding the top's worst drop to the worst partition's gives 1.94% on ``VDD``
-and 2.11% on ``VSS`` in both revisions, against 3%. The two worst points
+Adding the top's worst drop to the worst partition's gives 1.97% on ``VDD``
+and 2.13% on ``VSS`` in both revisions, against 3%. The two worst points
 are not the same cell, so a real cell sees less. The top's worst points
 are in slice 1 in both revisions, at (134.6, 78.4) um on ``VDD`` and
 (134.6, 78.0) um on ``VSS``. The b0 ECO adds buffers and resizes cells on
 the grid of a0, and its worst drop is within 0.001% of the a0 figure.
 
 The drop is analysed with the power of the sign-off runs at the sustained
-hit workload, 108.9 mW for the block in both revisions, of which each
+hit workload, 110.3 mW for the block in both revisions, of which each
 slice takes 23.1 mW and the walker 13.9 mW. Note that it
 counts every SRAM with the power of its model (about 3 mW) and, on top of
 that, the specification's allowance for IR analysis (3 mW for each 256x64
@@ -498,7 +528,9 @@ were built from its databases and passed the target's own check of the
 folder (*Release 1.0: one make signoff from an empty build folder, every
 check passing*, section "Hand-off views"), and so did release 1.1's from
 its clean build (*Release 1.1: hold and scan shift buffers recovered at
-their causes*, section "Clean build of release 1.1").
+their causes*, section "Clean build of release 1.1"). Release 1.2's folders
+are checked by ``make views views-b0``, which has not yet been run on its
+build.
 
 .. list-table::
    :header-rows: 1
@@ -540,16 +572,16 @@ resets, scan chains, supply pins and every other pin are unchanged, and b0 is
 proved equivalent to the a0 RTL.
 
 The b0 ECO leaves the logic, the clock tree and the outline of the a0 top
-unchanged. Its log counts 145 cells added, 54 resized and 135 removed,
-which is 2.48% of the a0 top's 8,040 cells, and the b0 sign-off run of the
-top counts 2.79% changed, both against the limit of 5%. The removed cells
-are the a0 hold cells and buffers behind the moved AXI4 inputs. The ECO
-repairs setup to a margin of 40 ps, as the a0 top's layout does, because
-flat timing across the hierarchy counts the port budgets from another
-clock reference than the top's sign-off run. The b0 top met setup by
-12.4 ps in ``func_b0`` at SS and hold by 6.3 ps at FF (*Release 1.1: hold
-and scan shift buffers recovered at their causes*, sections "b0, second
-run", "b0, third run" and "Clean build of release 1.1").
+unchanged. The b0 sign-off run of the top counts 3.27% of the top's cells
+changed, against the limit of 5%. The ECO removes the a0 hold buffers behind
+the moved AXI4 inputs, because the longer wire from the east end leaves no
+room for their delay. It repairs setup to a margin of 40 ps, as the a0
+top's layout does, because flat timing across the hierarchy counts the port
+budgets from another clock reference than the top's sign-off run. In
+``func_b0`` the ECO's port report gives the top's share of the AXI4 paths as
+217.2 ps of the 235.8 ps allowed on inputs and 249.5 ps of 273.5 ps on
+outputs (*Release 1.2: the AXI4 port issues no read while rst_n is low*,
+sections "Second session: the build resumed" and "Sign-off at a7dfcd4").
 
 In release 1.0's hand-off views the b0 LEF differed from that of a0 in the
 220 AXI4 pins and in obstructions that reached the east end. The b0
