@@ -18,16 +18,18 @@ lays out every level again. The partitions' layouts came out the same as
 release 1.1's (23,882 and 20,058 routed cells, and the same figures), and
 the top's layout is new.
 
-The figures come from the release's clean build. ``make -j3 signoff-all
+The figures come from the release's build, made in one build folder that
+started empty. ``make -j3 signoff-all
 SIGNOFF_RECORD=--record`` was started from an empty build folder on
 2026-12-27 at 21:47 at 93c705d, and moved to 1f13c07 before any sign-off
-run began. It was interrupted and resumed in the same build folder on
+run began. It was stopped by the end of a session and run again in the same folder on
 2026-12-28 at 6cac9bf, where content stamps skip the stages that had
 finished, and the commits in between change only documents. The top's a0
 full run then failed on scan shift slack, because of the constraint on the
 path from ``rst_n`` to ``axi_arvalid``. The constraint was corrected in
 a7dfcd4 without a change to the layout. The top's a0 and b0 sign-off runs,
-their release runs and the project's own checks ran at a7dfcd4, and the
+the b0 release runs, the top's a0 release run and the project's own
+checks ran at a7dfcd4 in a second make, and the
 release is the design at a7dfcd4 (*Release 1.2: the AXI4 port issues no
 read while rst_n is low*, sections "Clean build", "Second session: the
 build resumed" and "Sign-off at a7dfcd4"). Every level of both revisions
@@ -53,10 +55,9 @@ whole block with its five partition copies.
 The pin positions, port budgets, clock arrivals and IR drops below are
 printed by ``make integration-figures``, which reads the final layout, the
 sign-off runs, the bump file and the constraints of each revision. The
-figures of both revisions on this page come from its run on the clean
-build, and the few others name their source where they appear:
+figures of both revisions on this page come from its run on that build, and the few others name their source where they appear:
 
-.. list-table:: Inputs of the figures, clean build of release 1.2 (2026-12-28, a7dfcd4)
+.. list-table:: Inputs of the figures, build of release 1.2 (2026-12-28, a7dfcd4)
    :header-rows: 1
 
    * - Revision
@@ -573,7 +574,8 @@ proved equivalent to the a0 RTL.
 
 The b0 ECO leaves the logic, the clock tree and the outline of the a0 top
 unchanged. The b0 sign-off run of the top counts 3.27% of the top's cells
-changed, against the limit of 5%. The ECO removes the a0 hold buffers behind
+changed, against the limit of 5% (the ECO's log: 162 added, 73 resized and
+135 removed, 2.96% of 7,946). The ECO removes the a0 hold buffers behind
 the moved AXI4 inputs, because the longer wire from the east end leaves no
 room for their delay. It repairs setup to a margin of 40 ps, as the a0
 top's layout does, because flat timing across the hierarchy counts the port

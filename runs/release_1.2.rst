@@ -177,6 +177,201 @@ with no router violations. Before its ECO stage::
 At 04:47 on 2026-12-28 the top's ECO stage was running, the slice's b0 full
 run had given SIGNOFF PASS with 29 checks, and the partitions' a0 release
 runs and the walker's b0 full run had passed 26 to 28 checks each with none
-failed. The build did not finish in this session; the top's a0 and b0
-sign-off, the b0 ECO, the release runs and the own scripts on release 1.2
-have not run.
+failed, when the session stopped and ended every run.
+
+Second session: the build resumed
+---------------------------------
+
+The build folder was kept. At 05:09 the same make ran again in the same
+clone, moved to 6cac9bf (the commits after 1f13c07 change only the README,
+the plan and records). The content stamps skipped every finished layout
+stage, and the stopped ones ran again:
+
+- The a0 top's ECO stage (25 min at 7 threads, one round, 10 port
+  registers given a clock buffer, 0 router violations, 10 clock cells
+  changed)::
+
+     setup wns ns, SS           0.018
+     hold wns ns, FF            0.008
+     clock slew ps, worst       149.9
+     placed cells               7946
+
+  Its worst setup path at SS is ``inv_req_valid`` into the invalidation
+  command registers (+18.0 ps); flat timing of this layout (below) reads
+  +5.4 ps.
+- The b0 ECO from the new a0 final database (1 h 18 min, two rounds; 135
+  a0 hold buffers taken out of the moved AXI4 inputs)::
+
+     setup wns ns, SS           0.033
+     hold wns ns, FF            0.007
+     placed cells               7973
+     cells changed pct          2.96
+
+  Its port report (top's share of each partition budget, func_b0)::
+
+     group        slack a0   slack b0    top ps a0    top ps b0    allowed
+     axi in          100.8       33.0        121.3        217.2      235.8
+     axi out         236.7       53.8         64.6        249.5      273.5
+
+The partitions' a0 full runs were run again, since make runs every
+sign-off target, and gave SIGNOFF PASS with 28 checks each and the same
+figures; their b0 full runs then gave SIGNOFF PASS with 29 checks each.
+
+The a0 top's full run failed
+----------------------------
+
+``signoff run signoff/gpc_top.toml --record -D revision=a0`` (started
+06:17) gave ``SIGNOFF FAIL gpc_top (not signed off): 28 passed; failed:
+slack``. Every other check passed (bench 14 of 14 in 50 s, gatesim 20 of
+20, lvs, power 110.26 mW, ir, macros, equiv, rtl, sdc 21 of 21). The slack
+check::
+
+   fail output_setup/shift/SS: -3.1575 ns (at least 0), rst_n to axi_arvalid; 1 of 135 endpoints miss, by 3.158 ns in all
+   fail output_setup/shift/TT: -3.1263 ns (at least 0), rst_n to axi_arvalid; 1 of 135 endpoints miss, by 3.126 ns in all
+   fail output_setup/shift/FF: -3.1092 ns (at least 0), rst_n to axi_arvalid; 1 of 135 endpoints miss, by 3.109 ns in all
+
+and the path at SS in scan shift::
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: axi_arvalid (output port clocked by clk)
+     0.0634 v _7967_/Y (AND2x2_ASAP7_75t_L)
+     0.1005 v axi_arvalid (out)
+     0.9430    0.9430   max_delay
+    -4.0000   -3.0570   output external delay
+             -3.1575   slack (VIOLATED)
+
+The top's reset bound (``set_max_delay -ignore_clock_latency 943`` from
+``rst_n``) is sourced in every mode. In shift, clk has a 10 ns period and
+the AXI4 outputs a 4 ns budget, so the new path from ``rst_n`` through the
+gate had a required time of -3.06 ns. The previous session had checked the
+path in func only (early sign-off's sdc check, and the flow's own timing,
+which runs func). The project's flat timing of the same layout failed the
+same way in shift (``FAIL setup WNS -3157.5 ps`` at SS, ``-3109.2 ps`` at
+FF) and passed in func (setup +5.4 ps at SS, hold +3.8 ps at FF, core skew
+80.9 ps).
+
+a7dfcd4 gives the path from ``rst_n`` to ``axi_arvalid`` its own bound of
+one period of the mode's clk: 943 ps in func and func_b0, as before, and
+10 ns in shift. No layout stage times shift, and func and func_b0 time the
+path as before, so no layout changed. ``signoff run --only
+sdc,exceptions,constrained,clocks,slack`` on the a0 and b0 tops passed with
+it (setup +17.8 and +32.5 ps; 9 exceptions, was 8).
+
+The b0 top's full run, which had started at 07:24 with the old bound, was
+stopped at 07:50, and with it the make; the partitions' a0 release runs
+were left to finish.
+
+Sign-off at a7dfcd4
+-------------------
+
+A second make in the same clone and build folder, at a7dfcd4 (started
+07:50, 2 h 59 min, exit 0)::
+
+   make -j3 -k -o signoff-partitions -o signoff-b0-partitions \
+     -o signoff-release-partitions-a0 signoff-checks-a0 signoff-checks-b0 \
+     signoff-release-top-a0 signoff-release-top-b0 SIGNOFF_RECORD=--record
+
+``-o`` takes the partitions' full runs of both revisions and their a0
+release runs as done; they ran at 6cac9bf, whose partition inputs equal
+a7dfcd4's. The content stamps skipped every layout stage. Verdicts of the
+build, with the commit at which each run ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Full run (``--record``)
+     - Release run (``--release``)
+   * - gpc_slice
+     - a0
+     - SIGNOFF PASS, 28 checks (6cac9bf)
+     - SIGNOFF PASS, 30 checks, 1 of 1 faults (6cac9bf)
+   * - gpc_walker
+     - a0
+     - SIGNOFF PASS, 28 checks (6cac9bf)
+     - SIGNOFF PASS, 30 checks, 4 of 4 faults (6cac9bf)
+   * - gpc_top
+     - a0
+     - SIGNOFF PASS, 29 checks (a7dfcd4)
+     - SIGNOFF PASS, 31 checks, 7 of 7 faults (a7dfcd4)
+   * - gpc_slice
+     - b0
+     - SIGNOFF PASS, 29 checks (6cac9bf)
+     - SIGNOFF PASS, 31 checks, 1 of 1 faults (a7dfcd4)
+   * - gpc_walker
+     - b0
+     - SIGNOFF PASS, 29 checks (6cac9bf)
+     - SIGNOFF PASS, 31 checks, 4 of 4 faults (a7dfcd4)
+   * - gpc_top
+     - b0
+     - SIGNOFF PASS, 30 checks (a7dfcd4)
+     - SIGNOFF PASS, 32 checks, 7 of 7 faults (a7dfcd4)
+
+The top's release runs planted all seven faults, ``axi_arvalid_ungated``
+among them, and each was caught. Figures of the full runs (runs/signoff.csv
+is this build's; the partitions' rows are unchanged from release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top a0, release 1.1
+     - Top a0, release 1.2
+     - Top b0, release 1.1
+     - Top b0, release 1.2
+   * - Setup at SS, hold at FF (ps)
+     - +28.0, +6.1
+     - +17.8, +8.0
+     - +12.4, +6.3
+     - +32.5, +6.1
+   * - Power (mW)
+     - 108.86
+     - 110.26
+     - 108.88
+     - 110.29
+   * - Routed cells
+     - 8,040
+     - 7,946
+     - 8,050
+     - 7,973
+   * - Exceptions, excepted endpoints
+     - 8, 1,484
+     - 9, 1,490
+     - 8, 1,484
+     - 9, 1,490
+   * - Cells changed by the b0 ECO
+     -
+     -
+     - 2.79%
+     - 3.27%
+
+The own scripts printed no FAIL line. Flat timing: func setup +5.4 ps at
+SS, hold +3.8 ps at FF, core skew 80.9 ps; func_b0 +5.4 ps, +10.4 ps, 75.6
+ps; shift met at SS (+242.9 ps, b0 +262.6 ps) and FF. The scan shift
+simulation passed at every level and through both tops, and the targets
+script met every target (1.6% SLVT, 123,532 cells with each partition copy
+counted).
+
+The top's power rose by 1.40 mW. Sign-off's instance power table of the a0
+top gives the top's own cells 4.03 mW (release 1.1: 2.62 mW), 2.87 mW of
+it in 532 BUFx12 clock buffers. The tree stage put 230 buffers ahead of
+the clock runs (release 1.1: 41), after its delay chain of 10 buffers set
+the register leaves' mean to 520 ps at SS, 175 ps after the tree builder's
+register tree (mean 345.7 ps). Why release 1.1's tree needed fewer was not
+analysed; its logs were on the machine that was replaced.
+
+The b0 ECO's full port report shows the check channels' inputs taking up
+to 230.0 ps at the top (``chk2``), against the 188.6 ps that the slices'
+70% outside budget leaves at b0's 50%::
+
+   chk0 in           58.2       71.7        219.1        219.2      188.6
+   chk2 in          -16.9       56.2        229.1        230.0      188.6
+   chk3 in            2.4       57.4        220.8        222.1      188.6
+
+Sign-off and flat timing pass at b0, because the slices' own input paths
+are shorter than their budget. Release 1.1's records give only the AXI4
+rows and ``chk1``, so whether its other check channels did the same is not
+known.
+
+Not run: one uninterrupted make at a7dfcd4 from an empty build folder.

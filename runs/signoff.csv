@@ -33,36 +33,36 @@ gpc_slice-b0,wire_length_um,208712
 gpc_top,bench_cycles,3416
 gpc_top,bench_hit_checks_per_kcycle,4000
 gpc_top,bench_hit_latency_cycles,4
-gpc_top,cell_area_um2,1272.62
+gpc_top,cell_area_um2,1297.1
 gpc_top,core_area_um2,69115.8
 gpc_top,die_area_um2,70311.6
-gpc_top,excepted_endpoints,1484
-gpc_top,exceptions,8
-gpc_top,hold_slack_ns,0.006064
-gpc_top,max_delays_ns,0.943
+gpc_top,excepted_endpoints,1490
+gpc_top,exceptions,9
+gpc_top,hold_slack_ns,0.007956
+gpc_top,max_delays_ns,10.943
 gpc_top,period_ns,0.943
-gpc_top,power_mw,108.862
-gpc_top,setup_slack_ns,0.028009
-gpc_top,synth_cells,5472
+gpc_top,power_mw,110.262
+gpc_top,setup_slack_ns,0.017837
+gpc_top,synth_cells,5342
 gpc_top,timed_endpoints,9388
-gpc_top,wire_length_um,156630
+gpc_top,wire_length_um,158298
 gpc_top-b0,bench_cycles,3416
 gpc_top-b0,bench_hit_checks_per_kcycle,4000
 gpc_top-b0,bench_hit_latency_cycles,4
-gpc_top-b0,cell_area_um2,1298.23
+gpc_top-b0,cell_area_um2,1326.27
 gpc_top-b0,core_area_um2,69115.8
 gpc_top-b0,die_area_um2,70311.6
-gpc_top-b0,eco_cells_changed,0.0278607
-gpc_top-b0,excepted_endpoints,1484
-gpc_top-b0,exceptions,8
-gpc_top-b0,hold_slack_ns,0.006305
-gpc_top-b0,max_delays_ns,0.943
+gpc_top-b0,eco_cells_changed,0.0327209
+gpc_top-b0,excepted_endpoints,1490
+gpc_top-b0,exceptions,9
+gpc_top-b0,hold_slack_ns,0.006128
+gpc_top-b0,max_delays_ns,10.943
 gpc_top-b0,period_ns,0.943
-gpc_top-b0,power_mw,108.885
-gpc_top-b0,setup_slack_ns,0.012389
-gpc_top-b0,synth_cells,5472
+gpc_top-b0,power_mw,110.29
+gpc_top-b0,setup_slack_ns,0.032534
+gpc_top-b0,synth_cells,5342
 gpc_top-b0,timed_endpoints,9388
-gpc_top-b0,wire_length_um,200196
+gpc_top-b0,wire_length_um,201846
 gpc_walker,bench_cycles,3416
 gpc_walker,bench_hit_checks_per_kcycle,4000
 gpc_walker,bench_hit_latency_cycles,4

@@ -10,52 +10,89 @@ block is built in ASAP7 as a top level with two hardened partitions (the slice,
 placed four times, and the walker), 14 SRAMs, for 1.06 GHz (943 ps) at SS,
 0.63 V, 100 C.
 
-![Routed top level from its merged GDS, with the partitions' cells: release 1.1's a0 top (clean build of 2026-12-27 at 43c1ba3, signed off), drawn by make image-gds-gpc_top. Cells tan, SRAMs blue, the top's routing on M4 (green), M5 (blue), M6 (magenta) and M7 (gold), the M8/M9 grid in grey outline, two details at four times the scale below](runs/release_1.1/gpc_top_6_final_gds.png)
+![Routed top level from its merged GDS, with the partitions' cells: release 1.2's a0 top (build of 2026-12-27 and 2026-12-28, laid out at 1f13c07 and 6cac9bf, signed off at a7dfcd4), drawn by make image-gds-gpc_top. Cells tan, SRAMs blue, the top's routing on M4 (green), M5 (blue), M6 (magenta) and M7 (gold), the M8/M9 grid in grey outline, two details at four times the scale below](runs/release_1.2/gpc_top_6_final_gds.png)
 
 Release 1.0's picture, drawn from the top's database alone, is
 runs/gpc_top/6_final.png.
 
 ## Status
 
-**Release 1.2 is not signed off yet.** Release 1.1's RTL let the walker
-issue AXI4 reads in the 4 to 5 clk cycles after `rst_n` fell, and a memory
-that follows the interface's reset rule could answer such a read after the
-release on a reused ID (wrong verdicts after a core reset). The top now
-gates `axi_arvalid` with `rst_n` (fa6c047), the testbench checks that no AR
-transfer happens with `rst_n` low and has a `reset_core` sub-case that fails
-on release 1.1's RTL and passes now (765de21), and every release run of the
-top plants the ungated valid as a fault (1f13c07). The locked limits now
-hold the top's `func_b0` port budgets (check channels 50%, AXI4 55%). The
-record is runs/release_1.2.rst.
+**Release 1.2 is the design at commit a7dfcd4** (runs/release_1.2.rst).
+Release 1.1's RTL let the walker issue AXI4 reads in the 4 to 5 clk cycles
+after `rst_n` fell, and a memory that follows the interface's reset rule
+could answer such a read after the release on a reused ID (wrong verdicts
+after a core reset). The top now gates `axi_arvalid` with `rst_n`
+(fa6c047), and the path from `rst_n` to `axi_arvalid` is bounded by one
+period of the mode's clk (a7dfcd4). The testbench checks that no AR
+transfer happens with `rst_n` low and has a `reset_core` sub-case that
+fails on release 1.1's RTL and passes now (765de21), and every release run
+of the top plants the ungated valid as a fault (1f13c07). The locked
+limits now hold the top's `func_b0` port budgets (check channels 50%,
+AXI4 55%).
 
-Every level must be laid out again from the changed RTL and both revisions
-signed off. One `make -j3 signoff-all SIGNOFF_RECORD=--record` in a fresh
-clone with an empty build folder started on 2026-12-27 at 21:47 at 93c705d
-and was moved to 1f13c07 at 23:43, before any sign-off run began (the later
-commits change only the testbench, the top's release faults and the
-documents, which no layout stage reads). Its results are in the table below
-as far as they came in by 04:47 on 2026-12-28, when the top's ECO stage was
-running; a level without a verdict has not been signed off.
+Every level of a0 was laid out again from the changed RTL, and b0 again by
+its ECO from the new a0 top. The build was made in one build folder,
+started empty, in two makes:
+
+1. `make -j3 signoff-all SIGNOFF_RECORD=--record`, started on 2026-12-27
+   at 21:47 at 93c705d, moved to 1f13c07 before any sign-off run, stopped
+   by the end of a session at 04:47 and run again on 2026-12-28 at 05:09
+   at 6cac9bf (the commits between change only documents; the content
+   stamps skipped every finished layout stage). It laid out every level of
+   both revisions and ran the partitions' full runs of both revisions and
+   their a0 release runs, which passed. The a0 top's full run failed on one
+   path, `rst_n` to `axi_arvalid` in scan shift (-3.158 ns at SS), whose
+   943 ps bound left it a negative requirement under shift's 4 ns output
+   budget. The project's flat timing failed on the same path. The make was
+   stopped.
+2. a7dfcd4 bounds that path by one clk period in each mode (943 ps in func
+   and func_b0, as before, and 10 ns in shift). No layout stage times
+   shift, so no layout changed. A second make at a7dfcd4 (07:50) took the
+   partitions' full runs and a0 release runs as done (`make -o`) and ran
+   the top's full runs of both revisions, every b0 release run, the top's
+   a0 release run and the own scripts of both revisions.
+
 The partitions' layouts equal release 1.1's (same routed cells and
-figures; their full runs with `--record` left runs/signoff.csv unchanged).
-Their bench runs took 51 s and 46 s in these runs, past the 40 s at which
-sign-off warns.
+figures, runs/signoff.csv unchanged for them), and their sign-off inputs
+are the same at 6cac9bf and a7dfcd4. No single uninterrupted make at
+a7dfcd4 has run (Open).
 
 | Level | Revision | Full run (`--record`) | Release run (`--release`) |
 | --- | --- | --- | --- |
-| `gpc_slice` | a0 | SIGNOFF PASS, 28 checks (setup +7.4 ps, hold +6.1 ps, mutants 100%) | running at the stop (28 checks passed, none failed) |
-| `gpc_walker` | a0 | SIGNOFF PASS, 28 checks (setup +5.2 ps, hold +6.0 ps, mutants 96.7%) | running at the stop (26 checks passed, none failed) |
-| `gpc_top` | a0 | not run (routed with 0 router violations; before its ECO stage setup +2 ps at SS, hold -2 ps at FF) | not run |
-| `gpc_slice` | b0 | SIGNOFF PASS, 29 checks | not run |
-| `gpc_walker` | b0 | running at the stop (27 checks passed, none failed) | not run |
-| `gpc_top` | b0 | not run (its ECO waits for the a0 top) | not run |
+| `gpc_slice` | a0 | SIGNOFF PASS, 28 checks (6cac9bf) | SIGNOFF PASS, 30 checks, 1 of 1 faults (6cac9bf) |
+| `gpc_walker` | a0 | SIGNOFF PASS, 28 checks (6cac9bf) | SIGNOFF PASS, 30 checks, 4 of 4 faults (6cac9bf) |
+| `gpc_top` | a0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks, 7 of 7 faults |
+| `gpc_slice` | b0 | SIGNOFF PASS, 29 checks (6cac9bf) | SIGNOFF PASS, 31 checks, 1 of 1 faults |
+| `gpc_walker` | b0 | SIGNOFF PASS, 29 checks (6cac9bf) | SIGNOFF PASS, 31 checks, 4 of 4 faults |
+| `gpc_top` | b0 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 32 checks, 7 of 7 faults |
 
-`make ci` passed in a fresh clone of 003e7ec with an empty HOME ("ci: 6
-passed, 0 failed") in 22 min 33 s, at low priority beside the walker's
-detailed routing.
+Runs without a commit in the table ran at a7dfcd4. Own scripts at
+a7dfcd4 (`make own-checks`, `make own-checks-b0`), no FAIL line: the scan
+shift simulation of every level and through the b0 top, flat timing in
+func, func_b0 and shift at SS and FF, the four-state simulation, the
+targets script and the cell growth script. The second make took 2 h 59 min
+and exited 0.
+
+| Figure | Release 1.1 | Release 1.2 | Target of the release 1.1 work |
+| --- | --- | --- | --- |
+| Sign-off setup at SS (slice, walker, top a0, top b0) | +7.4, +5.2, +28.0, +12.4 ps | +7.4, +5.2, +17.8, +32.5 ps | met |
+| Sign-off hold at FF (slice, walker, top a0, top b0) | +6.1, +6.0, +6.1, +6.3 ps | +6.1, +6.0, +8.0, +6.1 ps | met |
+| Routed cells in the block | 123,626 (8,040 top + 4 x 23,882 + 20,058) | 123,532 (7,946 top + 4 x 23,882 + 20,058) | at most 126,500 |
+| Hold buffers in the block | 2,478 (673 top + 4 x 256 + 781) | 2,448 (643 top + 4 x 256 + 781) | at most 5,000 |
+| Top power, sign-off (a0, b0) | 108.86, 108.88 mW | 110.26, 110.29 mW | below 110.64 mW |
+| Flat timing, func and func_b0: SS setup, FF hold, core skew | +5.4, +3.7 ps, 75.5 ps | +5.4, +3.8 ps, 80.9 ps | closed, skew within 100 ps |
+| b0 ECO, cells changed (sign-off's count) | 2.79% | 3.27% | at most 5% |
+
+Every target is met. The top's power rose by 1.40 mW over release 1.1,
+and lies 0.38 mW under the target: its new clock tree has 230 buffers
+ahead of the clock runs where release 1.1's had 41, and its BUFx12 clock
+buffers draw 2.87 mW (Open). runs/signoff.csv holds this build's figures.
+The picture above is drawn from this build's merged GDS of the a0 top.
+`make ci` in a fresh clone of the release 1.2 records' commit has not
+run yet; the last pass is at 003e7ec (22 min 33 s).
 
 Releases 1.1, 1.0.1 and 1.0 below build from their commits. Their RTL has
-the AXI4 reset fault above.
+the AXI4 reset fault that release 1.2 mends.
 
 **Release 1.1 is the design at commit fb29f3c** (runs/release_1.1.rst; its
 build inputs equal those of 43c1ba3, and later commits change only the README
@@ -183,17 +220,17 @@ hand-off check (`make views views-b0`).
 
 Open:
 
-- Release 1.2 (above): the layout of every level from the changed RTL, the
-  b0 ECO on it, and sign-off of both revisions, in full and with
-  `--release`, with the own scripts. Until they pass, no release carries
-  the AXI4 reset fix. The clean build runs slowly on this machine: the
-  walker's detailed routing took 3 h 37 min at 7 threads (release 1.1: 1 h
-  45 min), its first two hours beside testbench builds and CI, so one
-  `make -j3 signoff-all` from an empty folder takes longer than a working
-  session here.
-- The ten bench runs took 51 s (slice) and 46 s (walker) in release 1.2's
-  partition runs, past the 40 s at which sign-off warns that gatesim and
-  mutants slow down; `reset_core` grew by 4,922 cycles for the new case.
+- Release 1.2 was built in one build folder by two makes (Status), not by
+  one uninterrupted `make -j3 signoff-all` at a7dfcd4 from an empty
+  folder. The partitions' full runs and a0 release runs ran at 6cac9bf,
+  whose partition inputs equal a7dfcd4's. On this machine such a make takes
+  about as long as a working session (the walker's detailed routing alone
+  took 3 h 37 min at 7 threads, against 1 h 45 min in release 1.1, its
+  first two hours beside testbench builds and CI).
+- The ten bench runs took 43 to 57 s of wall time in release 1.2's sign-off
+  runs (sign-off's `rtl_simulation_s`), past the 40 s at which sign-off
+  warns that gatesim and mutants slow down; `reset_core` grew by 4,922
+  cycles for the new case.
 
 Open (weaknesses; none of them is a sign-off item):
 
@@ -228,10 +265,29 @@ Open (weaknesses; none of them is a sign-off item):
   sign-off runs of release 1.0.1), where the sign-off command warns that
   gatesim and mutants slow down; a slower machine would pass it too. Half
   of the time is the slices' RTL model, which the bench cannot shorten.
-- Release 1.1's b0 AXI4 inputs take 234.0 ps of the 235.8 ps that the
+- Release 1.2's b0 AXI4 inputs take 217.2 ps of the 235.8 ps that the
   walker's 80% input budget and the b0 budget of 55% leave to the top (the
-  ECO's port report), so 1.8 ps to spare. The outputs take 252.0 of 273.5 ps
-  under the walker's new 84% budget.
+  b0 ECO's port report), and the outputs 249.5 of 273.5 ps under the
+  walker's 84% budget. The check channels' inputs take up to 230.0 ps
+  (`chk2`) of the 188.6 ps that the slices' 70% outside budget leaves to
+  the top at b0's 50%. Sign-off and flat timing pass at b0 because the
+  slices' own input paths are shorter than their budget, so the split of
+  the check channels' b0 budget between top and slice is not held.
+- The a0 top's clock tree has 230 buffers ahead of its clock runs where
+  release 1.1's had 41 (release 1.0: 260), and the top's own cells draw
+  4.03 mW (release 1.1: 2.62 mW), 2.87 mW of it in BUFx12 clock buffers.
+  The top's power is 110.26 mW, 0.38 mW under release 1.0's figure, which
+  is the target. Why the tree stage padded more leaves on this placement
+  was not analysed.
+- The layout stages' content stamps hash each level's mode SDC, but not
+  the files that it sources (`flow/sdc/common.tcl`,
+  `flow/sdc/gpc_top_crossings.tcl`), so a change to those alone redoes no
+  layout stage. a7dfcd4 changed only the shift bound of one path, which no
+  layout stage times.
+- The flow's own timing in the layout and ECO stages runs func (and
+  func_b0 in the b0 ECO) only. Scan shift is first timed by sign-off and by
+  flat timing, which is where release 1.2's shift miss on `rst_n` to
+  `axi_arvalid` was found.
 - Flat timing counts the port budgets from the mean clock arrival over every
   register, the slices' included, which lies about 80 ps later than the
   top's own registers at SS. Top paths from and to ports therefore read up
@@ -257,35 +313,37 @@ Closed:
   Murphi models (`make model`, both pass, fourth pass).
 - The RTL of all three levels at full size, and the ten testbench runs,
   which pass on RTL and in sign-off's gate-level runs of every level.
-- Every level of both revisions of release 1.1 (RTL before the AXI4 reset
-  fix) signed off, in full and
-  with `--release`, from one `make -j3 signoff-all` on an empty build
-  folder (table above), with flat timing across the hierarchy, every own
-  script, and the hand-off views of both revisions (`make views`, `make
-  views-b0`, each checked for every view of every level). Release 1.0 did
-  the same from one `make signoff`.
+- Every level of both revisions of release 1.2 signed off, in full and
+  with `--release`, with flat timing across the hierarchy and every own
+  script (Status; built by two makes, see Open). Release 1.1 (RTL before
+  the AXI4 reset fix) did the same from one `make -j3 signoff-all` on an
+  empty build folder, with the hand-off views of both revisions (`make
+  views`, `make views-b0`), and release 1.0 from one `make signoff`.
+- The AXI4 reset fault of release 1.1: no AR transfer at a clk edge with
+  `rst_n` low, checked in every bench run, by `reset_core`, and by the
+  release fault `axi_arvalid_ungated` in every release run of the top.
 
 `signoff/pending` is empty: no sign-off item is open.
 
 ## Targets and results
 
-Release 1.1's figures, from the clean build of 2026-12-27 (clean build (43c1ba3)); release 1.0's are in runs/release_1.0.rst. Release 1.2's partitions give the same figures in its clean build; its top is not signed off yet (Status).
+Release 1.2's figures, from its build (Status); release 1.1's and 1.0's are in runs/release_1.1.rst and runs/release_1.0.rst.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +7.4, walker +5.2, top +28.0 ps; flat across the hierarchy +5.4 ps | runs/release_1.1.rst, clean build (43c1ba3) |
-| Hold | met at FF | sign-off: slice +6.1, walker +6.0, top +6.1 ps; flat +3.7 ps | runs/release_1.1.rst, clean build (43c1ba3) |
+| Core clock | 943 ps at SS, 0.63 V, 100 C | sign-off, extracted: slice +7.4, walker +5.2, top +17.8 ps (b0 +32.5 ps); flat across the hierarchy +5.4 ps | runs/release_1.2.rst (a7dfcd4) |
+| Hold | met at FF | sign-off: slice +6.1, walker +6.0, top +8.0 ps (b0 +6.1 ps); flat +3.8 ps | runs/release_1.2.rst (a7dfcd4) |
 | Hit throughput | 4 checks a cycle | 4000 checks per 1,000 cycles | `+test=workload` |
 | Hit latency | 6 cycles at most | 4 cycles | `+test=workload` |
-| Placed cells | about 116,000 (plan: 130,000 routed) | 116,473 placed (6,030 top + 4 x 23,010 + 18,403), +0.4% on 116,000; 123,626 routed (8,040 top + 4 x 23,882 + 20,058) | runs/release_1.1.rst, clean build (43c1ba3), doc/plan.rst |
-| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | runs/release_1.1.rst, clean build (43c1ba3) |
+| Placed cells | about 116,000 (plan: 130,000 routed) | 116,231 placed (5,788 top + 4 x 23,010 + 18,403), +0.2% on 116,000; 123,532 routed (7,946 top + 4 x 23,882 + 20,058) | runs/release_1.2.rst (a7dfcd4), doc/plan.rst |
+| Outline | about 2.5:1, long edge south | 422.06 x 166.59 um die, 2.53:1 | scripts/check_targets.tcl |
 | Utilisation at start | 54% | slice 53.0%, walker 53.9% | scripts/check_targets.tcl |
 | Channels | 12 um at most | 10.8 um | scripts/check_targets.tcl |
-| SLVT share | 28% at most | 1.6% of the block, routed | runs/release_1.1.rst, clean build (43c1ba3) |
-| Core skew across the hierarchy | 100 ps | 75.5 ps flat at SS (b0 top 75.7 ps) | runs/release_1.1.rst, clean build (43c1ba3) |
-| Static IR drop | 2.0% top, 1.0% each partition | top 1.81%, slice 0.33%, walker 0.26% (sign-off, bump plan feed points) | runs/release_1.1.rst, clean build (43c1ba3) |
-| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +12.4 ps; AXI4 inputs 234.0 of 235.8 ps and outputs 252.0 of 273.5 ps of the top's share (ECO port report) | runs/release_1.1.rst, clean build (43c1ba3) |
-| b0 ECO disturbance | 5% of each level's cells | top 2.79% by sign-off's frozen check (ECO log: 145 added, 54 resized, 135 removed), partitions 0 | runs/release_1.1.rst, clean build (43c1ba3) |
+| SLVT share | 28% at most | 1.6% of the block, routed (1,926 of 123,532 cells) | scripts/check_targets.tcl |
+| Core skew across the hierarchy | 100 ps | 80.9 ps flat at SS (b0 top 75.6 ps) | runs/release_1.2.rst (a7dfcd4) |
+| Static IR drop | 2.0% top, 1.0% each partition | top 1.83%, slice 0.33%, walker 0.26% (sign-off, bump plan feed points) | runs/release_1.2.rst (a7dfcd4) |
+| b0 port paths | 55% AXI4, 50% check channels | sign-off func_b0 setup +32.5 ps; AXI4 inputs 217.2 of 235.8 ps and outputs 249.5 of 273.5 ps of the top's share (ECO port report) | runs/release_1.2.rst (a7dfcd4) |
+| b0 ECO disturbance | 5% of each level's cells | top 3.27% by sign-off's frozen check (ECO log: 162 added, 73 resized, 135 removed), partitions 0 | runs/release_1.2.rst (a7dfcd4) |
 
 ## Layout of the repository
 
