@@ -88,8 +88,10 @@ and lies 0.38 mW under the target: its new clock tree has 230 buffers
 ahead of the clock runs where release 1.1's had 41, and its BUFx12 clock
 buffers draw 2.87 mW (Open). runs/signoff.csv holds this build's figures.
 The picture above is drawn from this build's merged GDS of the a0 top.
-`make ci` in a fresh clone of the release 1.2 records' commit has not
-run yet; the last pass is at 003e7ec (22 min 33 s).
+`make ci` passed in a fresh clone of 119539c with an empty HOME ("ci: 6
+passed, 0 failed"). The hand-off views of both revisions from this build
+(`make views views-b0` at a7dfcd4) pass the hand-off check (31 files
+each, every view of every level and the ECO scripts).
 
 Releases 1.1, 1.0.1 and 1.0 below build from their commits. Their RTL has
 the AXI4 reset fault that release 1.2 mends.
@@ -315,7 +317,8 @@ Closed:
   which pass on RTL and in sign-off's gate-level runs of every level.
 - Every level of both revisions of release 1.2 signed off, in full and
   with `--release`, with flat timing across the hierarchy and every own
-  script (Status; built by two makes, see Open). Release 1.1 (RTL before
+  script and the hand-off views of both revisions (Status; built by two
+  makes, see Open). Release 1.1 (RTL before
   the AXI4 reset fix) did the same from one `make -j3 signoff-all` on an
   empty build folder, with the hand-off views of both revisions (`make
   views`, `make views-b0`), and release 1.0 from one `make signoff`.
