@@ -358,8 +358,17 @@ top gives the top's own cells 4.03 mW (release 1.1: 2.62 mW), 2.87 mW of
 it in 532 BUFx12 clock buffers. The tree stage put 230 buffers ahead of
 the clock runs (release 1.1: 41), after its delay chain of 10 buffers set
 the register leaves' mean to 520 ps at SS, 175 ps after the tree builder's
-register tree (mean 345.7 ps). Why release 1.1's tree needed fewer was not
-analysed; its logs were on the machine that was replaced.
+register tree (mean 345.7 ps). The tree stage's log (``4_cts.log`` of the
+a0 top, read on 2026-12-28) gives the reason for the chain: the tree
+builder's register tree arrived from 316.3 to 469.5 ps at SS, and 20 of
+its leaves came 42 to 140 ps after the mean, so each got a run of its own
+(lines "N registers ... ps late"). The latest run,
+``clkbuf_leaf_7_clk_regs`` (187 um with 4 buffers, 140 ps late), ended
+207.8 ps after the mean, so the delay chain grew to 10 buffers, and each
+other run took 1 to 13 buffers in the first pass and up to 3 in the second
+to meet the new mean (578.4 ps at the end; "buffers ahead of runs: 230").
+Why release 1.1's register tree spread less is not known: its logs were on
+the machine that was replaced. No change to the tree stage was tried.
 
 The b0 ECO's full port report shows the check channels' inputs taking up
 to 230.0 ps at the top (``chk2``), against the 188.6 ps that the slices'

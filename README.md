@@ -279,8 +279,16 @@ Open (weaknesses; none of them is a sign-off item):
   release 1.1's had 41 (release 1.0: 260), and the top's own cells draw
   4.03 mW (release 1.1: 2.62 mW), 2.87 mW of it in BUFx12 clock buffers.
   The top's power is 110.26 mW, 0.38 mW under release 1.0's figure, which
-  is the target. Why the tree stage padded more leaves on this placement
-  was not analysed.
+  is the target. From the a0 top's tree stage log (read on 2026-12-28):
+  the tree builder's register tree on this placement arrived from 316.3
+  to 469.5 ps at SS (mean 345.7 ps), and 20 of its leaves came 42 to 140
+  ps after the mean, so each got a run of its own. The latest such run
+  (`clkbuf_leaf_7_clk_regs`, 187 um, 140 ps late) ended 207.8 ps after
+  the mean, so the delay chain took 10 buffers to bring the mean up to
+  it, and every other run then took up to 13 more buffers to meet the new
+  mean (578.4 ps in the end). Release 1.1's tree log is not on this
+  machine, so how its register tree spread is not known; no change to the
+  tree stage was tried.
 - The layout stages' content stamps hash each level's mode SDC, but not
   the files that it sources (`flow/sdc/common.tcl`,
   `flow/sdc/gpc_top_crossings.tcl`), so a change to those alone redoes no
