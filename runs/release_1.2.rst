@@ -384,3 +384,58 @@ rows and ``chk1``, so whether its other check channels did the same is not
 known.
 
 Not run: one uninterrupted make at a7dfcd4 from an empty build folder.
+
+Clean build of 3211eaf
+----------------------
+
+On 2026-12-28 at 14:54 a fresh clone of main at 3211eaf, with its build
+folder linked to an empty folder, ran ``make -j3 signoff-all
+SIGNOFF_RECORD=--record`` (default threads; nothing else ran on the
+machine). 3211eaf's build inputs equal a7dfcd4's: the commits between
+change the README, the records and the integration notes only. Stage logs
+(times in UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis to tree
+     - Global route
+     - Detailed route
+     - Final, GDS, views
+   * - gpc_slice
+     - 14:55 to 15:01
+     - to 15:08
+     - to 16:26
+     - to 16:45
+   * - gpc_walker
+     - 14:55 to 15:02
+     - to 15:21
+     - to 18:10
+     - to 18:28
+   * - gpc_top
+     - 18:28 to 18:47
+     - to 18:52
+     - running at 20:00
+     -
+
+The detailed router gave the same violation counts at every iteration as
+in release 1.2's build (slice 11,056 / 2,327 / 1,914 / 73 / 3 / 3 / 0;
+walker 10,362 / 2,638 / 1,956 / 197 / 86 / 22 / 16 / 16 / 0). Compared by
+sha256 with release 1.2's build folder: the partitions' ``6_final.def``,
+LEF and Liberty views at SS, TT and FF, the top's
+``1_synth.v`` and ``3_place.odb`` are equal. The partitions' GDS files
+differ in 744 (slice) and 508 (walker) bytes; a record-by-record
+comparison (a scratch script, not kept) found the differences only in the
+BGNLIB and BGNSTR records, which carry the write dates.
+
+Sign-off: the partitions' a0 full runs gave SIGNOFF PASS at 19:32 and
+19:36 (28 checks each), and ``--record`` left runs/signoff.csv unchanged.
+Their a0 release runs were running at 20:00.
+
+Not run in this session: the rest of the make. On this machine the top's
+layout, the b0 ECO and the tops' sign-off runs took 7 to 8 h in release
+1.2's build, so the make is stopped by the end of the session. Its build
+folder is kept; the same make at 3211eaf there skips each finished layout
+stage by its content stamp and runs every sign-off run and own script
+again. That is not one uninterrupted make from an empty folder.

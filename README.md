@@ -57,6 +57,21 @@ figures, runs/signoff.csv unchanged for them), and their sign-off inputs
 are the same at 6cac9bf and a7dfcd4. No single uninterrupted make at
 a7dfcd4 has run (Open).
 
+A clean build of main at 3211eaf (whose build inputs equal a7dfcd4's; the
+commits between change documents only) started on 2026-12-28 at 14:54:
+one `make -j3 signoff-all SIGNOFF_RECORD=--record` in a fresh clone with
+an empty build folder, with nothing else running beside it. By 20:00 it
+had laid out both partitions again (done at 18:28; the walker's detailed
+routing took 2 h 49 min) and the top to its detailed routing, and the
+partitions' a0 full runs had given SIGNOFF PASS (28 checks each) with
+runs/signoff.csv left unchanged by `--record`. The partitions' final DEF,
+LEF and Liberty views, the top's netlist and its placed database equal
+release 1.2's byte for byte; the partitions' GDS files differ only in the
+date stamps of their library and structure records (compared record by
+record). The make cannot finish before this session ends (runs/release_1.2.rst,
+"Clean build of 3211eaf"), so it is not yet the one make that the release
+asks for (Open).
+
 | Level | Revision | Full run (`--record`) | Release run (`--release`) |
 | --- | --- | --- | --- |
 | `gpc_slice` | a0 | SIGNOFF PASS, 28 checks (6cac9bf) | SIGNOFF PASS, 30 checks, 1 of 1 faults (6cac9bf) |
@@ -225,10 +240,14 @@ Open:
 - Release 1.2 was built in one build folder by two makes (Status), not by
   one uninterrupted `make -j3 signoff-all` at a7dfcd4 from an empty
   folder. The partitions' full runs and a0 release runs ran at 6cac9bf,
-  whose partition inputs equal a7dfcd4's. On this machine such a make takes
-  about as long as a working session (the walker's detailed routing alone
-  took 3 h 37 min at 7 threads, against 1 h 45 min in release 1.1, its
-  first two hours beside testbench builds and CI).
+  whose partition inputs equal a7dfcd4's. On this machine such a make
+  takes longer than a working session: the clean build of 3211eaf laid
+  out the partitions in 3 h 34 min and reached the top's detailed routing
+  after 4 h; the top's layout, the b0 ECO and the tops' sign-off runs
+  took 7 to 8 h more in release 1.2's build. The clean build of 3211eaf
+  is kept in its build folder, where the same make at the same commit
+  skips the finished layout stages by their content stamps and runs every
+  sign-off run and own script again.
 - The ten bench runs took 43 to 57 s of wall time in release 1.2's sign-off
   runs (sign-off's `rtl_simulation_s`), past the 40 s at which sign-off
   warns that gatesim and mutants slow down; `reset_core` grew by 4,922
