@@ -416,8 +416,8 @@ change the README, the records and the integration notes only. Stage logs
    * - gpc_top
      - 18:28 to 18:47
      - to 18:52
-     - running at 20:00
-     -
+     - to 20:24
+     - ECO stage running at 20:30
 
 The detailed router gave the same violation counts at every iteration as
 in release 1.2's build (slice 11,056 / 2,327 / 1,914 / 73 / 3 / 3 / 0;
@@ -427,7 +427,14 @@ LEF and Liberty views at SS, TT and FF, the top's
 ``1_synth.v`` and ``3_place.odb`` are equal. The partitions' GDS files
 differ in 744 (slice) and 508 (walker) bytes; a record-by-record
 comparison (a scratch script, not kept) found the differences only in the
-BGNLIB and BGNSTR records, which carry the write dates.
+BGNLIB and BGNSTR records, which carry the write dates. The top's
+``4_cts.odb`` is equal too. Its ``5_grt.odb`` and ``5_route.odb`` are not
+equal by sha256 (the global route database is 8 bytes longer), but the
+DEF and route guides written from the two global route databases, and the
+DEF written from the two routed databases (openroad, one thread each, in
+a scratch folder), are equal byte for byte, and the detailed router gave
+the same counts at every iteration (4,440 / 697 / 406 / 3 / 2 / 2 / 0).
+What the 8 bytes hold was not looked into.
 
 Sign-off: the partitions' a0 full runs gave SIGNOFF PASS at 19:32 and
 19:36 (28 checks each), and ``--record`` left runs/signoff.csv unchanged.
