@@ -417,7 +417,7 @@ change the README, the records and the integration notes only. Stage logs
      - 18:28 to 18:47
      - to 18:52
      - to 20:24
-     - ECO stage running at 20:30
+     - ECO stage to 20:50, GDS to about 21:00
 
 The detailed router gave the same violation counts at every iteration as
 in release 1.2's build (slice 11,056 / 2,327 / 1,914 / 73 / 3 / 3 / 0;
@@ -434,11 +434,16 @@ DEF and route guides written from the two global route databases, and the
 DEF written from the two routed databases (openroad, one thread each, in
 a scratch folder), are equal byte for byte, and the detailed router gave
 the same counts at every iteration (4,440 / 697 / 406 / 3 / 2 / 2 / 0).
-What the 8 bytes hold was not looked into.
+What the 8 bytes hold was not looked into. After the top's ECO stage
+(setup +18 ps at SS, hold +8 ps at FF, 7,946 placed cells by its summary,
+as in release 1.2) its ``6_final.def`` is equal to release 1.2's by
+sha256. The b0 ECO started at 20:51.
 
 Sign-off: the partitions' a0 full runs gave SIGNOFF PASS at 19:32 and
 19:36 (28 checks each), and ``--record`` left runs/signoff.csv unchanged.
-Their a0 release runs were running at 20:00.
+Their a0 release runs gave SIGNOFF PASS (30 checks each), and their b0
+full runs too (29 checks each). At 21:10 the top's a0 full run (started
+20:51), the partitions' b0 release runs and the b0 ECO were running.
 
 Not run in this session: the rest of the make. On this machine the top's
 layout, the b0 ECO and the tops' sign-off runs took 7 to 8 h in release

@@ -62,11 +62,13 @@ commits between change documents only) started on 2026-12-28 at 14:54:
 one `make -j3 signoff-all SIGNOFF_RECORD=--record` in a fresh clone with
 an empty build folder, with nothing else running beside it. It laid out
 both partitions again by 18:28 (the walker's detailed routing took 2 h 49
-min) and routed the top by 20:24, and the partitions' a0 full runs gave
-SIGNOFF PASS (28 checks each) with runs/signoff.csv left unchanged by
-`--record`. The partitions' final DEF, LEF and Liberty views, the top's
-netlist and its placed database equal release 1.2's byte for byte, as do
-DEFs written from the top's routed database; the partitions' GDS files
+min) and finished the a0 top's ECO stage by 20:50. The partitions' a0
+full runs (28 checks each, runs/signoff.csv left unchanged by
+`--record`), a0 release runs (30 each) and b0 full runs (29 each) gave
+SIGNOFF PASS. The partitions' final DEF, LEF and Liberty views and the
+top's netlist, placed database and final DEF equal release 1.2's byte
+for byte, as do DEFs written from the top's routed database; the
+partitions' GDS files
 differ only in the date stamps of their library and structure records
 (compared record by record). The make cannot finish before this session
 ends (runs/release_1.2.rst, "Clean build of 3211eaf"), so it is not yet
