@@ -244,9 +244,10 @@ Open:
   folder. The partitions' full runs and a0 release runs ran at 6cac9bf,
   whose partition inputs equal a7dfcd4's. On this machine such a make
   takes longer than a working session: the clean build of 3211eaf laid
-  out the partitions in 3 h 34 min and reached the top's detailed routing
-  after 4 h; the top's layout, the b0 ECO and the tops' sign-off runs
-  took 7 to 8 h more in release 1.2's build. The clean build of 3211eaf
+  out the partitions in 3 h 34 min and the a0 top by 6 h 6 min, and the
+  b0 ECO and the tops' full and release runs that follow took about 4 h
+  in release 1.2's build (an estimate of 9 to 10 h in all, not a
+  measurement). The clean build of 3211eaf
   is kept in its build folder, where the same make at the same commit
   skips the finished layout stages by their content stamps and runs every
   sign-off run and own script again.
