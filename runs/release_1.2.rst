@@ -446,7 +446,7 @@ full runs too (29 checks each). At 21:10 the top's a0 full run (started
 20:51), the partitions' b0 release runs and the b0 ECO were running.
 
 Not run in this session: the rest of the make. On this machine the b0
-ECO and the tops' full and release runs took about 4 h in release 1.2's
+ECO and the tops' full and release runs took 4 to 5 h in release 1.2's
 build, so the make is stopped by the end of the session. Its build
 folder is kept; the same make at 3211eaf there skips each finished layout
 stage by its content stamp and runs every sign-off run and own script

@@ -245,7 +245,7 @@ Open:
   whose partition inputs equal a7dfcd4's. On this machine such a make
   takes longer than a working session: the clean build of 3211eaf laid
   out the partitions in 3 h 34 min and the a0 top by 6 h 6 min, and the
-  b0 ECO and the tops' full and release runs that follow took about 4 h
+  b0 ECO and the tops' full and release runs that follow took 4 to 5 h
   in release 1.2's build (an estimate of 9 to 10 h in all, not a
   measurement). The clean build of 3211eaf
   is kept in its build folder, where the same make at the same commit
