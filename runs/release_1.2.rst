@@ -442,8 +442,10 @@ sha256. The b0 ECO started at 20:51.
 Sign-off: the partitions' a0 full runs gave SIGNOFF PASS at 19:32 and
 19:36 (28 checks each), and ``--record`` left runs/signoff.csv unchanged.
 Their a0 release runs gave SIGNOFF PASS (30 checks each), and their b0
-full runs too (29 checks each). At 21:10 the top's a0 full run (started
-20:51), the partitions' b0 release runs and the b0 ECO were running.
+full runs too (29 checks each). The top's a0 full run (started 20:51)
+gave SIGNOFF PASS (29 checks) at about 22:10, and ``--record`` left
+runs/signoff.csv unchanged again. At 22:13 the partitions' b0 release
+runs, the b0 ECO and the own scripts of a0 were running.
 
 Not run in this session: the rest of the make. On this machine the b0
 ECO and the tops' full and release runs took 4 to 5 h in release 1.2's

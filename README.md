@@ -64,7 +64,8 @@ an empty build folder, with nothing else running beside it. It laid out
 both partitions again by 18:28 (the walker's detailed routing took 2 h 49
 min) and finished the a0 top's ECO stage by 20:50. The partitions' a0
 full runs (28 checks each, runs/signoff.csv left unchanged by
-`--record`), a0 release runs (30 each) and b0 full runs (29 each) gave
+`--record`), a0 release runs (30 each) and b0 full runs (29 each) and the
+a0 top's full run (29 checks, runs/signoff.csv again unchanged) gave
 SIGNOFF PASS. The partitions' final DEF, LEF and Liberty views and the
 top's netlist, placed database and final DEF equal release 1.2's byte
 for byte, as do DEFs written from the top's routed database; the
